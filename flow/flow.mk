@@ -123,7 +123,7 @@ $(FLOW_STAMPS)/place.checked: $(FLOW_STAMPS)/place.done $(FLOW_DIR)/check_placed
 FLOW_CTS_HOOKS   = $(addprefix $(FLOW_DIR)/,clock_trees.tcl cts_repair.tcl)
 FLOW_GRT_HOOKS   = $(addprefix $(FLOW_DIR)/,fastroute.tcl grt_prepare.tcl antennas.tcl)
 FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,hold_eco.tcl hold_paths.tcl)
-FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_activ.py)
+FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_tiles.py)
 FLOW_REPORTS     = $(FLOW_BUILD)/reports/ihp-sg13g2/lorca_llr/$(FLOW_VARIANT)
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.checked flow-force

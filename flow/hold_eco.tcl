@@ -41,26 +41,27 @@ proc corner_session { corner mode check output pins } {
 
 write_db $::env(RESULTS_DIR)/5_2_route_hold.odb
 
-# The test modes are timed here too, since the flow's constraints are
-# those of func
+# The test modes are read too, since the flow's constraints are those of
+# func. A pin's room is its least setup slack at the slow corner over the
+# modes; a pin that a mode does not time has none there.
 set modes {func shift capture}
 set needs {}
 set paths {}
-foreach corner {fast slow} mode $modes {
-}
 foreach corner {fast slow} {
   foreach mode $modes {
-  foreach line [corner_session $corner $mode min $::env(RESULTS_DIR)/hold_${corner}_$mode.txt {}] {
-    if { $line == "" } {
-      continue
-    }
-    lassign $line endpoint slack pins
-    set count [expr {int(ceil(($margin - $slack) / [dict get $hold_step $corner]))}]
-    if { ![dict exists $needs $endpoint] || [dict get $needs $endpoint] < $count } {
-      dict set needs $endpoint $count
-    }
-    if { ![dict exists $paths $endpoint] } {
-      dict set paths $endpoint $pins
+    set output $::env(RESULTS_DIR)/hold_${corner}_$mode.txt
+    foreach line [corner_session $corner $mode min $output {}] {
+      if { $line == "" } {
+        continue
+      }
+      lassign $line endpoint slack pins
+      set count [expr {int(ceil(($margin - $slack) / [dict get $hold_step $corner]))}]
+      if { ![dict exists $needs $endpoint] || [dict get $needs $endpoint] < $count } {
+        dict set needs $endpoint $count
+      }
+      if { ![dict exists $paths $endpoint] } {
+        dict set paths $endpoint $pins
+      }
     }
   }
 }
@@ -76,9 +77,16 @@ foreach pin [lsort -unique [concat {*}[dict values $paths]]] {
 }
 close $file
 set room {}
-foreach line [corner_session slow max $::env(RESULTS_DIR)/hold_room.txt $pin_file] {
-  lassign $line pin slack
-  dict set room $pin $slack
+foreach mode $modes {
+  foreach line [corner_session slow $mode max $::env(RESULTS_DIR)/hold_room_$mode.txt $pin_file] {
+    lassign $line pin slack
+    if { $slack == "" || ![string is double -strict $slack] } {
+      continue
+    }
+    if { ![dict exists $room $pin] || $slack < [dict get $room $pin] } {
+      dict set room $pin $slack
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -91,8 +99,11 @@ set inserts {}
 dict for {endpoint count} $needs {
   set chosen {}
   foreach pin [lreverse [dict get $paths $endpoint]] {
+    if { ![dict exists $room $pin] } {
+      continue
+    }
     set slack [dict get $room $pin]
-    if { $slack != "" && $slack > $count * $setup_step + $margin } {
+    if { $slack > $count * $setup_step + $margin } {
       set chosen $pin
       break
     }

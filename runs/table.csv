@@ -9,5 +9,8 @@ cts5,cts4 with the SPI gate held at its pad and tree roots beside their gates,4_
 grt2,cts5,5_1_grt,-0.14,-0.73,-0.17 (slow -0.07),0,,2919587,42
 grt3,cts5 with core-to-link hold left out of the repair at global route,5_1_grt,-0.14,-0.73,-0.23 (slow -0.36),0,,2919587,42
 route1,grt3 with the hold repair on the routes,5_2_route,not read,not read,not read (317 delay cells for 301 endpoints),0,0 markers (18 antenna nets open),2919587,42
-route1,grt3 with the hold hook after detailed routing,5_route,,,,0,0,2919587,42
 final1,route1,6_final,-0.05,-0.05,+0.11 (slow +0.33),0,0,2919587,42
+cts6,cts5 with the link_clk flop on an early tap,4_cts,-0.20,-0.33,-0.13 (slow -0.15),,,2919587,40
+grt4,cts6,5_1_grt,,,,0,,2919587,42
+route2,grt4 with the hold repair on the routes in func shift and capture,5_route,,,,0,0,2919587,42
+final2,route2,6_final,+0.31,0.00,+0.12 (slow +0.34),0,0,2919587,42
