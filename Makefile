@@ -59,7 +59,8 @@ signoff-early: gpl
 ci: signoff-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
-# then every sign-off check
+# then every sign-off check; both run, and either fails the target
 signoff: gds
-	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/lorca_llr
+	@status=0; $(MAKE) checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
+	exit $$status

@@ -31,11 +31,19 @@ POLY_WIDTH = 1.6
 POLY_LENGTH = 4.2
 POLY_GAP = 1.0
 
-# Metal squares of 2 um on a 3 um pitch, at least 0.6 um clear of any
-# metal on the same layer (MFil.c asks for 0.42)
-METAL_SIZE = 2.0
-METAL_PITCH = 3.0
+# Metal1 squares of 2 um on a 3 um pitch, at least 0.6 um clear of any
+# metal on the same layer (MFil.c asks for 0.42), then of 1.2 um on a
+# 1.7 um pitch, 0.5 um clear (MnFil.a1 asks for 1 um, MnFil.b for 0.42)
+METAL_PASSES = ((2.0, 3.0, 0.6), (1.2, 1.7, 0.5))
 METAL_CLEARANCE = 0.6
+TRANS_CLEARANCE = 1.0
+
+# Metal2 to Metal4: the free space in tiles
+SHAPE_TILE = 4.8
+SHAPE_PITCH = 6.0
+SHAPE_CLEARANCE = 0.5
+SHAPE_WIDTH = 1.0
+SHAPE_SPACE = 0.42
 
 # Clearance from instance outlines: AFil.i (1.5 um to PWell:block) is the
 # largest of the Activ and GatPoly fill rules
@@ -43,6 +51,11 @@ OUTLINE_MARGIN = 1.5
 
 # Macros and pads are kept clear whole, and their insides are not read
 SKIPPED_CELLS = ("RM_IHPSG13*", "sg13g2_IOPad*", "bondpad*", "sg13g2_Filler*", "sg13g2_Corner*")
+
+# Core filler cells, which hold only their supply rails, and the logic
+# cells, whose insides are not read
+FILLER_CELLS = ("sg13g2_fill_",)
+LOGIC_CELLS = ("sg13g2_",)
 
 
 def region_of(layout, cell, layer, skip=()):
@@ -132,23 +145,68 @@ def main(input_path, output_path):
     print(f"Activ fill {activ_fill.count()} squares, {mm2(activ_fill):.3f} mm2")
     print(f"GatPoly fill {poly_fill.count()} bars, {mm2(poly_fill):.3f} mm2")
 
-    # Metal, around the wires and the kit's fill. Metal1 also keeps clear
-    # of the cells, whose insides are not read. The squares are placed as
-    # instances of one fill cell a layer, which the layout's own region
-    # fill lays far faster than a test of every grid point.
+    # Metal, around the wires and the kit's fill. Squares on a fixed grid
+    # left Metal2 at 15% in the routed core, under the 25% that MnFil.h asks
+    # of every 800 um window (run full1), since the free space there is cut
+    # up by short wires and via pads. Metal2 to Metal4 are therefore filled
+    # with the free space itself: what lies 0.5 um clear of the metal, cut
+    # into tiles of at most 4.8 um (MFil.a2 allows 5) on a 6 um pitch, which
+    # keeps an empty window under 64% (MFil.k allows 75), opened by 0.5 um so
+    # that no part is narrower than 1 um (MFil.a1), and without the pieces
+    # that come closer than 0.42 um to each other (MFil.b).
+    #
+    # Metal1 keeps clear of every cell but the filler cells, whose rails
+    # are read, and of the other cells' transistors by 1 um (MnFil.d); it is
+    # filled with squares, placed as instances of one fill cell a size.
+    filler_outlines = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(FILLER_CELLS):
+            filler_outlines.insert(instance.bbox())
+    filler_outlines.merge()
+    logic_outlines = (outlines - filler_outlines).merged()
+
+    tiles = db.Region()
+    step = um(SHAPE_PITCH)
+    x = box.left
+    while x < box.right:
+        y = box.bottom
+        while y < box.top:
+            tiles.insert(db.Box(x, y, x + um(SHAPE_TILE), y + um(SHAPE_TILE)))
+            y += step
+        x += step
+
     for metal in METALS:
-        skip = SKIPPED_CELLS + (("sg13g2_*",) if metal == METALS[0] else ())
-        wires = region_of(layout, top, (metal, 0), skip) + region_of(layout, top, (metal, 22), skip)
-        blocked = wires.sized(um(METAL_CLEARANCE)) + macros.sized(um(METAL_CLEARANCE))
-        if metal == METALS[0]:
-            blocked += outlines.sized(um(METAL_CLEARANCE))
-        metal_free = (inside - blocked).merged()
-        cell = layout.create_cell(f"lorca_metal{metal}_fill")
-        cell.shapes(layout.layer(metal, 22)).insert(db.Box(0, 0, um(METAL_SIZE), um(METAL_SIZE)))
-        before = top.child_instances()
-        top.fill_region(metal_free, cell.cell_index(), db.Box(0, 0, um(METAL_PITCH), um(METAL_PITCH)),
-                        db.Point(box.left, box.bottom))
-        print(f"Metal {metal} fill {top.child_instances() - before} placements")
+        first = metal == METALS[0]
+        skip = SKIPPED_CELLS + (tuple(f"{name}*" for name in LOGIC_CELLS) if first else ())
+        wires = region_of(layout, top, (metal, 0), skip)
+        if first:
+            wires += region_of(layout, top, (metal, 0), SKIPPED_CELLS) & filler_outlines
+        if not first:
+            fill = region_of(layout, top, (metal, 22), skip)
+            blocked = (wires + fill).sized(um(SHAPE_CLEARANCE)) + macros.sized(um(METAL_CLEARANCE))
+            free = (inside - blocked).merged()
+            shapes = (free & tiles).sized(-um(SHAPE_WIDTH / 2)).sized(um(SHAPE_WIDTH / 2)).merged()
+            close = shapes.space_check(um(SHAPE_SPACE)).polygons()
+            narrow = shapes.width_check(um(SHAPE_WIDTH)).polygons()
+            shapes -= shapes.interacting(close + narrow)
+            top.shapes(layout.layer(metal, 22)).insert(shapes)
+            print(f"Metal {metal} fill: {shapes.count()} shapes, {mm2(shapes):.3f} mm2")
+            continue
+        for size, pitch, clearance in METAL_PASSES:
+            # The kit's fill and the squares of the passes before
+            fill = region_of(layout, top, (metal, 22), skip)
+            blocked = (wires + fill).sized(um(clearance)) + macros.sized(um(METAL_CLEARANCE))
+            blocked += logic_outlines.sized(um(TRANS_CLEARANCE))
+            metal_free = (inside - blocked).merged()
+            cell = layout.create_cell(f"lorca_metal{metal}_fill_{int(size * 10)}")
+            cell.shapes(layout.layer(metal, 22)).insert(db.Box(0, 0, um(size), um(size)))
+            before = top.child_instances()
+            top.fill_region(metal_free, cell.cell_index(), db.Box(0, 0, um(pitch), um(pitch)),
+                            db.Point(box.left, box.bottom))
+            placed = top.child_instances() - before
+            print(f"Metal {metal} fill of {size} um: {placed} instances or arrays")
+            if placed == 0:
+                layout.delete_cell(cell.cell_index())
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

@@ -153,11 +153,12 @@ $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 FLOW_CLOCK_LIMITS = REPORT_FE_LIMIT=3.5 REPORT_XOFF_LIMIT=2.4 REPORT_GROUP_SPREAD=5.0
 
 define flow_clock_report
-	rm -f $(FLOW_LOGS)/$(1)_clocks_$(2)_$(3).log
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clocks_$(2)_$(3) \
-	  REPORT_ODB=$(FLOW_RESULTS)/$(1).odb REPORT_SPEF=$(4) REPORT_CORNER=$(2) REPORT_MODE=$(3) $(FLOW_CLOCK_LIMITS)
-	@grep -q "^Clock checks passed" $(FLOW_LOGS)/$(1)_clocks_$(2)_$(3).log || \
-	  { echo "Clock checks failed, see $(FLOW_LOGS)/$(1)_clocks_$(2)_$(3).log"; exit 1; }
+	rm -f $(or $(6),$(FLOW_LOGS))/$(1)_clocks_$(2)_$(3).log
+	$(or $(5),$(FLOW_ORFS)) run RUN_SCRIPT=$(FLOW_DIR)/clock_report.tcl RUN_LOG_NAME_STEM=$(1)_clocks_$(2)_$(3) \
+	  REPORT_ODB=$(or $(7),$(FLOW_RESULTS))/$(1).odb REPORT_SPEF=$(4) REPORT_CORNER=$(2) REPORT_MODE=$(3) \
+	  $(FLOW_CLOCK_LIMITS)
+	@grep -q "^Clock checks passed" $(or $(6),$(FLOW_LOGS))/$(1)_clocks_$(2)_$(3).log || \
+	  { echo "Clock checks failed, see $(or $(6),$(FLOW_LOGS))/$(1)_clocks_$(2)_$(3).log"; exit 1; }
 endef
 
 $(FLOW_STAMPS)/cts.checked: $(FLOW_STAMPS)/cts.done $(FLOW_DIR)/clock_report.tcl
@@ -178,13 +179,17 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.sha
 # The router writes its last markers to the report and ends without error,
 # so the stage fails here on any marker, or on any net in the report of
 # the last antenna check
-$(FLOW_STAMPS)/route.checked: $(FLOW_STAMPS)/route.done
-	@test -f $(FLOW_REPORTS)/5_route_drc.rpt || { echo "No router report"; exit 1; }
-	@markers=$$(grep -c '^violation type' $(FLOW_REPORTS)/5_route_drc.rpt); \
+define flow_route_check
+	@test -f $(1)/5_route_drc.rpt || { echo "No router report"; exit 1; }
+	@markers=$$(grep -c '^violation type' $(1)/5_route_drc.rpt); \
 	  echo "Router markers: $$markers"; test "$$markers" -eq 0
-	@test -f $(FLOW_REPORTS)/drt_antennas.log && test ! -s $(FLOW_REPORTS)/drt_antennas.log || \
-	  { echo "Antenna violations, see $(FLOW_REPORTS)/drt_antennas.log"; exit 1; }
+	@test -f $(1)/drt_antennas.log && test ! -s $(1)/drt_antennas.log || \
+	  { echo "Antenna violations, see $(1)/drt_antennas.log"; exit 1; }
 	touch $@
+endef
+
+$(FLOW_STAMPS)/route.checked: $(FLOW_STAMPS)/route.done
+	$(call flow_route_check,$(FLOW_REPORTS))
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -199,17 +204,72 @@ $(FLOW_STAMPS)/final.checked: $(FLOW_STAMPS)/final.done $(FLOW_DIR)/clock_report
 
 # The ORFS merge places the seal ring in the top cell, and the fill is
 # added to the top cell after it
-$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
-	sh $(FLOW_DIR)/seal_ring.sh $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_0_seal_ring.gds
-	$(FLOW_ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(FLOW_RESULTS)/6_0_seal_ring.gds
-	sh $(FLOW_DIR)/fill.sh $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/6_final.gds
+define flow_gds
+	sh $(FLOW_DIR)/seal_ring.sh $(2)/6_final.def $(2)/6_0_seal_ring.gds
+	$(1) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged SEAL_GDS=$(2)/6_0_seal_ring.gds
+	sh $(FLOW_DIR)/fill.sh $(2)/6_1_merged.gds $(2)/6_final.gds
 	touch $@
+endef
+
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/gds.sha
+	$(call flow_gds,$(FLOW_ORFS),$(FLOW_RESULTS))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# flow/eco.tcl repairs the final database of the run above in a variant of
+# its own, whose finishing steps, clock checks and GDS follow as above.
+# This variant's GDS is the chip's.
+FLOW_ECO_VARIANT := eco
+FLOW_ECO_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/lorca_llr/$(FLOW_ECO_VARIANT)
+FLOW_ECO_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/lorca_llr/$(FLOW_ECO_VARIANT)
+FLOW_ECO_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/lorca_llr/$(FLOW_ECO_VARIANT)
+FLOW_ECO_STAMPS  := $(FLOW_BUILD)/stamps/$(FLOW_ECO_VARIANT)
+FLOW_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+  VERILOG_FILES="$(strip $(FLOW_RTL))" SDC_FILE=$(FLOW_SDC) LORCA_ECO_SOURCE=$(FLOW_RESULTS)
+
+$(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.checked flow-force
+	$(call flow_digest,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_DIR)/eco.tcl $(FLOW_ROUTE_HOOKS) $(FLOW_DIR)/fastroute.tcl)
+
+$(FLOW_ECO_STAMPS)/eco_gds.sha: $(FLOW_ECO_STAMPS)/eco_final.done flow-force
+	$(call flow_digest,eco_gds,$(FLOW_ECO_RESULTS)/6_final.def $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) \
+	  $(FLOW_GDS_SCRIPTS))
+
+# The ORFS run target drops the exit status, so the log is searched for
+# the script's last line
+$(FLOW_ECO_STAMPS)/eco.done: $(FLOW_ECO_STAMPS)/eco.sha
+	mkdir -p $(FLOW_ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO_RESULTS)/
+	rm -f $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_LOGS)/5_4_eco.log
+	$(FLOW_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -q "FLW-0976" $(FLOW_ECO_LOGS)/5_4_eco.log && test -s $(FLOW_ECO_RESULTS)/5_route.odb || \
+	  { echo "ECO failed, see $(FLOW_ECO_LOGS)/5_4_eco.log"; exit 1; }
+	touch $@
+
+$(FLOW_ECO_STAMPS)/eco.checked: $(FLOW_ECO_STAMPS)/eco.done
+	$(call flow_route_check,$(FLOW_ECO_REPORTS))
+
+$(FLOW_ECO_STAMPS)/eco_final.done: $(FLOW_ECO_STAMPS)/eco.checked
+	$(FLOW_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+$(FLOW_ECO_STAMPS)/eco_final.checked: $(FLOW_ECO_STAMPS)/eco_final.done $(FLOW_DIR)/clock_report.tcl
+	$(call flow_clock_report,6_final,slow,func,$(FLOW_ECO_RESULTS)/6_final.spef,$(FLOW_ECO_ORFS),$(FLOW_ECO_LOGS),$(FLOW_ECO_RESULTS))
+	$(call flow_clock_report,6_final,fast,func,$(FLOW_ECO_RESULTS)/6_final.spef,$(FLOW_ECO_ORFS),$(FLOW_ECO_LOGS),$(FLOW_ECO_RESULTS))
+	$(call flow_clock_report,6_final,slow,shift,$(FLOW_ECO_RESULTS)/6_final.spef,$(FLOW_ECO_ORFS),$(FLOW_ECO_LOGS),$(FLOW_ECO_RESULTS))
+	touch $@
+
+$(FLOW_ECO_STAMPS)/gds.done: $(FLOW_ECO_STAMPS)/eco_gds.sha $(FLOW_ECO_STAMPS)/eco_final.checked
+	$(call flow_gds,$(FLOW_ECO_ORFS),$(FLOW_ECO_RESULTS))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place check-floorplan cts grt route final gds layout-image
+.PHONY: synth floorplan gpl place check-floorplan cts grt route final base-gds eco eco-final gds layout-image
 
 synth: $(FLOW_STAMPS)/synth.done
 
@@ -227,11 +287,18 @@ route: $(FLOW_STAMPS)/route.checked
 
 final: $(FLOW_STAMPS)/final.checked
 
-gds: $(FLOW_STAMPS)/gds.done
+# The GDS of the run before the ECO, and the chip's after it
+base-gds: $(FLOW_STAMPS)/gds.done
+
+eco: $(FLOW_ECO_STAMPS)/eco.checked
+
+eco-final: $(FLOW_ECO_STAMPS)/eco_final.checked
+
+gds: $(FLOW_ECO_STAMPS)/gds.done
 
 # Picture of the final layout for the documents
-layout-image: $(FLOW_STAMPS)/gds.done $(FLOW_DIR)/render_layout.py
-	python3 $(FLOW_DIR)/render_layout.py $(FLOW_RESULTS)/6_final.gds \
+layout-image: $(FLOW_ECO_STAMPS)/gds.done $(FLOW_DIR)/render_layout.py
+	python3 $(FLOW_DIR)/render_layout.py $(FLOW_ECO_RESULTS)/6_final.gds \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(FLOW_ROOT)/doc/layout.png
 
 check-floorplan: $(FLOW_STAMPS)/gpl.checked

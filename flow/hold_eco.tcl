@@ -134,7 +134,19 @@ set master [[ord::get_db] findMaster $delay_master]
 set touched {}
 set added 0
 dict for {name count} $inserts {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  # Found in the database, since a timer pattern reads the brackets of a
+  # name such as g_publish_sync[6] as a character class
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    # The database keeps flat names with escaped brackets
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    utl::error FLW 994 "No instance for the pin $name."
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
   lassign [$iterm getAvgXY] found x y
   for { set index 0 } { $index < $count } { incr index } {
     set net [$iterm getNet]

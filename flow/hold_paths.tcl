@@ -16,6 +16,15 @@ read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$::env(HOLD_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The extraction reaches the timer only through a SPEF file: without the
+# round trip every wire had no capacitance here (seen on run final2, where
+# the gating hold at u_cg_clkrst_link_g3 read +0.36 ns in this session and
+# -0.14 ns with the parasitics read back)
+set spef $::env(HOLD_OUT).spef
+write_spef $spef
+read_spef $spef
+file delete $spef
 set_propagated_clock [all_clocks]
 
 set out [open $::env(HOLD_OUT) w]

@@ -14,3 +14,6 @@ cts6,cts5 with the link_clk flop on an early tap,4_cts,-0.20,-0.33,-0.13 (slow -
 grt4,cts6,5_1_grt,,,,0,,2919587,42
 route2,grt4 with the hold repair on the routes in func shift and capture,5_route,,,,0,0,2919587,42
 final2,route2,6_final,+0.31,0.00,+0.12 (slow +0.34),0,0,2919587,42
+full1,whole sign-off of final2,6_final,-0.178,,-0.190 (shift slow),0,DRC: density 14 windows; Slt.c 10; TV2 244,2919587,42
+route3,grt4 with the hold repair timed on read-back parasitics,5_route,,,,0,0,2919587,42
+eco1,route3 final with feeds narrowed and repairs on the routes,5_route,stopped in the hold repair,,,,,2919587,42

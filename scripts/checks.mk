@@ -2,9 +2,8 @@
 # checks.mk    Project checks that the sign-off command leaves out
 # ----------------------------------------------------------------------------
 
-FLOW_RESULTS    ?= build/flow/results/ihp-sg13g2/lorca_llr/base
 CHECKS_BUILD    ?= build/checks
-CHECKS_DB       ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_DB       ?= build/flow/results/ihp-sg13g2/lorca_llr/eco/6_final.odb
 CHECKS_CHAINS   ?= $(dir $(CHECKS_DB))scan_chains.txt
 CHECKS_NAME     := $(basename $(notdir $(CHECKS_DB)))
 CHECKS_VCD      := $(abspath $(CHECKS_BUILD))/scan_shift/$(CHECKS_NAME)/shift.vcd
@@ -18,12 +17,13 @@ CHECKS_SHOW := grep -v '^\[\|^$$'
 CHECKS_PASSED = tail -n 1 $$log | grep -q '^$(1) PASS$$'
 
 .PHONY: checks checks-cases check-scan-shift check-reset-x check-fe-insertion \
-        check-shift-groups check-clock-slew check-shift-ir
+        check-shift-groups check-clock-slew check-shift-ir \
+        check-top-layer
 
 # Every check runs, and the failures are listed at the end
 checks:
 	@failed=""; \
-	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir; do \
+	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir top-layer; do \
 	  start=$$(date +%s); \
 	  echo "== check-$$check on $(CHECKS_DB)"; \
 	  $(CHECKS_MAKE) check-$$check || failed="$$failed check-$$check"; \
@@ -100,3 +100,16 @@ check-shift-ir:
 	  $(CHECKS_OPENROAD) scripts/check_shift_ir.tcl > $$log 2>&1; \
 	$(CHECKS_SHOW) $$log; \
 	$(call CHECKS_PASSED,SHIFT IR)
+
+# ----------------------------------------------------------------------------
+# Signal layers
+# ----------------------------------------------------------------------------
+
+# Stands in for the sign-off routing check's top layer, which counts the
+# bond pads of the signal ports as routing on TopMetal2
+check-top-layer:
+	@mkdir -p $(CHECKS_BUILD)/top_layer; \
+	log=$(CHECKS_BUILD)/top_layer/$(CHECKS_NAME).log; \
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $$log 2>&1; \
+	$(CHECKS_SHOW) $$log; \
+	$(call CHECKS_PASSED,TOP LAYER)

@@ -6,16 +6,18 @@ include = "signoff/lorca_llr.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow's build folder and the layout stage read: -D stage=3_place
-# judges the placed database
+# The flow's build folder, the variant and the layout stage read. The chip
+# is the ECO variant's final database; -D variant=base -D stage=3_place
+# judges the placed database of the run before it.
 [vars]
-flow  = "build/flow"
-stage = "6_final"
+flow    = "build/flow"
+variant = "eco"
+stage   = "6_final"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/lorca_llr/base/1_2_yosys.v"
-odb   = "$flow/results/ihp-sg13g2/lorca_llr/base/$stage.odb"
-gds   = "$flow/results/ihp-sg13g2/lorca_llr/base/6_final.gds"
+odb   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/$stage.odb"
+gds   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
 # Corners: the pad ring's Liberty beside the kit's cells
@@ -168,3 +170,12 @@ output_ns = [0.0, 0.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10000
+
+# The plan's board load of 10 pF on each output (floorplan and budgets,
+# front-end budget) is above the 16 mA output pads' Liberty limits (2.1 pF
+# and 1.2 ns at the slow corner) and inside their tables, which reach
+# 15 pF and 2.5 ns of input slew
+[[timing.macro_pin]]
+name   = ["u_pad_link_clk/pad", "u_pad_link_frame/pad", "u_pad_link_data*/pad", "u_pad_p*_xoff/pad",
+          "u_pad_spi_miso/pad"]
+reason = "board load of 10 pF on every output, inside the pad's delay tables"

@@ -13,7 +13,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 scripts=$root/scripts
-results=$root/build/flow/results/ihp-sg13g2/lorca_llr/${FLOW_VARIANT:-base}
+results=$root/build/flow/results/ihp-sg13g2/lorca_llr/${FLOW_VARIANT:-eco}
 db=${1:-$results/6_final.odb}
 chains=$(dirname "$db")/scan_chains.txt
 [ -r "$chains" ] || chains=$results/scan_chains.txt
@@ -100,5 +100,15 @@ expect_fail ir_limit 'drop at 1.25 x load +FAIL' env CHECK_DB="$db" CHECK_ACTIVI
   CHECK_OUT="$out/ir_limit" CHECK_IR_LIMIT_MV=1.0 $openroad "$scripts/check_shift_ir.tcl"
 expect_fail ir_no_activity 'SHIFT IR FAIL: cannot read' env CHECK_DB="$db" CHECK_ACTIVITY="$out/missing.vcd" \
   CHECK_OUT="$out/ir_no_activity" $openroad "$scripts/check_shift_ir.tcl"
+
+# ----------------------------------------------------------------------------
+# Top layer: a wire of the forwarded clock on TopMetal1
+# ----------------------------------------------------------------------------
+
+CASE_IN=$db CASE_OUT=$out/top_wire.odb \
+  openroad -exit -no_init -no_splash "$here/add_top_wire.tcl" > "$out/top_wire.make.log" 2>&1 \
+  || { echo "could not make top_wire.odb"; exit 1; }
+expect_fail top_layer_wire '^Signal wiring above Metal5 +FAIL' env CHECK_DB="$out/top_wire.odb" \
+  $openroad "$scripts/check_top_layer.tcl"
 
 exit $status

@@ -1,0 +1,326 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Last repairs on the routed database
+# ----------------------------------------------------------------------------
+
+# Reads the final database of the base run with its extracted parasitics
+# and repairs what the sign-off run of that database found and the flow
+# does not see:
+#
+# - slew, capacitance and fanout on routed nets, which the repairs before
+#   routing judged from estimated wires (drivers of 1 to 4 um cells on
+#   nets of 150 to 260 fF, up to 2.9 ns of slew at the slow corner);
+# - setup paths that run through those nets;
+# - the test-mode clock to the link registers, which reached the port
+#   registers 0.8 ns after their mean in capture (limit 0.6 ns), and the
+#   MISO flop's clock inverter, which stood 440 um from its flop;
+# - hold in every mode and corner, by the hold repair of the route stage.
+#
+# The wires of every net whose cells changed or moved are removed and
+# routed again; all other wires stay. The result is this variant's
+# 5_route.odb, from which the flow's finishing steps continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set here [file dirname [file normalize [info script]]]
+set source $::env(LORCA_ECO_SOURCE)
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc find_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 970 "No instance $name."
+  }
+  return $inst
+}
+
+proc pad_driver { pad } {
+  return [[driver_of [[[find_inst $pad] findITerm c2p] getNet]] getInst]
+}
+
+proc electrical_count { } {
+  set count 0
+  foreach kind {-max_slew -max_capacitance -max_fanout} {
+    utl::teeStringBegin
+    report_check_types $kind -violators
+    set text [utl::teeStringEnd]
+    incr count [regexp -all {VIOLATED} $text]
+  }
+  return $count
+}
+
+proc summary { stage } {
+  utl::info FLW 971 [format "%s: setup %.3f ns, hold %.3f ns, %d electrical violations" $stage \
+    [worst_slack -max] [worst_slack -min] [electrical_count]]
+}
+
+summary "Before the ECO"
+report_checks -path_delay max -fields {slew cap} -digits 3
+
+# Every instance's place and master, to find what changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# The port nets stand between pads and bond pads and take no buffer
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} } {
+    set_dont_touch [get_nets -quiet [[$bterm getNet] getName]]
+  }
+}
+
+remove_fillers
+source $here/fastroute.tcl
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Supply feeds
+# ----------------------------------------------------------------------------
+
+# The feeds from the supply pads to the core ring (pad_feeds.tcl) were drawn
+# 40 um wide, over the 30 um that TopMetal1 and TopMetal2 allow without a
+# slit (Slt.c), and at the north VSS pad their TopVia2 array overlapped the
+# grid's own array on a stripe that crosses the feed (TV2.a, TV2.b), both
+# seen in the sign-off DRC of run final2. Each feed is narrowed to 28 um
+# about its centre, and its vias that leave the narrowed strap or come
+# 0.2 um of another array of the net are removed.
+set feed_width 28000
+set via_space 200
+proc box_list { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc near { a b margin } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 + $margin && $ax1 > $bx0 - $margin &&
+                $ay0 < $by1 + $margin && $ay1 > $by0 - $margin}]
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    if { [$swire getWireType] != "ROUTED" } {
+      continue
+    }
+    set straps {}
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2} } {
+        continue
+      }
+      if { min([$box getDX], [$box getDY]) <= 30000 } {
+        continue
+      }
+      set layer [$box getTechLayer]
+      lassign [box_list $box] x0 y0 x1 y1
+      if { [$box getDX] <= [$box getDY] } {
+        set centre [expr {($x0 + $x1) / 2}]
+        set x0 [expr {$centre - $feed_width / 2}]
+        set x1 [expr {$centre + $feed_width / 2}]
+      } else {
+        set centre [expr {($y0 + $y1) / 2}]
+        set y0 [expr {$centre - $feed_width / 2}]
+        set y1 [expr {$centre + $feed_width / 2}]
+      }
+      lappend straps [list [box_list $box] [list $x0 $y0 $x1 $y1]]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      utl::info FLW 974 [format "%s feed at (%.1f, %.1f) um narrowed to %.1f um" $net_name \
+        [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$feed_width / 1000.0}]]
+    }
+    if { $straps == {} } {
+      continue
+    }
+
+    # The grid's own vias of the net near the feeds
+    set grid_vias {}
+    foreach other [$net getSWires] {
+      if { $other == $swire } {
+        continue
+      }
+      foreach box [$other getWires] {
+        if { ![$box isVia] } {
+          continue
+        }
+        set shape [box_list $box]
+        foreach strap $straps {
+          if { [near $shape [lindex $strap 0] $via_space] } {
+            lappend grid_vias $shape
+            break
+          }
+        }
+      }
+    }
+
+    set removed 0
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set shape [box_list $box]
+      lassign $shape vx0 vy0 vx1 vy1
+      set drop 0
+      foreach strap $straps {
+        lassign [lindex $strap 0] ox0 oy0 ox1 oy1
+        lassign [lindex $strap 1] nx0 ny0 nx1 ny1
+        set in_old [expr {$vx0 >= $ox0 && $vx1 <= $ox1 && $vy0 >= $oy0 && $vy1 <= $oy1}]
+        set in_new [expr {$vx0 >= $nx0 && $vx1 <= $nx1 && $vy0 >= $ny0 && $vy1 <= $ny1}]
+        if { $in_old && !$in_new } {
+          set drop 1
+        }
+      }
+      foreach other $grid_vias {
+        if { [near $shape $other $via_space] } {
+          set drop 1
+        }
+      }
+      if { $drop } {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+    utl::info FLW 975 "$net_name feeds: $removed vias removed, [llength $grid_vias] grid vias nearby."
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock edits
+# ----------------------------------------------------------------------------
+
+# The test clock enters the link tree through this multiplexer, whose
+# smallest size gave 0.47 ns of slew on its output net
+set link_mux [find_inst u_core.u_clock_reset.u_mux_link.u_cell]
+$link_mux swapMaster [$db findMaster sg13g2_mux2_2]
+
+# The MISO flop takes its falling edge through an inverter, which the tree
+# builder left beside the tap buffer, 440 um away: it goes beside the flop
+# so that the buffer drives the long wire
+set miso_flop [pad_driver u_pad_spi_miso]
+set miso_inverter [[driver_of [[$miso_flop findITerm CLK] getNet]] getInst]
+if { [string match sg13g2_inv_* [[$miso_inverter getMaster] getName]] } {
+  $miso_inverter setLocation {*}[$miso_flop getLocation]
+  $miso_inverter setPlacementStatus PLACED
+}
+
+# The forwarded clock's flop hangs on a chain of repeaters from its gate
+# that wandered 190 um north of the straight line. Its last repeater is
+# removed and the others are spread along the straight line from the gate
+# to the flop's inverter.
+set link_flop [pad_driver u_pad_link_clk]
+set link_inverter [[driver_of [[$link_flop findITerm CLK] getNet]] getInst]
+set chain {}
+set stage $link_inverter
+while { 1 } {
+  set driver [[driver_of [[$stage findITerm A] getNet]] getInst]
+  if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    break
+  }
+  set chain [linsert $chain 0 $driver]
+  set stage $driver
+}
+if { [llength $chain] >= 3 } {
+  set last [lindex $chain end]
+  set input_net [[$last findITerm A] getNet]
+  set output_net [[$last findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $last } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output_net
+  set chain [lrange $chain 0 end-1]
+  lassign [[lindex $chain 0] getLocation] x0 y0
+  lassign [$link_inverter getLocation] x1 y1
+  set steps [llength $chain]
+  for { set index 1 } { $index < $steps } { incr index } {
+    set buffer [lindex $chain $index]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / $steps}] [expr {$y0 + ($y1 - $y0) * $index / $steps}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Electrical and setup repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+detailed_placement
+check_placement
+global_connect
+
+summary "After the repairs, before routing"
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend touched $net
+    }
+  }
+}
+set rerouted 0
+foreach net [lsort -unique $touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::info FLW 972 "$rerouted nets routed again."
+
+global_route -end_incremental
+
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+detailed_route {*}$::all_args
+set rounds 0
+while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas
+  detailed_route {*}$::all_args
+  incr rounds
+}
+
+# Hold in every mode and corner, on the new wires
+source $here/hold_eco.tcl
+
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  utl::error FLW 973 "The ECO left unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 976 "ECO finished."

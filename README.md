@@ -15,16 +15,29 @@ eight chains with four-phase staggered shift.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol
-models and the flow through clock trees, global and detailed routing are
-in place. Detailed routing and a hold repair on the routed database reach
-zero router markers (run route1), but the hold repair's rerouting broke
-antenna rules on 18 nets, and no GDS or whole sign-off run exists yet. The
-project's own checks (scan shift, four-state reset, clk_fe insertion,
-shift groups, clock slew, shift IR) pass on that routed database, not yet
-on a final one. The clock-slew check passes because no SDC limits clock
-slew. RTL freeze has not been declared. Every
-miss stands in `signoff/pending`.
+The design is **not signed off**, and issue 3 is open. The whole
+`signoff run` has been made once (run full1, on run final2's routed,
+filled and seal-ringed GDS, commit a70e689): LVS, grid, IR drop, power,
+antennas, parasitics, corners, crossings, equivalence and gate-level
+simulation pass; setup (-0.178 ns func slow), hold (-0.190 ns in shift),
+clock slew and test-mode port skew, electrical limits on long routed
+nets, metal density, the supply feeds' width and one TopVia2 array miss.
+Each miss, with its figure, stands in `signoff/pending` and is diagnosed in
+`runs/full1.rst`. The routing check's top-layer item counts the bond pads
+of the signal ports as routing on TopMetal2; that row starts with 'tool:'
+and `make check-top-layer` stands in for it.
+
+Since full1: the route stage's hold repair now times the routed database
+with its parasitics read back (it had timed it without wires), and run
+route3 is routed with it (0 markers, flow clock checks pass). A scripted
+ECO stage on the routed database (`make eco`, `flow/eco.tcl`) narrows the
+supply feeds, repairs slew, capacitance and setup on the routed nets,
+straightens the forwarded clock's repeaters and moves the MISO clock
+inverter; its first run (eco1) stopped in the hold repair on a pin name
+with brackets, fixed but not run again. The metal fill of Metal2 to Metal4
+now fills the free space in tiles; it has not been through DRC. No
+sign-off figure exists yet for route3 or the ECO. RTL freeze is not
+declared.
 
 The picture shows the design after global routing (run grt3), drawn by
 `flow/render_placement.py`: pads in blue, SRAMs in dark grey, flops
@@ -37,8 +50,8 @@ runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 at 7.142 ns | -0.05 ns on the final database (flow's report); -0.14 ns after global routing | runs final1, grt3 |
-| Hold, func | >= 0 | +0.11 ns fast, +0.33 ns slow on the final database (flow's report) | run final1 |
+| Setup, func, slow corner | WNS >= 0 at 7.142 ns | -0.178 ns (sign-off, 6 endpoints) | run full1 on final2 |
+| Hold, every mode | >= 0 | -0.190 ns in shift at the slow corner (one gate); func passes | run full1 on final2 |
 | Placed timing, func, slow | WNS >= -0.36 ns | +0.007 ns on internal paths after one repair | run r01 |
 | Throughput | <= 64 core cycles per block | 64.00 | `signoff --only bench`, workload run |
 | Testbench | every run passes | 12 of 12, 20 s | `make bench`, `signoff --only bench` |
@@ -52,15 +65,17 @@ runs are recorded in `runs/`.
 | Core utilization with macros | <= 52% | 38.8% placed, 42% after global routing | runs r01, grt3 |
 | Largest shift group | <= 30% of flops | 27.8% | floorplan check |
 | Routing overflow | 0 | 0 | run grt3 |
-| Router markers | 0 | 0 after detailed routing and the hold repair | run route1 |
-| Static IR, shift | 24 mV per rail at 1.25 x shift load | VDD 2.57 mV, VSS 1.53 mV | `make check-shift-ir` on 5_2_route.odb |
-| Static IR, func | 1.6% at the workload's load | not run (needs the final database) | |
-| clk_fe insertion, every flop | <= 3.5 ns | 2.72 ns slow, 1.23 ns fast | `make check-fe-insertion` on 5_2_route.odb |
-| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.33 ns slow | same run |
+| Router markers | 0 | 0 after detailed routing and the hold repair | runs final2, route3 |
+| Static IR, shift | 24 mV per rail at 1.25 x shift load | VDD 2.58 mV, VSS 1.54 mV | `make check-shift-ir` on final2 |
+| Static IR, func | signoff ir | passes | run full1 on final2 |
+| clk_fe insertion, every flop | <= 3.5 ns | 1.77 ns slow | `make check-fe-insertion` on final2 |
+| clk_fe insertion, XOFF flops | <= 2.4 ns | 1.51 ns slow | same run |
 | Shift group edge separation | >= 15 ns | 18.63 ns slow, 19.34 ns fast | `make check-shift-groups` on 5_2_route.odb |
 | Scan shift through every chain | data out equals data in | pass on all eight chains | `make check-scan-shift` on 5_2_route.odb |
 | Four-state reset | no control output unknown | pass | `make check-reset-x` |
-| DRC, LVS, antennas on the GDS | clean | not run, no GDS | |
+| LVS, antennas | clean | pass | run full1 on final2 |
+| DRC | clean | metal density in 14 windows, 10 feeds without a slit, 244 TopVia2 markers | run full1 on final2 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; ports are bond pads | `make check-top-layer` on final2 |
 
 The cell count is about half of the 30,000 in the plan at the largest
 window (WINDOW_BLOCKS = 64): 14,583 cells synthesized and about 24,000
@@ -97,4 +112,6 @@ This runs `signoff run signoff/lorca_llr.toml --only lock,design,bench`,
 the flow through global placement with its checks, the floorplan and scan
 check, and `signoff run --early` on the placed database. `make bench`,
 `make unit-tests`, `make lint` and `make model` run the other tests, and
-`make signoff` rebuilds everything to GDS and runs the whole sign-off.
+`make signoff` rebuilds everything to GDS (through the ECO stage), runs the
+project's own checks (`make checks`) and the whole sign-off. The chip's
+database is the ECO variant's (`build/flow/results/.../eco/`).
