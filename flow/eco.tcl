@@ -13,6 +13,12 @@
 # - the test-mode clock to the link registers, which reached the port
 #   registers 0.8 ns after their mean in capture (limit 0.6 ns), and the
 #   MISO flop's clock inverter, which stood 440 um from its flop;
+# - the forwarded clock's flop, whose 1x output drove its pad and a scan
+#   input 900 um away (159 fF) and missed the tester strobe by 0.13 ns in
+#   shift and capture (run eco3);
+# - slew and capacitance once more on the new wires, which the first
+#   repair could only estimate, and on nets that the repair leaves (7 pins
+#   over in run eco3);
 # - hold in every mode and corner, by the hold repair of the route stage.
 #
 # The wires of every net whose cells changed or moved are removed and
@@ -59,6 +65,48 @@ proc pad_driver { pad } {
   return [[driver_of [[[find_inst $pad] findITerm c2p] getNet]] getInst]
 }
 
+# Pin lookup in the database, since a timer pattern reads the brackets of a
+# flat name as a character class
+proc find_iterm { name } {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# A buffer at the driver's pin takes over the given loads of a net
+set ::eco_buffers 0
+proc buffer_loads { net loads master } {
+  set block [ord::get_db_block]
+  while { [$block findInst u_eco_buf_$::eco_buffers] != "NULL"
+          || [$block findNet u_eco_buf_${::eco_buffers}_out] != "NULL" } {
+    incr ::eco_buffers
+  }
+  set name u_eco_buf_$::eco_buffers
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  if { $cell == "NULL" || $out == "NULL" } {
+    utl::error FLW 978 "No buffer $name could be made."
+  }
+  lassign [[driver_of $net] getAvgXY] found x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  return $name
+}
+
 proc electrical_count { } {
   set count 0
   foreach kind {-max_slew -max_capacitance -max_fanout} {
@@ -79,10 +127,55 @@ summary "Before the ECO"
 report_checks -path_delay max -fields {slew cap} -digits 3
 
 # Every instance's place and master, to find what changed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc snapshot { } {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
 }
+
+# The wires of every net of a cell that is new, moved or resized are
+# removed, so that the incremental routing routes them again
+proc unroute_changed { before } {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] &&
+         [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend touched $net
+      }
+    }
+  }
+  set count 0
+  foreach net [lsort -unique $touched] {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr count
+  }
+  return $count
+}
+
+# The router's settings, which hold_eco.tcl reads too
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+proc route_and_repair_antennas { } {
+  detailed_route {*}$::all_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+}
+
+set before [snapshot]
 
 # The port nets stand between pads and bond pads and take no buffer
 foreach bterm [$block getBTerms] {
@@ -261,6 +354,22 @@ if { [llength $chain] >= 3 } {
   }
 }
 
+# The forwarded clock's flop drives its pad 70 um away and the scan input
+# of the next flop in its chain 900 um away, 159 fF in all (1.0 ns of
+# slew, 1.03 ns clock-to-output at the slow corner, run eco3). A buffer
+# beside it takes the scan input, so that the flop drives the pad alone.
+# (The next flop size was tried in run eco4: the constraints cut the scan
+# data checks of the 1x scan flops only, and its scan input then read
+# -5.75 ns in func.)
+set link_net [[$link_flop findITerm Q] getNet]
+set scan_loads {}
+foreach iterm [$link_net getITerms] {
+  if { [$iterm getInst] != $link_flop && [[$iterm getInst] getName] != "u_pad_link_clk" } {
+    lappend scan_loads $iterm
+  }
+}
+utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind [buffer_loads $link_net $scan_loads sg13g2_buf_4]."
+
 # ----------------------------------------------------------------------------
 # Electrical and setup repair
 # ----------------------------------------------------------------------------
@@ -277,40 +386,86 @@ summary "After the repairs, before routing"
 # Routing
 # ----------------------------------------------------------------------------
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] &&
-       [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      lappend touched $net
-    }
-  }
-}
-set rerouted 0
-foreach net [lsort -unique $touched] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-utl::info FLW 972 "$rerouted nets routed again."
+utl::info FLW 972 "[unroute_changed $before] nets routed again."
 
 global_route -end_incremental
+route_and_repair_antennas
 
-set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
-detailed_route {*}$::all_args
-set rounds 0
-while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$::all_args
-  incr rounds
+# ----------------------------------------------------------------------------
+# Second electrical repair, on the extracted new wires
+# ----------------------------------------------------------------------------
+
+# The first repair judged new and rerouted nets by estimate; in run eco3
+# their routes came out longer (a nand3_1 on 450 um of wire, 2.77 ns of
+# slew at the slow corner; a buffer on 339 fF). The routed database is
+# extracted, read back through a SPEF file (the timer sees no wire
+# otherwise, see hold_paths.tcl) and repaired again with a wider margin.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
+file delete $spef
+summary "Routed, before the second repair"
+
+set before [snapshot]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+
+# The repair leaves some nets (in run eco4 three nand3_1 cells on 450 um of
+# wire and a delay cell on 318 fF, where it reported makeBufferedNet
+# failed). Every signal net of a cell that is still over 80% of the slew
+# or capacitance limit at extraction's nominal RC (sign-off's slow corner
+# scales it by 1.12) gets a 4x buffer at its driver for all its loads.
+set_max_transition 2.0 [current_design]
+set_max_capacitance 0.24 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::teeStringEnd]
+set_max_transition 100 [current_design]
+set_max_capacitance 100 [current_design]
+set over_nets {}
+foreach line [split $text \n] {
+  if { ![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [string first / $name] < 0
+       || [string match u_pad_* $name] || [string match IO_BOND_* $name] } {
+    continue
+  }
+  set iterm [find_iterm $name]
+  if { $iterm == "NULL" } {
+    utl::error FLW 996 "No pin $name in the database."
+  }
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [driver_of $net]
+  if { $driver == "NULL" || [string match sg13g2_lgcp* [[[$driver getInst] getMaster] getName]]
+       || [string match clkbuf_* [[$driver getInst] getName]] || [string match u_clk_* [[$driver getInst] getName]] } {
+    continue
+  }
+  if { $net ni $over_nets } {
+    lappend over_nets $net
+  }
+}
+foreach net $over_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set driver_name [[[driver_of $net] getInst] getName]
+  utl::info FLW 980 "$driver_name: [llength $loads] loads behind [buffer_loads $net $loads sg13g2_buf_4]."
+}
+
+detailed_placement
+check_placement
+global_connect
+utl::info FLW 977 "[unroute_changed $before] nets routed again after the second repair."
+global_route -end_incremental
+route_and_repair_antennas
 
 # Hold in every mode and corner, on the new wires
 source $here/hold_eco.tcl

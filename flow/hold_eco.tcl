@@ -133,6 +133,7 @@ global_route -start_incremental
 set master [[ord::get_db] findMaster $delay_master]
 set touched {}
 set added 0
+set serial 0
 dict for {name count} $inserts {
   # Found in the database, since a timer pattern reads the brackets of a
   # name such as g_publish_sync[6] as a character class
@@ -147,11 +148,24 @@ dict for {name count} $inserts {
     utl::error FLW 994 "No instance for the pin $name."
   }
   set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if { $iterm == "NULL" } {
+    utl::error FLW 996 "No pin $name in the database."
+  }
   lassign [$iterm getAvgXY] found x y
   for { set index 0 } { $index < $count } { incr index } {
     set net [$iterm getNet]
-    set cell [odb::dbInst_create $block $master u_hold_eco_$added]
-    set cell_net [odb::dbNet_create $block u_hold_eco_${added}_out]
+    # A run on a database that has been through this repair already holds
+    # some of the names, and the database returns no cell for a taken name
+    while { [$block findInst u_hold_eco_$serial] != "NULL"
+            || [$block findNet u_hold_eco_${serial}_out] != "NULL" } {
+      incr serial
+    }
+    set cell [odb::dbInst_create $block $master u_hold_eco_$serial]
+    set cell_net [odb::dbNet_create $block u_hold_eco_${serial}_out]
+    if { $cell == "NULL" || $cell_net == "NULL" } {
+      utl::error FLW 995 "No delay cell u_hold_eco_$serial could be made."
+    }
+    incr serial
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net

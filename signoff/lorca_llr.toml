@@ -179,3 +179,14 @@ load_ff = 10000
 name   = ["u_pad_link_clk/pad", "u_pad_link_frame/pad", "u_pad_link_data*/pad", "u_pad_p*_xoff/pad",
           "u_pad_spi_miso/pad"]
 reason = "board load of 10 pF on every output, inside the pad's delay tables"
+
+# The forwarded clock's flop is the source of link_clk, not a data
+# register of a port. The clock tree script takes it off its group gate's
+# tree and drives it from a buffered tap of its own, 600 um to the east
+# pad side, so that link_clk stays centred on the link data window in
+# func and inside the tester strobe in shift and capture. In capture its
+# clock pin lies 0.75 ns after the mean of the port registers at the slow
+# corner (run eco3), over the 0.6 ns that the data registers are held to.
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.link_clk$_DFF_NN0_"]
+reason = "source flop of the forwarded clock link_clk, on its own buffered tap of the group gate for the link window and the tester strobe"
