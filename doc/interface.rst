@@ -451,3 +451,17 @@ Every data input             Settles 4 to 6 ns after the test clock edge
 clk_fe, spi_sck              Held, changing 5 ns after the edge
 Every output                 Strobed at the next test clock edge
 ===========================  ==========================================
+
+10. RTL freeze
+==============
+
+The RTL is frozen from the commit that adds this section. The runs to
+GDS and the whole sign-off runs on them (run records eco and full1) asked
+for no change to the RTL: their misses lie in the layout and the
+constraints. The bench meets its coverage bars (90% of lines and
+branches), and CI runs coverage and mutants on every landing. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit message.
+
+The pad ring sets the die at 2410 x 2410 um (5.81 mm2), with a core of
+1708.8 x 1708.6 um inside the pad ring and its supply rings.

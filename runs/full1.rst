@@ -101,6 +101,10 @@ that left the narrowed straps or met the grid's arrays, then estimated:
    [INFO FLW-0990] 13 endpoints miss hold by the margin of 0.1 ns.
    Error: eco.tcl, 316 invalid command name "NULL"
 
+(Correction, from run eco2 in ``runs/eco.rst``: the cause given below
+is wrong. The repair stopped because its new cells took names that the
+route stage had already used.)
+
 The hold repair then stopped: it looked up a pin such as
 ``g_publish_sync[6].u_sync.meta$_DFF_PN0_/D``, which the timer's pattern
 reads with a character class and the database keeps with escaped

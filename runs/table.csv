@@ -17,3 +17,9 @@ final2,route2,6_final,+0.31,0.00,+0.12 (slow +0.34),0,0,2919587,42
 full1,whole sign-off of final2,6_final,-0.178,,-0.190 (shift slow),0,DRC: density 14 windows; Slt.c 10; TV2 244,2919587,42
 route3,grt4 with the hold repair timed on read-back parasitics,5_route,,,,0,0,2919587,42
 eco1,route3 final with feeds narrowed and repairs on the routes,5_route,stopped in the hold repair,,,,,2919587,42
+eco2,route3 final with the bracket lookup in the hold repair,5_route,stopped in the hold repair (taken cell names),,,,,2919587,42
+eco3,eco2 with free names for new hold cells,6_final,-0.126 (link_clk out in shift and capture; func +),,+0.066,0,0 markers,2919587,42
+full2,whole sign-off of eco3,6_final,-0.126,,+0.066,0,DRC clean,2919587,42
+eco4,eco3 with the link_clk flop at 2x and a second electrical repair,5_route,-5.75 (2x scan flop's scan input timed in func),,+0.070,0,0 markers,2919587,42
+eco5,eco4 with the flop at 1x and its scan load buffered; leftover nets buffered,6_final,+0.096,0.00,+0.079,0,0 markers,2919587,42
+full3,whole sign-off of eco5,6_final,+0.096,,+0.079,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42

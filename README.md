@@ -11,71 +11,97 @@ sent again in order, ahead of new ones. The core runs at 140 MHz. The die
 is 2410 um square with an 86-pad ring, and the design has full scan in
 eight chains with four-phase staggered shift.
 
-![Layout after global routing](doc/layout.png)
+![Final layout, GDS of run eco5](doc/layout.png)
 
 ## Status
 
-The design is **not signed off**, and issue 3 is open. The whole
-`signoff run` has been made once (run full1, on run final2's routed,
-filled and seal-ringed GDS, commit a70e689): LVS, grid, IR drop, power,
-antennas, parasitics, corners, crossings, equivalence and gate-level
-simulation pass; setup (-0.178 ns func slow), hold (-0.190 ns in shift),
-clock slew and test-mode port skew, electrical limits on long routed
-nets, metal density, the supply feeds' width and one TopVia2 array miss.
-Each miss, with its figure, stands in `signoff/pending` and is diagnosed in
-`runs/full1.rst`. The routing check's top-layer item counts the bond pads
-of the signal ports as routing on TopMetal2; that row starts with 'tool:'
-and `make check-top-layer` stands in for it.
+The design is **not signed off**: the whole `signoff run` on the chip's
+GDS (run full3, on run eco5's routed, seal-ringed and filled layout) ends
+in `SIGNOFF OPEN lorca_llr (not signed off): 28 passed; open: routing`.
+Setup and hold in func, shift and capture at every corner, clocks,
+electrical limits, DRC with the density rules, LVS, antennas, grid, IR
+drop, power, equivalence, gate-level simulation, coverage and mutants all
+pass. The one open row, in `signoff/pending`, starts with 'tool:': the
+routing check's top-layer item counts the 68 signal ports, whose pins are
+their bond pads on TopMetal2, as routing above Metal5. No signal wire is
+above Metal5; `make check-top-layer` stands in for that item and passes.
+The project's own checks (`make checks`) all pass on the same database.
 
-Since full1: the route stage's hold repair now times the routed database
-with its parasitics read back (it had timed it without wires), and run
-route3 is routed with it (0 markers, flow clock checks pass). A scripted
-ECO stage on the routed database (`make eco`, `flow/eco.tcl`) narrows the
-supply feeds, repairs slew, capacitance and setup on the routed nets,
-straightens the forwarded clock's repeaters and moves the MISO clock
-inverter; its first run (eco1) stopped in the hold repair on a pin name
-with brackets, fixed but not run again. The metal fill of Metal2 to Metal4
-now fills the free space in tiles; it has not been through DRC. No
-sign-off figure exists yet for route3 or the ECO. RTL freeze is not
-declared.
+**RTL freeze** is declared: the RTL is frozen from the commit that carries
+this README (section 10 of the interface specification, `doc/interface.rst`).
+No run called for an RTL change. A later change to `rtl/` needs a reason
+from a report, a review or a failing test. The pad ring sets the die at
+2410 x 2410 um (5.81 mm2); the core is 1708.8 x 1708.6 um.
 
-The picture shows the design after global routing (run grt3), drawn by
-`flow/render_placement.py`: pads in blue, SRAMs in dark grey, flops
-coloured by unit (ports orange, framer blue, retransmission green, replay
-brown, ack receiver violet) and other cells in light grey.
+Open and noticed, not yet acted on:
+
+- The func and capture constraints cut the scan data checks of the 1x
+  scan flops only (`sg13g2_sdfrbp_1`, `sg13g2_sdfrbpq_1`). The MISO flop
+  is a 2x scan flop whose scan data check is timed in func (it passes).
+  Widening the cut changes the func constraints that every flow stage
+  reads from synthesis on, so it waits for the next pass from synthesis
+  (run eco4 in `runs/eco.rst`).
+- The forwarded clock's flop is listed under `[[timing.offset]]` in
+  `signoff/lorca_llr.toml`: it has its own buffered tap for the link
+  window, and in capture its clock lies 0.75 ns after the port
+  registers' mean (limit 0.6 ns for the data registers, run full2).
+- The XOFF flops' clk_fe insertion is 2.335 ns at the slow corner against
+  2.4 ns, the closest own-check margin.
+- The own clock and IR checks extract with nominal RC at every corner;
+  sign-off scales capacitance by 1.12 and 0.88.
+- Eight sampled mutants survive the bench (the bars are met): missing
+  resets of `publish_pointer`, a reset synchronizer's first stage and
+  `snapshot_toggle_seen`, the fe clock multiplexer's select, two nodes of
+  the leading-zero detector, `fragment_done` and `core_freeze` stuck.
+  No new test has been written for them yet (full3's mutants notes).
+- `flow/eco.tcl` repeats the pin lookup and the wire removal of
+  `flow/hold_eco.tcl` (`duplicates`); not factored, since either edit
+  reruns the ECO.
+- `runs/signoff.csv` is written by `signoff run --record` (run full3) and
+  committed as the record that later runs are compared with.
+
+The picture is the final GDS of run eco5, drawn by `make layout-image`
+(`flow/render_layout.py` with the kit's layer colours): pad ring with
+bond pads, SRAMs in yellow, the supply grid and the filled core.
 
 The targets against the measured figures are given below. The figures come
-from the commit that carries this README unless a run is named, and the
-runs are recorded in `runs/`.
+from commit 0e4885f (the flow and sign-off configuration of this commit; only documents and the pending list changed since) (runs eco5 and full3) unless a run is named, and
+the runs are recorded in `runs/` (`runs/eco.rst` for the last ones).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 at 7.142 ns | -0.178 ns (sign-off, 6 endpoints) | run full1 on final2 |
-| Hold, every mode | >= 0 | -0.190 ns in shift at the slow corner (one gate); func passes | run full1 on final2 |
+| Setup, func, slow corner | WNS >= 0 at 7.142 ns | +0.096 ns (worst over every mode and corner) | run full3 |
+| Hold, every mode and corner | >= 0 | +0.079 ns (worst over every mode and corner) | run full3 |
+| Tester strobe, shift and capture | outputs by the next edge | pass | run full3 |
 | Placed timing, func, slow | WNS >= -0.36 ns | +0.007 ns on internal paths after one repair | run r01 |
-| Throughput | <= 64 core cycles per block | 64.00 | `signoff --only bench`, workload run |
-| Testbench | every run passes | 12 of 12, 20 s | `make bench`, `signoff --only bench` |
-| Mutants | 26 of 30 and 14 of 20 in control | bars met | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | met | `signoff --only coverage` |
-| Gate-level simulation | every run on the netlist | 24 of 24 on the synthesized netlist | `signoff --only gatesim` |
-| Equivalence, RTL against netlist | proved | equiv and rtl pass on the placed netlist | `signoff --only equiv,rtl -D stage=3_place` |
-| Crossings and structure | listed and clean | pass on the placed netlist | `signoff --only structure,crossings -D stage=3_place` |
-| Constraints in every mode | sdc, constrained, exceptions | pass | `signoff --early` on the placed database |
+| Throughput | <= 64 core cycles per block | 64.00 | run full3 (bench) |
+| Testbench | every run passes | 17 of 17 items | run full3 (bench) |
+| Mutants | 26 of 30 and 14 of 20 in control | bars met | run full3 (mutants) |
+| Coverage | 90% of lines and branches | met | run full3 (coverage) |
+| Gate-level simulation | every run on the netlist | 24 of 24 | run full3 (gatesim) |
+| Equivalence, RTL against netlist | proved | pass | run full3 (equiv, rtl) |
+| Crossings and structure | listed and clean | pass | run full3 |
+| Constraints in every mode | sdc, constrained, exceptions | pass | run full3 |
+| Clock slew and port skew | 150 ps; 0.6 ns of the mean in capture | pass, forwarded clock flop listed apart | run full3 (clocks) |
+| Electrical | Liberty's slew, capacitance, fanout 8 | pass; output pads held to their tables | run full3 (electrical) |
 | Protocol models | no error, < 5 min | 2.1 M states in 78 s, 278 k states in 98 s | `make model` |
 | Core utilization with macros | <= 52% | 38.8% placed, 42% after global routing | runs r01, grt3 |
-| Largest shift group | <= 30% of flops | 27.8% | floorplan check |
+| Largest shift group | <= 30% of flops | 27.8% | `make check-shift-groups` |
 | Routing overflow | 0 | 0 | run grt3 |
-| Router markers | 0 | 0 after detailed routing and the hold repair | runs final2, route3 |
-| Static IR, shift | 24 mV per rail at 1.25 x shift load | VDD 2.58 mV, VSS 1.54 mV | `make check-shift-ir` on final2 |
-| Static IR, func | signoff ir | passes | run full1 on final2 |
-| clk_fe insertion, every flop | <= 3.5 ns | 1.77 ns slow | `make check-fe-insertion` on final2 |
-| clk_fe insertion, XOFF flops | <= 2.4 ns | 1.51 ns slow | same run |
-| Shift group edge separation | >= 15 ns | 18.63 ns slow, 19.34 ns fast | `make check-shift-groups` on 5_2_route.odb |
-| Scan shift through every chain | data out equals data in | pass on all eight chains | `make check-scan-shift` on 5_2_route.odb |
+| Router markers | 0 | 0 after the ECO and its hold repair | run eco5 |
+| Static IR, shift | 24 mV per rail at 1.25 x shift load | VDD 2.67 mV, VSS 1.54 mV | `make check-shift-ir` |
+| Static IR, func | signoff ir | pass | run full3 |
+| Power, func | signoff power | 52.2 mW | run full3 |
+| clk_fe insertion, every flop | <= 3.5 ns | 2.734 ns slow, 1.782 ns typical, 1.227 ns fast | `make check-fe-insertion` |
+| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.335 ns slow, 1.526 ns typical, 1.047 ns fast | same run |
+| Shift group edge separation | >= 15 ns | 18.806 ns slow, 19.416 ns fast | `make check-shift-groups` |
+| Shift group insertion spread | <= 5 ns | 1.159 ns slow | flow clock check, run eco5 |
+| Scan shift through every chain | data out equals data in | pass on all eight chains | `make check-scan-shift` |
 | Four-state reset | no control output unknown | pass | `make check-reset-x` |
-| LVS, antennas | clean | pass | run full1 on final2 |
-| DRC | clean | metal density in 14 windows, 10 feeds without a slit, 244 TopVia2 markers | run full1 on final2 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; ports are bond pads | `make check-top-layer` on final2 |
+| LVS, antennas | clean | pass | run full3 |
+| DRC, density rules on | clean | clean (988 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the check) | run full3 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; ports are bond pads | `make check-top-layer`; 'tool:' row |
+| Die | set by the pad ring | 2410 x 2410 um, 5.81 mm2 | `flow/config.mk` |
 
 The cell count is about half of the 30,000 in the plan at the largest
 window (WINDOW_BLOCKS = 64): 14,583 cells synthesized and about 24,000
