@@ -55,8 +55,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_disable_timing -from A1 -to X [get_cells u_core.u_clock_reset.u_mux_*.u_cell]
 # Scan data inputs are deselected while scan_en is 0. OpenSTA does not apply
 # the Liberty's SCE condition to the SCD setup and hold checks, so those
-# checks are cut here; shift mode times them.
-set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbp_1 */sg13g2_sdfrbpq_1}]
+# checks are cut here; shift mode times them. The cut takes every scan flop
+# that the loaded libraries offer (each lib cell with an SCD pin), so a
+# resized or swapped scan flop keeps it.
+set lorca_scan_flop_cells {}
+foreach lorca_scd_pin [get_lib_pins -quiet */*/SCD] {
+  lappend lorca_scan_flop_cells [get_property $lorca_scd_pin lib_cell]
+}
+if { [llength $lorca_scan_flop_cells] == 0 } {
+  error "no lib cell with an SCD pin is loaded: the scan data cut would be empty"
+}
+set_disable_timing -from CLK -to SCD $lorca_scan_flop_cells
 
 # ============================================================================
 # Front-end ports, clk_fe at the pins

@@ -10,7 +10,7 @@ SRAM_NAMES := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export DESIGN_NAME     = lorca_llr
 export DESIGN_NICKNAME = lorca_llr
 export PLATFORM        = ihp-sg13g2
-export NUM_CORES       = 4
+export NUM_CORES       = 8
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -149,6 +149,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Hold is repaired again on the routed database, one corner at a time
 export POST_DETAIL_ROUTE_TCL = $(LORCA_FLOW)/hold_eco.tcl
 export LORCA_HOLD_MARGIN     = 0.1
+
+# Parasitics on the routed database are read as sign-off reads them
+# (eco_common.tcl): one OpenRCX extraction with these via resistances in
+# ohm per cut, read at each corner with the capacitance scaled by the
+# factor given (sign-off's 'corners, parasitics' rule, about 11% from
+# nominal; the factors are the capacitance units of its SPEF at each
+# corner)
+export LORCA_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export LORCA_CAP_SCALE      = slow 1.12 typ 1 fast 0.88
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -26,20 +26,27 @@
 # 5_route.odb, from which the flow's finishing steps continue.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
 
 set here [file dirname [file normalize [info script]]]
+source $here/eco_common.tcl
 set source $::env(LORCA_ECO_SOURCE)
 read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
-if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
+
+# The session holds the slow corner only and reads the
+# func constraints and parasitics as sign-off does, so that its setup slack
+# and electrical limits are sign-off's at that corner. With both corners in
+# one session the forwarded clock's latency mixed them, and link_data read
+# -3.26 ns at the slow corner where sign-off reads +0.10 ns on the same
+# database (runs/eco.rst, timer correlation). Hold is judged one corner a
+# session by hold_eco.tcl.
+read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
+read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source/6_final.spef
-}
+lorca_signoff_parasitics $::env(RESULTS_DIR)/5_4_eco_source slow
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,22 +70,6 @@ proc find_inst { name } {
 
 proc pad_driver { pad } {
   return [[driver_of [[[find_inst $pad] findITerm c2p] getNet]] getInst]
-}
-
-# Pin lookup in the database, since a timer pattern reads the brackets of a
-# flat name as a character class
-proc find_iterm { name } {
-  set block [ord::get_db_block]
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if { $inst == "NULL" } {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if { $inst == "NULL" } {
-    return NULL
-  }
-  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
 # A buffer at the driver's pin takes over the given loads of a net
@@ -126,56 +117,12 @@ proc summary { stage } {
 summary "Before the ECO"
 report_checks -path_delay max -fields {slew cap} -digits 3
 
-# Every instance's place and master, to find what changed
-proc snapshot { } {
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $before
-}
-
-# The wires of every net of a cell that is new, moved or resized are
-# removed, so that the incremental routing routes them again
-proc unroute_changed { before } {
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name] &&
-         [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        lappend touched $net
-      }
-    }
-  }
-  set count 0
-  foreach net [lsort -unique $touched] {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
-  }
-  return $count
-}
-
-# The router's settings, which hold_eco.tcl reads too
+# The router's settings, which eco_route_and_repair_antennas reads, as in
+# the route stage
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
-proc route_and_repair_antennas { } {
-  detailed_route {*}$::all_args
-  set rounds 0
-  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    repair_antennas
-    detailed_route {*}$::all_args
-    incr rounds
-  }
-}
 
-set before [snapshot]
+set before [eco_snapshot]
 
 # The port nets stand between pads and bond pads and take no buffer
 foreach bterm [$block getBTerms] {
@@ -386,10 +333,10 @@ summary "After the repairs, before routing"
 # Routing
 # ----------------------------------------------------------------------------
 
-utl::info FLW 972 "[unroute_changed $before] nets routed again."
+utl::info FLW 972 "[eco_unroute [eco_changed_nets $before]] nets routed again."
 
 global_route -end_incremental
-route_and_repair_antennas
+eco_route_and_repair_antennas
 
 # ----------------------------------------------------------------------------
 # Second electrical repair, on the extracted new wires
@@ -398,27 +345,21 @@ route_and_repair_antennas
 # The first repair judged new and rerouted nets by estimate; in run eco3
 # their routes came out longer (a nand3_1 on 450 um of wire, 2.77 ns of
 # slew at the slow corner; a buffer on 339 fF). The routed database is
-# extracted, read back through a SPEF file (the timer sees no wire
-# otherwise, see hold_paths.tcl) and repaired again with a wider margin.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-file delete $spef
+# extracted as sign-off extracts it, read back through a SPEF file at the
+# slow corner (the timer sees no wire otherwise, see hold_paths.tcl) and
+# repaired again with a wider margin.
+lorca_signoff_parasitics $::env(RESULTS_DIR)/5_4_eco_routed slow
 summary "Routed, before the second repair"
 
-set before [snapshot]
+set before [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
 # The repair leaves some nets (in run eco4 three nand3_1 cells on 450 um of
 # wire and a delay cell on 318 fF, where it reported makeBufferedNet
 # failed). Every signal net of a cell that is still over 80% of the slew
-# or capacitance limit at extraction's nominal RC (sign-off's slow corner
-# scales it by 1.12) gets a 4x buffer at its driver for all its loads.
+# or capacitance limit, with sign-off's parasitics at the slow corner,
+# gets a 4x buffer at its driver for all its loads.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.24 [current_design]
 utl::teeStringBegin
@@ -432,7 +373,7 @@ foreach line [split $text \n] {
        || [string match u_pad_* $name] || [string match IO_BOND_* $name] } {
     continue
   }
-  set iterm [find_iterm $name]
+  set iterm [eco_find_iterm $name]
   if { $iterm == "NULL" } {
     utl::error FLW 996 "No pin $name in the database."
   }
@@ -463,9 +404,9 @@ foreach net $over_nets {
 detailed_placement
 check_placement
 global_connect
-utl::info FLW 977 "[unroute_changed $before] nets routed again after the second repair."
+utl::info FLW 977 "[eco_unroute [eco_changed_nets $before]] nets routed again after the second repair."
 global_route -end_incremental
-route_and_repair_antennas
+eco_route_and_repair_antennas
 
 # Hold in every mode and corner, on the new wires
 source $here/hold_eco.tcl

@@ -122,7 +122,7 @@ $(FLOW_STAMPS)/place.checked: $(FLOW_STAMPS)/place.done $(FLOW_DIR)/check_placed
 
 FLOW_CTS_HOOKS   = $(addprefix $(FLOW_DIR)/,clock_trees.tcl cts_repair.tcl)
 FLOW_GRT_HOOKS   = $(addprefix $(FLOW_DIR)/,fastroute.tcl grt_prepare.tcl antennas.tcl)
-FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,hold_eco.tcl hold_paths.tcl)
+FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,hold_eco.tcl hold_paths.tcl eco_common.tcl)
 FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_tiles.py)
 FLOW_REPORTS     = $(FLOW_BUILD)/reports/ihp-sg13g2/lorca_llr/$(FLOW_VARIANT)
 
@@ -134,7 +134,8 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.checked flow-force
 	$(call flow_digest,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(FLOW_GRT_HOOKS))
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.done flow-force
-	$(call flow_digest,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG) $(FLOW_ROUTE_HOOKS))
+	$(call flow_digest,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG) $(FLOW_ROUTE_HOOKS) \
+	  $(FLOW_SDC_PARTS))
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.checked flow-force
 	$(call flow_digest,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG))
@@ -232,7 +233,8 @@ FLOW_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 $(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.checked flow-force
 	$(call flow_digest,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
-	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_DIR)/eco.tcl $(FLOW_ROUTE_HOOKS) $(FLOW_DIR)/fastroute.tcl)
+	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_DIR)/eco.tcl $(FLOW_ROUTE_HOOKS) $(FLOW_DIR)/fastroute.tcl \
+	  $(FLOW_SDC_PARTS))
 
 $(FLOW_ECO_STAMPS)/eco_gds.sha: $(FLOW_ECO_STAMPS)/eco_final.done flow-force
 	$(call flow_digest,eco_gds,$(FLOW_ECO_RESULTS)/6_final.def $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) \
@@ -269,7 +271,7 @@ $(FLOW_ECO_STAMPS)/gds.done: $(FLOW_ECO_STAMPS)/eco_gds.sha $(FLOW_ECO_STAMPS)/e
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan gpl place check-floorplan cts grt route final base-gds eco eco-final gds layout-image
+.PHONY: synth floorplan gpl place check-floorplan cts grt route final base-gds eco eco-final gds layout-image timer-correlation
 
 synth: $(FLOW_STAMPS)/synth.done
 
@@ -300,6 +302,21 @@ gds: $(FLOW_ECO_STAMPS)/gds.done
 layout-image: $(FLOW_ECO_STAMPS)/gds.done $(FLOW_DIR)/render_layout.py
 	python3 $(FLOW_DIR)/render_layout.py $(FLOW_ECO_RESULTS)/6_final.gds \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(FLOW_ROOT)/doc/layout.png
+
+# The flow's timer on the chip's final database, with both corners in one
+# session and with one corner a session, on sign-off's parasitics and on
+# the nominal SPEF (flow/timer_correlation.tcl); the lines FLW-0965 are
+# compared with sign-off's figures in the run record
+TIMER_ODB  ?= $(FLOW_ECO_RESULTS)/6_final.odb
+TIMER_SPEF ?= $(FLOW_ECO_RESULTS)/6_final.spef
+TIMER_MODE ?= func
+timer-correlation:
+	@for setting in "slow fast:signoff" "slow:signoff" "fast:signoff" "slow fast:nominal"; do \
+	  $(FLOW_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/timer_correlation.tcl \
+	    RUN_LOG_NAME_STEM=timer_correlation CORNERS="$${setting%%:*}" \
+	    LORCA_TIMER_ODB=$(TIMER_ODB) LORCA_TIMER_SPEF=$(TIMER_SPEF) \
+	    LORCA_TIMER_MODE=$(TIMER_MODE) LORCA_TIMER_RC=$${setting##*:} | grep "FLW-096" || exit 1; \
+	done
 
 check-floorplan: $(FLOW_STAMPS)/gpl.checked
 	CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(FLOW_CONFIG) \

@@ -9,6 +9,8 @@
 # misses hold gets delay cells in front of the pin on its shortest path
 # that is nearest to it and still has the setup room at the slow corner.
 
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+
 set block [ord::get_db_block]
 set margin $::env(LORCA_HOLD_MARGIN)
 set ::hold_paths_script [file join [file dirname [file normalize [info script]]] hold_paths.tcl]
@@ -121,10 +123,7 @@ dict for {endpoint count} $needs {
 # ECO
 # ----------------------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
+set before [eco_snapshot]
 
 global_route -start_incremental
 
@@ -135,19 +134,7 @@ set touched {}
 set added 0
 set serial 0
 dict for {name count} $inserts {
-  # Found in the database, since a timer pattern reads the brackets of a
-  # name such as g_publish_sync[6] as a character class
-  set slash [string last / $name]
-  set inst_name [string range $name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if { $inst == "NULL" } {
-    # The database keeps flat names with escaped brackets
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if { $inst == "NULL" } {
-    utl::error FLW 994 "No instance for the pin $name."
-  }
-  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  set iterm [eco_find_iterm $name]
   if { $iterm == "NULL" } {
     utl::error FLW 996 "No pin $name in the database."
   }
@@ -182,33 +169,9 @@ detailed_placement
 global_connect
 
 # Every net of a moved cell loses its wires, so that it is routed again
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-      lappend touched [$iterm getNet]
-    }
-  }
-}
-set rerouted 0
-foreach net [lsort -unique $touched] {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
+set rerouted [eco_unroute [eco_changed_nets $before $touched]]
 utl::info FLW 993 "$rerouted nets routed again."
 
 global_route -end_incremental
-detailed_route {*}$::all_args
-
 # The new wires can break antenna rules again
-set rounds 0
-while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
-  detailed_route {*}$::all_args
-  incr rounds
-}
+eco_route_and_repair_antennas

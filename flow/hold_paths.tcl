@@ -14,17 +14,13 @@ read_db $::env(HOLD_ODB)
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$::env(HOLD_MODE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
+# Extracted as sign-off extracts it, with the corner's capacitance scale.
 # The extraction reaches the timer only through a SPEF file: without the
 # round trip every wire had no capacitance here (seen on run final2, where
 # the gating hold at u_cg_clkrst_link_g3 read +0.36 ns in this session and
 # -0.14 ns with the parasitics read back)
-set spef $::env(HOLD_OUT).spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+source [file join [file dirname [file normalize [info script]]] eco_common.tcl]
+lorca_signoff_parasitics $::env(HOLD_OUT) [list $::env(HOLD_CORNER)]
 set_propagated_clock [all_clocks]
 
 set out [open $::env(HOLD_OUT) w]

@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------------
+# eco_common.tcl    Procedures shared by the repairs on routed databases
+# ----------------------------------------------------------------------------
+
+# Sourced by hold_eco.tcl (route stage and ECO stage), eco.tcl,
+# hold_paths.tcl and timer_correlation.tcl. Every name is global, since
+# the flow sources hook scripts inside a procedure.
+
+# ----------------------------------------------------------------------------
+# Pins and wires
+# ----------------------------------------------------------------------------
+
+# A pin of the flat database by its timer name. Found in the database, since
+# a timer pattern reads the brackets of a name such as g_publish_sync[6] as
+# a character class; the database keeps some flat names with escaped
+# brackets. Returns NULL where no such pin exists.
+proc ::eco_find_iterm { name } {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    return NULL
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# Every instance's place and master, to find later what changed
+proc ::eco_snapshot { } {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $before
+}
+
+# The signal nets of every instance that is new, moved or resized since the
+# snapshot, with the nets given
+proc ::eco_changed_nets { before { nets {} } } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] &&
+         [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# The wires of each net are removed, so that the incremental routing routes
+# it again; returns the number of nets
+proc ::eco_unroute { nets } {
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength $nets]
+}
+
+# Detailed routing with the settings in ::all_args (the route stage's, or
+# eco.tcl's), then antenna repair and routing again while check_antennas
+# finds violations, at most MAX_REPAIR_ANTENNAS_ITER_DRT times
+proc ::eco_route_and_repair_antennas { } {
+  detailed_route {*}$::all_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics as sign-off reads them
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts once with the kit's OpenRCX rules and the via
+# resistances of LORCA_CUT_RESISTANCE, and reads the result at each corner
+# with the capacitance unit scaled by LORCA_CAP_SCALE (its 'corners,
+# parasitics' rule: slow with maximum RC, fast with minimum, about 11% from
+# nominal). The flow reads the same, so that its slack is sign-off's.
+# Each corner's copy ($stem.CORNER.spef) is read with -corner where the
+# session has several, and kept only when asked.
+proc ::lorca_signoff_parasitics { stem corners { keep 0 } } {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::env(LORCA_CUT_RESISTANCE) {
+    set cut [$tech findLayer $layer]
+    if { $cut == "NULL" } {
+      utl::error FLW 960 "No cut layer $layer for its resistance."
+    }
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stem.spef
+  set file [open $stem.spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    if { ![dict exists $::env(LORCA_CAP_SCALE) $corner] } {
+      utl::error FLW 961 "No capacitance scale for the corner $corner."
+    }
+    set scaled [regsub -line {^\*C_UNIT\s+1\s+PF\s*$} $text \
+      "*C_UNIT [dict get $::env(LORCA_CAP_SCALE) $corner] PF"]
+    if { $scaled == $text && [dict get $::env(LORCA_CAP_SCALE) $corner] != 1 } {
+      utl::error FLW 962 "The SPEF from extraction has no '*C_UNIT 1 PF' line to scale."
+    }
+    set file [open $stem.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    if { [llength $corners] > 1 } {
+      read_spef -corner $corner $stem.$corner.spef
+    } else {
+      read_spef $stem.$corner.spef
+    }
+    if { !$keep } {
+      file delete $stem.$corner.spef
+    }
+  }
+  file delete $stem.spef
+}
