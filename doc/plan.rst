@@ -95,11 +95,15 @@ side, the link on the east side and the rest on the south side. Each side
 carries one pad of each supply, and the south side a second VDD and VSS.
 West, north and east then hold 22 pads and south 20.
 
-The die size follows from the ring. A side holds 22 pads of 80 um and two
-corners of 180 um, 2120 um, plus 70 um of bond pad and 70 um of seal-ring
-offset at each end, so the die is 2400 um square (5.76 mm2). The pad ring
-is 180 um deep, which leaves 1760 um inside it, and the core box is about
-1700 um square after the core ring.
+The die size follows from the ring as built. A side holds 22 pads of
+80 um (1760 um), a filler of at least 1 um on each side of its four
+supply pads (8 um) and two corners of 180 um, 2128 um in all. The bond
+pads (70 um) and the seal-ring offset (70 um) add 140 um at each end,
+which gives 2408 um, and the die is set at 2410 um square (5.81 mm2,
+5,808,100 um2). The 2 um left on each side are spread between the pads.
+The pad ring is 180 um deep, so its inner edge lies 320 um from the die
+edge. The core box is 1708.8 x 1708.6 um, 30 um inside the pads, which
+leaves room for the 26 um core ring.
 
 5. Floorplan
 ============
@@ -113,8 +117,9 @@ Region        Contents
 West          Port buffers 0 to 2 stacked along the west core edge, capture
               and XOFF flops at their pads, write logic in the channel at
               each buffer's pin edge
-North         Port buffers 3 to 5 in a row along the north core edge, pin
-              edge south (MX)
+North         Port buffers 3 to 5 in a row along the north core edge,
+              placed R0, so the pin edge (the macro's bottom edge) faces
+              south
 Centre        Block framer between the port bands and the replay buffer
 East          Replay SRAMs as two pairs facing each other across a logic
               channel, retransmission controller beside them, link output

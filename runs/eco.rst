@@ -235,3 +235,52 @@ forwarded clock flop under ``[[timing.offset]]``. The mutants check meets
 its bars with eight survivors noted (listed in the README). The DRC
 check leaves out 988 markers inside the pad cells, where a bond pad meets
 its I/O cell, as it says.
+
+7. Timer correlation on eco5
+============================
+
+The ECO session of run eco5 read setup -0.252 ns before its second repair,
+while sign-off read +0.096 ns on the final database. ``make
+timer-correlation`` (``flow/timer_correlation.tcl``, commit c523adb) times
+eco5's final database in func four ways in the flow's own OpenROAD
+sessions. Its lines (slack in ns, worst path over all groups):
+
+=========================  ===========  ===========  ===========  ===========
+Session                    Slow setup   Slow hold    Fast setup   Fast hold
+=========================  ===========  ===========  ===========  ===========
+slow and fast, nominal RC  -3.0128      +0.2744      +1.0156      -2.5812
+slow and fast, sign-off    -3.2642      +0.2941      +0.9202      -2.7185
+slow alone, sign-off RC    +0.0956      +0.2941      \-           \-
+fast alone, sign-off RC    \-           \-           +3.0421      +0.0858
+sign-off, run full3        +0.095648    +0.294133    +3.042096    +0.085801
+=========================  ===========  ===========  ===========  ===========
+
+With one corner a session and sign-off's parasitics the flow's timer
+equals sign-off to 0.1 ps at both corners, on the same endpoints
+(``u_port0.u_sram.u_macro/B_DOUT[7]`` to its read flop for slow setup,
+``u_port5`` read address for fast hold). Two causes made the difference:
+
+- With both corners in one session, the forwarded clock ``clk_link_fwd``
+  takes latency from the other corner, so the link_data outputs read
+  -3.26 ns at the slow corner and -2.72 ns of hold at the fast one
+  ('signoff help closing' names this trap). The ECO session had both
+  corners loaded and read the flow's written SDC, which gave -0.252 ns.
+- The flow's SPEF was read at nominal capacitance at both corners.
+  Sign-off extracts once with the kit's OpenRCX rules and its own via
+  resistances, and scales capacitance by 1.12 at the slow corner and 0.88
+  at the fast one through the SPEF's capacitance unit.
+
+The fix, in commit c523adb: ``lorca_signoff_parasitics`` in
+``flow/eco_common.tcl`` extracts and scales as sign-off does (via
+resistances ``LORCA_CUT_RESISTANCE`` and scales ``LORCA_CAP_SCALE`` in
+``flow/config.mk``). The ECO session loads the slow corner only and
+reads the func constraints directly, and the hold repair's sessions
+(``hold_paths.tcl``, one corner each) read the same parasitics. A smoke
+run of the changed ECO's first lines on eco5 printed ``Before the ECO:
+setup 0.096 ns, hold 0.294 ns``, and the hold repair's fast shift session
+found ``u_port5`` B_ADDR[2] at 0.085812 ns, sign-off's fast shift hold.
+
+Not changed: the clock tree stage's repair (``cts_repair.tcl``) still runs
+with both corners in one session on estimated wires, so it can see the
+same mixed latency on the link outputs. Its result is judged again by the
+route stage's hold repair and the ECO, which now read sign-off's numbers.
