@@ -218,6 +218,13 @@ The CRC-3 is CRC-3/GSM (polynomial x^3 + x + 1, initial value 0, no
 reflection, final XOR 0b111) over the 13 bits 15:3, most significant bit
 first. A word whose CRC fails is dropped and counts in ACK_ERRORS.
 
+The CRC-3 is a known limitation of the ack format. It detects every
+single-bit error and every burst of up to three bits, but a random
+multi-bit error passes it about once in eight. Such a word is taken as a
+valid ack or nack, and a corrupted ack can release a block that the
+receiver never got. The format stays as specified, so the ack path must
+keep its bit error rate low enough for the system's loss budget.
+
 4.2 Retransmission
 ------------------
 

@@ -264,7 +264,9 @@ equals sign-off to 0.1 ps at both corners, on the same endpoints
   takes latency from the other corner, so the link_data outputs read
   -3.26 ns at the slow corner and -2.72 ns of hold at the fast one
   ('signoff help closing' names this trap). The ECO session had both
-  corners loaded and read the flow's written SDC, which gave -0.252 ns.
+  corners loaded and read the flow's written SDC (``6_final.sdc``). Its
+  -0.252 ns was read on the database between the two repairs, which was
+  not kept, so that figure itself could not be timed again.
 - The flow's SPEF was read at nominal capacitance at both corners.
   Sign-off extracts once with the kit's OpenRCX rules and its own via
   resistances, and scales capacitance by 1.12 at the slow corner and 0.88
