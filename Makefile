@@ -12,6 +12,8 @@ include flow/flow.mk
 include tests/cases/clock_reset/clock_reset.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/pinout.mk
+include scripts/results.mk
 
 .PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff
 
