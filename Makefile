@@ -14,6 +14,7 @@ include tests/cases/clock_reset/clock_reset.mk
 include scripts/checks.mk
 include scripts/pinout.mk
 include scripts/results.mk
+include scripts/exceptions.mk
 
 .PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff
 
