@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/lorca_llr.toml
 SIGNOFF_OUT    := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 include tests/cases/clock_reset/clock_reset.mk
 -include model/murphi/model.mk
 include scripts/checks.mk
@@ -26,7 +27,8 @@ help:
 	@echo "make synth|floorplan|gpl|place   physical flow stages"
 	@echo "make check-floorplan   floorplan and scan targets on the placed database"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      the whole flow and sign-off (hours)"
+	@echo "make signoff      the whole flow, checks, sign-off and views (hours)"
+	@echo "make views        hand-off views of the final database"
 
 # ----------------------------------------------------------------------------
 # Tests
@@ -62,8 +64,13 @@ signoff-early: gpl
 ci: signoff-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
-# then every sign-off check; both run, and either fails the target
+# every sign-off check and the hand-off views; all run, and any fails the
+# target
 signoff: gds
 	@status=0; $(MAKE) checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
+
+# The hand-off views of the chip's final database (flow/views.mk)
+views: $(FLOW_ECO_STAMPS)/gds.done
