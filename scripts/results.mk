@@ -7,7 +7,7 @@ RESULTS_BUILD ?= build/results
 RESULTS_ORFS  := $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk)
 RESULTS_SETTING = $(shell $(RESULTS_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
 
-.PHONY: timing-summary
+.PHONY: timing-summary chain-crossings
 
 # Setup and hold of every mode at every corner, one session each, three at
 # a time
@@ -34,4 +34,24 @@ timing-summary:
 	    grep -v '^\[\|^$$' $$log | tail -n 3; \
 	    tail -n 1 $$log | grep -q '^TIMING SUMMARY PASS$$' || status=1; \
 	  done; \
+	done; exit $$status
+
+# Scan chain crossings between shift groups and clock trees, with their
+# shift slack at every corner
+RESULTS_CHAINS ?= $(dir $(RESULTS_DB))scan_chains.txt
+chain-crossings:
+	@mkdir -p $(RESULTS_BUILD)/chains
+	@export LORCA_CUT_RESISTANCE="$(call RESULTS_SETTING,LORCA_CUT_RESISTANCE)" \
+	  LORCA_CAP_SCALE="$(call RESULTS_SETTING,LORCA_CAP_SCALE)" \
+	  RCX_RULES="$(call RESULTS_SETTING,RCX_RULES)"; \
+	status=0; \
+	for corner in slow typ fast; do \
+	  setting=$$(echo $$corner | tr a-z A-Z)_LIB_FILES; \
+	  log=$(RESULTS_BUILD)/chains/$$corner.log; \
+	  SUMMARY_DB=$(RESULTS_DB) SUMMARY_CHAINS=$(RESULTS_CHAINS) SUMMARY_CORNER=$$corner \
+	    SUMMARY_LIBS="$$($(RESULTS_ORFS) print-$$setting | sed 's/^[A-Z_]*: //')" \
+	    SUMMARY_OUT=$(abspath $(RESULTS_BUILD))/chains/$$corner.tsv \
+	    timeout 1800 openroad -exit -no_init -no_splash -threads 2 scripts/chain_crossings.tcl > $$log 2>&1; \
+	  grep -v '^\[\|^$$' $$log | tail -n 2; \
+	  tail -n 1 $$log | grep -q '^CHAIN CROSSINGS PASS$$' || status=1; \
 	done; exit $$status
