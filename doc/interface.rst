@@ -448,16 +448,31 @@ cycles. With the 50 MHz test clock a whole chain shifts one bit every
 edge.
 
 The tester budgets in shift and capture are given below, against the
-rising edge of the 20 ns test clock at the clk_core pin. The functional
-port budgets do not apply in test mode.
+rising edge of the 20 ns test clock at the clk_core pin. The test clock is
+high for the first 10 ns of each period. The functional port budgets do
+not apply in test mode.
 
 ===========================  ==========================================
 Pins                         Budget
 ===========================  ==========================================
 Every data input             Settles 4 to 6 ns after the test clock edge
+scan_en                      Changes 11 to 12 ns after the test clock edge
+test_mode                    Set at least 20 ns before the first test
+                             clock edge and held to the end of the test
+rst_n                        Held high in shift, changed in capture
+                             only while the test clock is stopped
 clk_fe, spi_sck              Held, changing 5 ns after the edge
 Every output                 Strobed at the next test clock edge
 ===========================  ==========================================
+
+scan_en changes only after the last edge of a shift cycle (edge 4k + 3)
+and after the capture edge, so the next test clock edge captures or shifts
+group 0. It changes after the falling edge because the flops that drive
+spi_miso and the forwarded link clock sample on that edge, and it is then
+stable at the pin for at least 8 ns before the next edge. Within that time
+it must be settled, with the pin's setup, at every scan-enable pin (the SCE
+pins of the scan flops, the enable pins of the group clock gates and the
+shift phase counter) before the next edge reaches that pin.
 
 10. RTL freeze
 ==============

@@ -39,6 +39,13 @@ proc require_env { title names } {
   }
 }
 
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -59,6 +66,7 @@ proc load_corner { title corner } {
     give_up $title "unknown corner $corner"
   }
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set ::check_corner $corner
   lassign [dict get $::corner_views $corner] cells pads srams
   set files [list $kit/sg13g2_stdcell/lib/$cells.lib $kit/sg13g2_io/lib/$pads.lib]
   foreach name $::sram_names {
@@ -109,34 +117,41 @@ proc routed_nets { } {
   return $count
 }
 
-# A given SPEF wins. A routed database is extracted with the flow's rules
-# (typical RC at every corner) into build/checks/parasitics, where later
-# sessions on the same database find it, and anything earlier is estimated
-# from placement with the platform's wire RC.
+# A given SPEF is read as it stands. A routed database is extracted as
+# sign-off extracts it (lorca_signoff_parasitics in the flow's
+# eco_common.tcl) and read with the capacitance scale of the session's
+# corner. Each session extracts afresh, so no copy can outlive a change of
+# the database, the rules or the scales. Anything earlier is estimated from
+# placement with the platform's wire RC, at no corner scale.
 proc load_parasitics { title } {
   if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) != "" } {
     if { ![file readable $::env(CHECK_SPEF)] } {
       give_up $title "cannot read $::env(CHECK_SPEF)"
     }
     read_spef $::env(CHECK_SPEF)
-    return "SPEF [file tail $::env(CHECK_SPEF)]"
+    return "SPEF [file tail $::env(CHECK_SPEF)] as given"
   }
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   if { [routed_nets] > 0 } {
-    set database [file normalize $::env(CHECK_DB)]
-    set spef $::check_root/build/checks/parasitics/[string map {/ _} [string trimleft [file rootname $database] /]].spef
-    if { [file exists $spef] && [file mtime $spef] > [file mtime $database] } {
-      read_spef $spef
-      return "extracted earlier, typical RC"
+    require_env $title {LORCA_CUT_RESISTANCE LORCA_CAP_SCALE RCX_RULES}
+    if { ![file readable $::env(RCX_RULES)] } {
+      give_up $title "cannot read $::env(RCX_RULES)"
     }
-    file mkdir [file dirname $spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    return "extracted, typical RC"
+    if { ![dict exists $::env(LORCA_CAP_SCALE) $::check_corner] } {
+      give_up $title "LORCA_CAP_SCALE has no scale for $::check_corner"
+    }
+    set directory $::check_root/build/checks/parasitics
+    if { [info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) != "" } {
+      set directory [file normalize $::env(CHECK_PARASITICS)]
+    }
+    file mkdir $directory
+    set stem $directory/[file rootname [file tail $::env(CHECK_DB)]]_[pid]
+    source $::check_root/flow/eco_common.tcl
+    if { [catch { lorca_signoff_parasitics $stem [list $::check_corner] } message] } {
+      give_up $title "sign-off extraction: $message"
+    }
+    return "sign-off extraction, capacitance x[dict get $::env(LORCA_CAP_SCALE) $::check_corner]"
   }
-  source $platform/setRC.tcl
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   return "estimated from placement"
 }

@@ -5,6 +5,8 @@
 # Usage: CHECK_DB=db.odb CHECK_CORNER=slow|typ|fast [CHECK_SPEF=file]
 #        [CHECK_FE_LIMIT=ns] [CHECK_XOFF_LIMIT=ns]
 #        openroad -exit check_fe_insertion.tcl
+# A routed database also needs LORCA_CUT_RESISTANCE, LORCA_CAP_SCALE and
+# RCX_RULES, which checks.mk takes from the flow's settings.
 
 source [file join [file dirname [info script]] check_common.tcl]
 
@@ -37,7 +39,8 @@ set clock [get_clocks -quiet clk_fe]
 if { $clock == "" } {
   give_up $title "no clock clk_fe in func mode"
 }
-set edges [lsort -real [$clock waveform]]
+# The waveform comes in seconds, the arrivals in ns
+set edges [lsort -real [lmap edge [$clock waveform] {expr {$edge * 1.0e9}}]]
 
 # Every flop of the kit samples on a rising CLK pin. Behind an inverter that
 # edge starts on the falling pad edge, so the source edge before the arrival

@@ -2,8 +2,10 @@
 # check_shift_groups.tcl    Shift group sizes and edge separation
 # ----------------------------------------------------------------------------
 
-# Usage: CHECK_DB=db.odb CHECK_CORNER=slow|fast [CHECK_SPEF=file]
+# Usage: CHECK_DB=db.odb CHECK_CORNER=slow|typ|fast [CHECK_SPEF=file]
 #        [CHECK_SEPARATION_LIMIT=ns] openroad -exit check_shift_groups.tcl
+# A routed database also needs LORCA_CUT_RESISTANCE, LORCA_CAP_SCALE and
+# RCX_RULES, which checks.mk takes from the flow's settings.
 
 source [file join [file dirname [info script]] check_common.tcl]
 

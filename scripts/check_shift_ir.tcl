@@ -6,28 +6,24 @@
 #        [CHECK_SCOPE=scan_shift_tb/dut] [CHECK_MODE=shift] [CHECK_CORNER=typ]
 #        [CHECK_SPEF=file] [CHECK_IR_LIMIT_MV=24] [CHECK_LOAD_FACTOR=1.25]
 #        openroad -exit check_shift_ir.tcl
+# A routed database also needs LORCA_CUT_RESISTANCE, LORCA_CAP_SCALE and
+# RCX_RULES, which checks.mk takes from the flow's settings.
 
 source [file join [file dirname [info script]] check_common.tcl]
 
 set title "SHIFT IR"
 require_env $title {CHECK_DB CHECK_ACTIVITY CHECK_OUT PDK_ROOT FLOW_HOME}
 
-proc setting { name default } {
-  if { [info exists ::env($name)] && $::env($name) != "" } {
-    return $::env($name)
-  }
-  return $default
-}
 set scope       [setting CHECK_SCOPE scan_shift_tb/dut]
 set mode        [setting CHECK_MODE shift]
 set corner      [setting CHECK_CORNER typ]
 set limit_mv    [setting CHECK_IR_LIMIT_MV 24.0]
 set load_factor [setting CHECK_LOAD_FACTOR 1.25]
-set supply      [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
 set min_annotated_pct 95.0
 
 file mkdir $::env(CHECK_OUT)
 load_corner $title $corner
+set supply [dict get {slow 1.08 typ 1.20 fast 1.32} $corner]
 load_database $title $::env(CHECK_DB)
 set parasitics [load_parasitics $title]
 load_mode $title $mode
@@ -156,6 +152,11 @@ foreach {net_name master_name voltage} [list VDD sg13g2_IOPadVdd $supply VSS sg1
 # Drop per rail
 # ----------------------------------------------------------------------------
 
+# The session holds one corner, which the solver takes for its power. The
+# corner enters through the power from its Liberty, the net capacitance at
+# its scale and its supply voltage. The grid's resistance is the same at
+# every corner, with the via resistances that the extraction has set.
+#
 # The static solve is linear in the sink currents, so the drop at 1.25 times
 # the load is 1.25 times the drop at the simulated load
 puts [format "Load       %.2f times the simulated activity, applied to the solved drop" $load_factor]

@@ -8,7 +8,15 @@ CHECKS_CHAINS   ?= $(dir $(CHECKS_DB))scan_chains.txt
 CHECKS_NAME     := $(basename $(notdir $(CHECKS_DB)))
 CHECKS_VCD      := $(abspath $(CHECKS_BUILD))/scan_shift/$(CHECKS_NAME)/shift.vcd
 CHECKS_MAKE     := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECKS_OPENROAD := timeout 1800 openroad -exit -no_init -no_splash -threads 4
+CHECKS_THREADS  ?= 4
+
+# Routed databases are extracted as sign-off extracts them, with the via
+# resistances and capacitance scales of the flow's settings
+CHECKS_CUT_RESISTANCE := $(shell sed -n 's/^export LORCA_CUT_RESISTANCE *= *//p' flow/config.mk)
+CHECKS_CAP_SCALE      := $(shell sed -n 's/^export LORCA_CAP_SCALE *= *//p' flow/config.mk)
+CHECKS_OPENROAD := LORCA_CUT_RESISTANCE='$(CHECKS_CUT_RESISTANCE)' LORCA_CAP_SCALE='$(CHECKS_CAP_SCALE)' \
+  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules CHECK_PARASITICS=$(CHECKS_BUILD)/parasitics \
+  timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
 # Tool messages stay in the logs, verdict lines are shown. A run counts as
 # passed only when its log ends in its own pass line, whatever the exit
@@ -17,13 +25,14 @@ CHECKS_SHOW := grep -v '^\[\|^$$'
 CHECKS_PASSED = tail -n 1 $$log | grep -q '^$(1) PASS$$'
 
 .PHONY: checks checks-cases check-scan-shift check-reset-x check-fe-insertion \
-        check-shift-groups check-clock-slew check-shift-ir \
-        check-top-layer
+        check-shift-groups check-clock-slew check-shift-ir check-scan-en \
+        check-top-layer check-exceptions
 
 # Every check runs, and the failures are listed at the end
 checks:
 	@failed=""; \
-	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir top-layer; do \
+	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir scan-en top-layer \
+	  pinout exceptions; do \
 	  start=$$(date +%s); \
 	  echo "== check-$$check on $(CHECKS_DB)"; \
 	  $(CHECKS_MAKE) check-$$check || failed="$$failed check-$$check"; \
@@ -33,7 +42,7 @@ checks:
 	echo "Checks passed"
 
 checks-cases:
-	sh tests/cases/checks/run.sh $(CHECKS_DB)
+	CHECKS_BUILD=$(CHECKS_BUILD) CHECKS_THREADS=$(CHECKS_THREADS) sh tests/cases/checks/run.sh $(CHECKS_DB)
 
 # ----------------------------------------------------------------------------
 # Simulations
@@ -62,7 +71,7 @@ check-fe-insertion:
 
 check-shift-groups:
 	@mkdir -p $(CHECKS_BUILD)/shift_groups; status=0; \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  log=$(CHECKS_BUILD)/shift_groups/$(CHECKS_NAME)_$$corner.log; \
 	  CHECK_DB=$(CHECKS_DB) CHECK_CORNER=$$corner \
 	    $(CHECKS_OPENROAD) scripts/check_shift_groups.tcl > $$log 2>&1; \
@@ -91,15 +100,32 @@ check-clock-slew:
 # The activity is the shift simulation's dump on the same database. A shift
 # verdict of its own does not stop the IR check, a missing dump does.
 check-shift-ir:
-	@mkdir -p $(CHECKS_BUILD)/shift_ir; \
+	@mkdir -p $(CHECKS_BUILD)/shift_ir; status=0; \
 	if [ ! -s $(CHECKS_VCD) ] || [ $(CHECKS_VCD) -ot $(CHECKS_DB) ]; then \
 	  $(CHECKS_MAKE) check-scan-shift > $(CHECKS_BUILD)/shift_ir/$(CHECKS_NAME)_shift.log 2>&1; \
 	fi; \
-	log=$(CHECKS_BUILD)/shift_ir/$(CHECKS_NAME).log; \
-	CHECK_DB=$(CHECKS_DB) CHECK_ACTIVITY=$(CHECKS_VCD) CHECK_OUT=$(CHECKS_BUILD)/shift_ir/$(CHECKS_NAME) \
-	  $(CHECKS_OPENROAD) scripts/check_shift_ir.tcl > $$log 2>&1; \
-	$(CHECKS_SHOW) $$log; \
-	$(call CHECKS_PASSED,SHIFT IR)
+	for corner in slow typ fast; do \
+	  log=$(CHECKS_BUILD)/shift_ir/$(CHECKS_NAME)_$$corner.log; \
+	  CHECK_DB=$(CHECKS_DB) CHECK_CORNER=$$corner CHECK_ACTIVITY=$(CHECKS_VCD) \
+	    CHECK_OUT=$(CHECKS_BUILD)/shift_ir/$(CHECKS_NAME)_$$corner \
+	    $(CHECKS_OPENROAD) scripts/check_shift_ir.tcl > $$log 2>&1; \
+	  $(CHECKS_SHOW) $$log; \
+	  $(call CHECKS_PASSED,SHIFT IR) || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Test signals
+# ----------------------------------------------------------------------------
+
+check-scan-en:
+	@mkdir -p $(CHECKS_BUILD)/scan_en; status=0; \
+	for corner in slow typ fast; do \
+	  log=$(CHECKS_BUILD)/scan_en/$(CHECKS_NAME)_$$corner.log; \
+	  CHECK_DB=$(CHECKS_DB) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_BUILD)/scan_en/$(CHECKS_NAME)_$$corner \
+	    $(CHECKS_OPENROAD) scripts/check_scan_en.tcl > $$log 2>&1; \
+	  $(CHECKS_SHOW) $$log; \
+	  $(call CHECKS_PASSED,SCAN EN) || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Signal layers
@@ -113,3 +139,12 @@ check-top-layer:
 	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/check_top_layer.tcl > $$log 2>&1; \
 	$(CHECKS_SHOW) $$log; \
 	$(call CHECKS_PASSED,TOP LAYER)
+
+# ----------------------------------------------------------------------------
+# Timing exceptions
+# ----------------------------------------------------------------------------
+
+# Endpoints that each exception covers, none inside one clock, and the scan
+# data checks timed in shift only (scripts/exceptions.mk)
+check-exceptions:
+	@$(CHECKS_MAKE) exception-table EXCEPTIONS_DB=$(CHECKS_DB)
