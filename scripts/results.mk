@@ -7,7 +7,7 @@ RESULTS_BUILD ?= build/results
 RESULTS_ORFS  := $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk)
 RESULTS_SETTING = $(shell $(RESULTS_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
 
-.PHONY: timing-summary chain-crossings
+.PHONY: timing-summary chain-crossings results
 
 # Setup and hold of every mode at every corner, one session each, three at
 # a time
@@ -55,3 +55,11 @@ chain-crossings:
 	  grep -v '^\[\|^$$' $$log | tail -n 2; \
 	  tail -n 1 $$log | grep -q '^CHAIN CROSSINGS PASS$$' || status=1; \
 	done; exit $$status
+
+# doc/results.rst from a run: RESULTS_RUN names it, RESULTS_SIGNOFF holds its
+# sign-off report and CHECKS_BUILD its own checks' logs
+RESULTS_RUN     ?= $(error RESULTS_RUN names the run)
+RESULTS_SIGNOFF ?= build/signoff/lorca_llr
+results: timing-summary chain-crossings
+	python3 scripts/results.py $(RESULTS_RUN) $$(git rev-parse --short HEAD) $(RESULTS_SIGNOFF) \
+	  $(or $(CHECKS_BUILD),build/checks) $(RESULTS_BUILD) doc/results.rst

@@ -69,5 +69,29 @@ foreach {check kind} {max setup min hold} {
   puts $out [join $line \t]
   puts "[join $line { }]"
 }
+
+# ----------------------------------------------------------------------------
+# Link data window
+# ----------------------------------------------------------------------------
+
+# link_data and link_frame against the forwarded clock, in func only
+if { $mode == "func" } {
+  set link_ports [get_ports {link_data[*] link_frame}]
+  foreach {check kind} {max link_setup min link_hold} {
+    set paths [find_timing_paths -path_delay $check -to $link_ports -sort_by_slack \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if { [llength $paths] != 17 } {
+      puts "TIMING SUMMARY FAIL: [llength $paths] of 17 link outputs timed for $kind"
+      exit 1
+    }
+    set worst [lindex $paths 0]
+    set line [list $mode $corner $kind [format %.4f [get_property $worst slack]] 0.0000 0 \
+      [llength $paths] [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]] \
+      [clock_name [get_property $worst startpoint_clock]] [clock_name [get_property $worst endpoint_clock]]]
+    puts $out [join $line \t]
+    puts "[join $line { }]"
+  }
+}
 close $out
 puts "TIMING SUMMARY PASS"
