@@ -10,32 +10,46 @@ Lorca-LLR integration notes
 Lorca-LLR is delivered as a complete die with its pad ring, seal ring and
 fill. These notes give what the board, the readout chips, the DAQ side and
 the tester must provide. The pin behaviour is specified in the interface
-specification.
+specification, the pads are listed in the pinout and the measured figures
+are in the results.
 
 1. Hand-off views
 =================
 
-``make`` builds every view from the repository. The views and the targets
-that write them are given below.
+``make views`` builds every hand-off view from the chip's final database
+into build/views/, and reads each one back with a tool that consumes it.
+A view that cannot be read back fails the target, and ``make signoff``
+builds the views after the sign-off run. The views are given below.
 
-=====================  ===========================  ==========================================
-View                   Target                       File under build/flow/results/.../base/
-=====================  ===========================  ==========================================
-Netlist                make synth, make final       1_2_yosys.v, 6_final.v
-Database               make final                   6_final.odb
-GDS with fill          make gds                     6_final.gds
-Constraints            (committed)                  constraints/ by mode
-Parasitics             signoff run                  build/signoff/lorca_llr/parasitics/
-=====================  ===========================  ==========================================
+=====================================  ==========================  =============================================
+View                                   File                        Read back by
+=====================================  ==========================  =============================================
+GDS with seal ring and fill            lorca_llr.gds               KLayout: top cell, seal ring, 86 bond pads
+LEF abstract                           lorca_llr.lef               OpenROAD: outline, 86 bond pads on TopMetal2
+Liberty model, func, each corner       lorca_llr_CORNER.lib        OpenSTA
+Netlist, without and with supplies     lorca_llr.v, lorca_llr.pg.v OpenROAD: linked, every supply pin connected
+SPEF at sign-off's RC, each corner     lorca_llr.CORNER.spef       OpenSTA: no net left unannotated
+SDC of func, shift and capture         lorca_llr_MODE.sdc          OpenSTA on the netlist, check_setup clean
+Pinout                                 doc/pinout.rst (committed)  ``make check-pinout`` against the database
+=====================================  ==========================  =============================================
+
+The corners are slow (1.08 V, 125 C), typ (1.2 V, 25 C) and fast
+(1.32 V, -40 C). Each Liberty model is written in a session with only its
+own corner loaded. The models give no arcs for link_data, link_frame and
+link_clk, because the timer relates arcs only to clocks defined on ports
+and these outputs run on clocks generated inside the chip. Their timing
+against the forwarded clock is given in the results instead. scan_en and
+test_mode have no arcs, since func holds them constant.
 
 2. Supplies and pads
 ====================
 
 The core runs from 1.2 V on five VDD and five VSS pads, one of each on
 every side and a second pair on the south side. The pad ring runs from
-IOVDD and IOVSS, four pads each. Outputs use 16 mA pads and are timed
-into 10 pF. Inputs are timed from a driver like a four-times buffer of the
-kit.
+3.3 V on IOVDD and IOVSS, four pads each. Every output uses a 16 mA pad
+and is timed into a board load of 10 pF, above the pad's own Liberty limit
+(2.1 pF at the slow corner), with its delay taken from the pad's tables.
+Inputs are timed from a driver like the kit's four-times buffer.
 
 3. Clocks and resets
 ====================
@@ -58,8 +72,43 @@ link_frame on the rising edge of link_clk.
 5. Test
 =======
 
-The tester drives test_mode and scan_en as static levels and a 50 MHz
-clock on the clk_core pin, holds rst_n high in shift, and uses the eight
-scan chains of the interface specification, section 9. A chain shifts
-one bit every four test clock cycles. The chain order is written by the
-scan stitcher to scan_chains.txt beside the database.
+The tester drives a 50 MHz test clock on the clk_core pin, high for the
+first 10 ns of each period. test_mode is set at least 20 ns before the
+first test clock edge and held. scan_en changes 11 to 12 ns after a test
+clock edge, only after the last edge of a shift cycle (edge 4k + 3) and
+after the capture edge. rst_n is held high in shift and changed in capture
+only while the test clock is stopped. Data inputs settle 4 to 6 ns after
+the edge, and outputs are strobed at the next edge.
+
+The eight scan chains enter at p0_data[0] to p5_data[0], ack_data[0] and
+ack_data[1] and leave at link_data[0] to link_data[7]. A chain shifts one
+bit every four test clock cycles. The chain order is written by the scan
+stitcher to scan_chains.txt beside the database, and ``make
+check-scan-shift`` shifts data through every chain of the final netlist.
+
+6. Known limitations
+====================
+
+The CRC-3 of the ack word detects every single-bit error and every burst
+of up to three bits, but a random multi-bit error passes it about once in
+eight. A corrupted ack that passes can release a block that the receiver
+never got. The format is that of the interface specification, so the ack
+path must keep its bit error rate low.
+
+The sign-off routing check counts the 68 signal ports, whose pins are
+their bond pads on TopMetal2, as routing above Metal5, so the chip is not
+signed off while that item stays open. No signal wire is above Metal5, as
+``make check-top-layer`` shows on the final database.
+
+7. What was run
+===============
+
+The results name the run that made each figure. ``make signoff`` runs
+timing in func, shift and capture at the slow, typical and fast corners,
+electrical limits, clocks, DRC with the density rules, LVS, antennas,
+static IR in func, power in func, equivalence, gate-level simulation,
+coverage and mutants through the sign-off command, and the project's own
+checks (scan shift, four-state reset, clk_fe insertion, shift groups,
+clock slew, static IR in shift, scan_en timing, signal layers, pinout and
+timing exceptions). Not run: dynamic IR drop, electromigration, crosstalk,
+and fault simulation or test pattern generation for the scan chains.
