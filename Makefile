@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 SIGNOFF_CONFIG := signoff/lorca_llr.toml
 SIGNOFF_OUT    := build/signoff
+SIGNOFF_JOBS   := 8
 
 include flow/flow.mk
 include flow/views.mk
@@ -65,10 +66,11 @@ ci: signoff-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
 # every sign-off check and the hand-off views; all run, and any fails the
-# target
+# target. The sign-off run writes its figures to runs/signoff.csv, the
+# record that later runs are compared with.
 signoff: gds
 	@status=0; $(MAKE) checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
