@@ -32,6 +32,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 
 set here [file dirname [file normalize [info script]]]
 source $here/eco_common.tcl
+source $here/eco_extract.tcl
 set source $::env(LORCA_ECO_SOURCE)
 read_db $source/6_final.odb
 
@@ -46,7 +47,7 @@ read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-lorca_signoff_parasitics $::env(RESULTS_DIR)/5_4_eco_source slow
+lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_source slow
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -348,7 +349,7 @@ eco_route_and_repair_antennas
 # extracted as sign-off extracts it, read back through a SPEF file at the
 # slow corner (the timer sees no wire otherwise, see hold_paths.tcl) and
 # repaired again with a wider margin.
-lorca_signoff_parasitics $::env(RESULTS_DIR)/5_4_eco_routed slow
+lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_routed slow
 summary "Routed, before the second repair"
 
 set before [eco_snapshot]
