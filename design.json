@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets_mid_traffic +seed=2",
-      "+test=resets_minimum +seed=3",
+      "+test=resets_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=crc_and_framing +seed=4",
       "+test=loss_and_timeout +seed=5",
       "+test=window_full +seed=6",

@@ -360,7 +360,163 @@ Timeout and nack        Older block times out on the tick of the nack's     Olde
 First new block         First block after reset, window empty               Header of the new block in the first halfwords
 ======================  ==================================================  =============================================
 
-6. Running the models
+6. Mutation results
+===================
+
+The mutants check of the sign-off run full3 drew 50 mutants of the RTL,
+and eight of them passed every testbench run. Four are now killed by
+checks added to existing runs, and four cannot change what the pins show
+as the interface specification samples them. Each killed mutant was
+applied by hand to a copy of the RTL and run with the RTL assertions off,
+as the sign-off reads the RTL. ``tests/cases/bench/mutants.py`` repeats
+these runs under build/mutant_tests.
+
+6.1 Added checks
+----------------
+
+The checks added to the testbench are listed below with the run that
+holds them. No run was added, because the sign-off allows twelve.
+
+======================  ===================  ==========================================  ==========================================
+Case                    Run                  Event sequence                              Outcome
+======================  ===================  ==========================================  ==========================================
+Hand-over after reset   test=resets_minimum  Every port takes 128 words, FE_RESET and    Each fragment delivered within 1.7 us
+                                             then CORE_RESET clear the buffers, one      plus CLOSE_IDLE plus 192 core cycles
+                                             fragment of 1 to 4 words per port           of its frame's end (4.9 us)
+Test mode capture       test=spi_registers   test_mode high, 20 ns test clock on         ID reads 0x4C52, every pN_xoff low
+                                             clk_core, clk_fe and spi_sck held low,
+                                             ID read over SPI on the test clock
+One-step release        test=window_full     Full window, every block but base and       WINDOW_BASE = base + 62
+                                             base + 62 acked, then base, snapshot
+                                             8 core cycles after the word is checked
+Release sweep           test=window_full     Full window acked except at 10 gaps, then   Base moves by 1, 2, ..., 10 and then 9,
+                                             base and each gap in turn, each read back   every step read back as it happens
+Random start            test=resets_minimum  Every variable random at time 0, first      Whole run passes
+                                             rst_n with test_mode high
+======================  ===================  ==========================================  ==========================================
+
+The snapshot of the one-step release is timed from the ack's last nibble.
+The word is checked one clk_fe cycle later, crosses in up to three core
+cycles, marks its slot in the next and moves base in the one after. The
+SPI write lands three core cycles after that and the copy follows it by
+three or four, so a release that takes several cycles shows a base short
+of its target.
+
+6.2 Results
+-----------
+
+The outcome for each surviving mutant of run full3 is given below, with
+the failure that the mutated copy printed. The front-end clock multiplexer
+was not drawn, but its select stuck at 0 is covered by the same check as
+that of the SPI clock multiplexer.
+
+====  ==============================================  ==========================================================
+No.   Mutant                                          Outcome
+====  ==============================================  ==========================================================
+0     publish_pointer of port 3 not reset             Killed by test=resets_minimum: port 3 fragment delivered
+                                                      8550 ns after its frame ended, limit 4900 ns
+12    First stage of the bridge core reset            Equivalent (6.3)
+      synchronizer not reset
+16    snapshot_toggle_seen of the front-end           Equivalent (6.3)
+      settings copy not reset
+19    Select of the SPI clock multiplexer stuck at 0  Killed by test=spi_registers: ID reads 0x0000 in test mode
+94    Release scan, pair node 4 ignores bit 9         Killed by test=window_full: WINDOW_BASE reads 0x144 after a
+                                                      release of 9, 0x13A expected
+97    Release scan, lower half of level 3 node 0      Killed by test=window_full: WINDOW_BASE reads 0x015 after
+      never zero                                      the one-step release, 0x03E expected
+102   fragment_done stuck at 1 in fragment_accept     Equivalent (6.3)
+      of port 0
+106   core_freeze stuck at 0 in start_resend          Equivalent at every link_clk sample (6.3)
+--    Select of the front-end clock multiplexer       Killed by test=spi_registers: every pN_xoff high in test
+      stuck at 0                                      mode with clk_fe held
+====  ==============================================  ==========================================================
+
+A lost reset is simulated as the sign-off draws it, with the flop still
+clocked while its reset is asserted. Without its reset, publish_pointer
+walks from its old count to zero at one step per clk_fe cycle before the
+first new word is published, 384 cycles (9.6 us) from a count of 128.
+
+6.3 Equivalent mutants
+----------------------
+
+**No. 12.** The first stage loads 1 on every clk_core edge, so the core
+side of the port and ack buffers leaves reset one core cycle early after
+rst_n, CORE_RESET or FE_RESET. The front-end side of the buffers is still
+in reset then and stays so for at least two more clk_fe cycles, so no
+fragment is published and no ack word is buffered. No port announces a
+fragment and the framer issues no read, so every flop of the core side
+keeps its reset value through the extra cycle. The ack buffer's
+reader_running flag follows this reset into the front-end domain and is
+high before the front-end side leaves reset in either case. In test mode
+the synchronizer is bypassed.
+
+**No. 16.** The flop keeps loading its synchronized snapshot toggle while
+rst_n holds the front-end settings copy in reset, where that toggle is 0,
+its reset value. The copy stays in reset for at least two clk_fe edges
+after rst_n rises, so the flop is 0 when the reset ends. A reset in test
+mode without test clock edges can leave the old value for one cycle. It
+then copies counters that are still zero and raises the front-end
+acknowledge for one cycle, which SNAPSHOT_DONE shows only between the
+third and fourth test clock edges, while the one SPI transfer of test mode
+loads its read value on the eighth.
+
+**No. 102.** word_valid is set only in FRAME_ACTIVE, on a cycle in which
+the fragment is not done, so the state is still FRAME_ACTIVE whenever a
+word is valid. There a CRC word makes fragment_done true, so
+fragment_done && crc_word equals crc_word in every state that the reset
+leads to. Both registers are cleared by the same reset.
+
+**No. 106.** Without the term a resend can start inside the four-cycle
+freeze before a core reset, which CORE_RESET always reaches because it
+stays set for at least 1 us. The block's first halfword reaches the link
+output register three core cycles after its start at the earliest, which
+is the clk_link edge at which core_reset_enter resets the link domain,
+and the core reset clears the block's state, the window state and the
+counters on the same edge. Base, next, the window count and the quiet
+counter are held during the freeze, and a resend start writes none of
+them. The RTL shows a link_frame pulse of no width at that edge, which no
+link_clk sample can see, because link_clk rises 10.71 ns after the edge.
+The unmutated RTL shows the same pulse when the resend starts one cycle
+before the freeze. A trial sweep of CORE_RESET across a resend start,
+added to test=nack_latency and then removed, found it there at
+279053.5 ns with seed 8. A check on such pulses therefore cannot tell the
+two apart.
+
+6.4 Random start
+----------------
+
+test=resets_minimum starts from random values. Its plusargs add
+``+verilator+rand+reset+2 +verilator+seed+3``, and the build uses
+``--x-initial unique``, so Verilator draws every variable without an
+initial value from that seed. The log prints the start state and a probe
+word drawn the same way, because the bench cannot tell which of several
+``+verilator+seed`` arguments Verilator took (the sign-off puts its own
+first). The local runner writes the plusargs of each run as the first
+line of its log. The first rst_n falls with test_mode high, because a
+simulator clears a flop on the falling edge of its reset pin and a random
+start can leave a reset synchronizer input already low. In test mode
+every reset pin follows rst_n.
+
+What the random start sets is given below.
+
+======================================  ===========================================================
+Part                                    Start value
+======================================  ===========================================================
+Flops and latches of the RTL            Random, one value per variable and instance
+Clock gate latches of the kit models    Random
+SRAM words (port and replay buffers)    Random, but every word of one array gets the same value
+Ack buffer entries                      Random, every entry of the array the same value
+SRAM output registers                   Random
+Testbench variables of 2-state types    0
+======================================  ===========================================================
+
+A missing reset shows in this run only where the flop's old value
+reaches a pin. The missing resets No. 12 and No. 16 cannot, and the lost
+reset of publish_pointer after power-up only delays the first fragments
+inside the quiet time. It is found by the hand-over check after the domain
+resets instead.
+
+7. Running the models
 =====================
 
 ``make model`` runs rumur on each model, compiles the verifier with

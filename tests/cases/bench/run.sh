@@ -4,19 +4,28 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/cases/bench/run.sh [case ...]
-# With no case named, all of them run. Set JOBS for parallel runs (at most 2).
+# With no case named, all of them run. RTL names another RTL folder, BUILD
+# another build folder and RUN_ARGS adds simulator arguments to every run
+# (tests/cases/bench/mutants.py uses all three).
+
+# make bench starts it with sh, and the case list needs bash arrays
+if [ -z "${BASH_VERSION:-}" ]; then
+  exec bash "$0" "$@"
+fi
 
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/tb"
+build="${BUILD:-$root/build/tb}"
+rtl_dir="${RTL:-$root/rtl}"
+run_args="${RUN_ARGS:-}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
 
 cases=(
   "+test=workload +seed=1"
   "+test=resets_mid_traffic +seed=2"
-  "+test=resets_minimum +seed=3"
+  "+test=resets_minimum +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
   "+test=crc_and_framing +seed=4"
   "+test=loss_and_timeout +seed=5"
   "+test=window_full +seed=6"
@@ -29,10 +38,13 @@ cases=(
 )
 
 # Build
-rtl=$(ls "$root"/rtl/*_pkg.sv; ls "$root"/rtl/*.sv | grep -v '_pkg\.sv$')
-verilator --binary --timing -j 4 -O3 \
+# Variables without an initial value start from +verilator+rand+reset:
+# zeros by default, random values where a case asks for them
+rtl=$(ls "$rtl_dir"/*_pkg.sv; ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
+verilator --binary --timing -j 3 -O3 \
   --top-module lorca_tb --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
+  --x-initial unique --x-assign unique \
   +define+FUNCTIONAL \
   -Mdir "$build/obj" -o lorca_tb \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
@@ -63,7 +75,8 @@ for entry in "${cases[@]}"; do
   fi
   log="$build/$name.log"
   start=$(date +%s.%N)
-  (cd "$root" && "$build/obj/lorca_tb" $entry +period_ns=7.142 > "$log" 2>&1)
+  echo "plusargs $entry +period_ns=7.142 $run_args" > "$log"
+  (cd "$root" && "$build/obj/lorca_tb" $entry +period_ns=7.142 $run_args >> "$log" 2>&1)
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
