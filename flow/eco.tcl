@@ -382,8 +382,11 @@ foreach line [split $text \n] {
   if { $net == "NULL" || [$net getSigType] ni {SIGNAL} || [llength [$net getBTerms]] > 0 } {
     continue
   }
+  # An SRAM output is left as it is: the read path has the least setup room,
+  # and a buffer behind B_DOUT[6] of port 0 took it to -0.079 ns (run clean1)
   set driver [driver_of $net]
-  if { $driver == "NULL" || [string match sg13g2_lgcp* [[[$driver getInst] getMaster] getName]]
+  if { $driver == "NULL" || [[[$driver getInst] getMaster] isBlock]
+       || [string match sg13g2_lgcp* [[[$driver getInst] getMaster] getName]]
        || [string match clkbuf_* [[$driver getInst] getName]] || [string match u_clk_* [[$driver getInst] getName]] } {
     continue
   }
@@ -411,6 +414,10 @@ eco_route_and_repair_antennas
 
 # Hold in every mode and corner, on the new wires
 source $here/hold_eco.tcl
+
+# Setup and electrical limits as sign-off will read them
+lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
+summary "After the hold repair"
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 filler_placement $::env(FILL_CELLS)
