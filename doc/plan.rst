@@ -175,6 +175,111 @@ trunk of its own from its south pad to the west and north port bands, with
 at most 3.5 ns of insertion from the pad to any clk_fe flop. The XOFF flops
 take an early tap of that trunk, at most 2.4 ns at the slow corner.
 
+6.1 Timing exceptions
+---------------------
+
+The timing exceptions of each mode are given in the table below, with the
+reason written above each in the constraints and the endpoints that it
+covers in each mode on the final database (run rel1, slow corner). The
+table is written by ``scripts/exception_table.py`` from the records of
+``scripts/exception_table.tcl``, which ``make check-exceptions`` runs. An
+endpoint under several exceptions counts under each.
+
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| Exception                                | Modes     | Reason                                                   | func     | shift    | capture  |
++==========================================+===========+==========================================================+==========+==========+==========+
+| set_disable_timing -from A1 -to X        | func      | Function: cut the test clock input of each root mux as   | 0        | -        | -        |
+| {u_core.u_clock_reset.u_mux_fe.u_cell    |           | well. check_setup counts clocks through arcs that case   |          |          |          |
+| u_core.u_clock_reset.u_mux_link.u_cell   |           | analysis has disabled, and would see clk_core at every   |          |          |          |
+| u_core.u_clock_reset.u_mux_spi.u_cell}   |           | clk_fe, clk_spi and clk_link flop.                       |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_disable_timing -from CLK -to SCD     | func,     | Scan data inputs are deselected while scan_en is 0.      | 3,479    | -        | 3,479    |
+| {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1         | capture   | OpenSTA does not apply the Liberty's SCE condition to    |          |          |          |
+| sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1         |           | the SCD setup and hold checks, so those checks are cut   |          |          |          |
+| sg13g2_sdfrbpq_2}                        |           | here; shift mode times them. The cut takes every scan    |          |          |          |
+|                                          |           | flop that the loaded libraries offer (each lib cell with |          |          |          |
+|                                          |           | an SCD pin), so a resized or swapped scan flop keeps it. |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 7.142                      | func      | rst_n is asynchronous. It reaches the reset              | 106      | -        | -        |
+| -ignore_clock_latency -from rst_n        |           | synchronizers, released on their own clocks, and the     |          |          |          |
+|                                          |           | configuration registers, released while spi_sck is idle. |          |          |          |
+|                                          |           | Bounded to one clk_core period.                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from rst_n         | func      | No removal check: every release is synchronized or made  | 106      | -        | -        |
+|                                          |           | with spi_sck idle                                        |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 7.142                      | func      | clk_core, clk_fe and clk_spi are unrelated. Every        | 67       | -        | -        |
+| -ignore_clock_latency -from {clk_core    |           | crossing ends in a synchronizer or in a word held until  |          |          |          |
+| clk_link} -to clk_fe                     |           | a synchronized flag, and keeps a bound of one period of  |          |          |          |
+|                                          |           | the faster clock so that Gray pointer bits stay within   |          |          |          |
+|                                          |           | one sample of each other.                                |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 7.142                      | func      | Same bound, front end to core                            | 73       | -        | -        |
+| -ignore_clock_latency -from clk_fe -to   |           |                                                          |          |          |          |
+| {clk_core clk_link}                      |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 7.142                      | func      | Same bound, core to configuration                        | 109      | -        | -        |
+| -ignore_clock_latency -from {clk_core    |           |                                                          |          |          |          |
+| clk_link} -to clk_spi                    |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 7.142                      | func      | Same bound, configuration to core                        | 36       | -        | -        |
+| -ignore_clock_latency -from clk_spi -to  |           |                                                          |          |          |          |
+| {clk_core clk_link}                      |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 25.0 -ignore_clock_latency | func      | One clk_fe period, front end to configuration            | 17       | -        | -        |
+| -from clk_fe -to clk_spi                 |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 25.0 -ignore_clock_latency | func      | One clk_fe period, configuration to front end            | 25       | -        | -        |
+| -from clk_spi -to clk_fe                 |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from {clk_core     | func      | Hold across unrelated clocks has no meaning, and the     | 176      | -        | -        |
+| clk_link} -to {clk_fe clk_spi}           |           | synchronizers take any arrival                           |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from clk_fe -to    | func      | Hold, front end to core and configuration                | 90       | -        | -        |
+| {clk_core clk_link clk_spi}              |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from clk_spi -to   | func      | Hold, configuration to core and front end                | 61       | -        | -        |
+| {clk_core clk_link clk_fe}               |           |                                                          |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 20.0 -ignore_clock_latency | shift     | rst_n is asynchronous and held high in shift. Through    | -        | 3,339    | -        |
+| -from rst_n                              |           | the test bypass it reaches every reset pin, bounded to   |          |          |          |
+|                                          |           | one test clock period.                                   |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from rst_n         | shift     | No removal check: rst_n stays high through the whole     | -        | 3,339    | -        |
+|                                          |           | shift                                                    |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_max_delay 20.0 -ignore_clock_latency | capture   | rst_n is asynchronous. Through the test bypass it        | -        | -        | 3,339    |
+| -from rst_n                              |           | reaches every reset pin, bounded to one test clock       |          |          |          |
+|                                          |           | period.                                                  |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+| set_false_path -hold -from rst_n         | capture   | No removal check: the tester releases rst_n with the     | -        | -        | 3,339    |
+|                                          |           | test clock stopped                                       |          |          |          |
++------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
+
+An endpoint is counted under every exception whose -from, -through and -to
+select a path to it, with no path exception applied, so an endpoint covered
+by two exceptions counts under both. A disabled check arc counts the pins
+that it checks, and a disabled delay arc the endpoints of the paths through
+it. Setup is timed at 6,896 endpoints in func, 10,404 in shift and 6,900 in
+capture. Paths from rst_n count as starting without a clock, because its
+input delay only marks the port as driven and the exceptions from it replace
+every check.
+
+No clock-crossing bound covers a path that starts and ends on one clock:
+their -from and -to clock lists are disjoint, and the check counts 0 such
+paths for each. The rst_n bounds cover paths from an asynchronous port.
+Its input delay names clk_core in func and clk_test in the test modes only
+as a reference, so the timer reports 6 func paths and, in capture, 3,339
+paths on one clock. The hold cut on them stands on the following argument
+rather than on a timed check. In func rst_n reaches only the asynchronous
+reset pins of the reset synchronizers and of the configuration registers,
+whose release is synchronized or made while spi_sck is idle (interface
+specification, section 5). In shift rst_n is held high, and in capture it
+changes only while the test clock is stopped (interface specification,
+section 9), so no test clock edge samples it while it moves. The scan data
+cut applies to every lib cell with an SCD pin. In func and capture no SCD
+check is timed, and in shift all 3,479 are.
+
 7. Port budgets
 ===============
 

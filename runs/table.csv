@@ -23,3 +23,8 @@ full2,whole sign-off of eco3,6_final,-0.126,,+0.066,0,DRC clean,2919587,42
 eco4,eco3 with the link_clk flop at 2x and a second electrical repair,5_route,-5.75 (2x scan flop's scan input timed in func),,+0.070,0,0 markers,2919587,42
 eco5,eco4 with the flop at 1x and its scan load buffered; leftover nets buffered,6_final,+0.096,0.00,+0.079,0,0 markers,2919587,42
 full3,whole sign-off of eco5,6_final,+0.096,,+0.079,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42
+clean1,c523adb: clean clone and empty build folder at 8 threads,6_final (base),+0.133 (sign-off RC),0.00,+0.295 (slow func),0,0 markers,2919587,42
+clean1-eco1,ECO on clean1 at c523adb,5_route,stopped: DRT-1010 after extraction in the routing session,,,,,2919587,42
+clean1-eco2,ECO on clean1 at c0a0729 (extraction apart),6_final,-0.079 (SRAM read behind an ECO buffer),-0.079,+0.096,0,0 markers,2919587,42
+clean1-eco3,ECO on clean1 at 33f6024 (no buffer behind SRAM outputs),6_final,+0.051,0.00,+0.093,0,0 markers,2919587,42
+rel1,make signoff at 33f6024 on clean1's build (release 1.0),6_final,+0.051,0.00,+0.093,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42

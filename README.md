@@ -11,102 +11,111 @@ sent again in order, ahead of new ones. The core runs at 140 MHz. The die
 is 2410 um square with an 86-pad ring, and the design has full scan in
 eight chains with four-phase staggered shift.
 
-![Final layout, GDS of run eco5](doc/layout.png)
+![Final layout, GDS of release 1.0 (run rel1)](doc/layout.png)
+
+## Release 1.0
+
+Release 1.0 is commit 33f6024. Its release run, rel1, is one `make
+signoff` from a clone of that commit at 8 threads: the flow's stages from
+synthesis to the filled, seal-ringed GDS with the ECO stage, the project's
+own checks, the whole `signoff run` and the hand-off views (`runs/rel1.rst`).
+The flow's stages in that build folder were made by run clean1, which
+started from an empty folder and a clean clone of c523adb. Its ECO stage
+ran again at 33f6024 after two fixes, and no stage's inputs differ between
+that build and 33f6024, so `make signoff` reran only the cheap stage checks
+(`runs/rel1.rst`). Later commits carry only documents and records.
 
 ## Status
 
-The design is **not signed off**: the whole `signoff run` on the chip's
-GDS (run full3, on run eco5's routed, seal-ringed and filled layout) ends
-in `SIGNOFF OPEN lorca_llr (not signed off): 28 passed; open: routing`.
-Setup and hold in func, shift and capture at every corner, clocks,
-electrical limits, DRC with the density rules, LVS, antennas, grid, IR
-drop, power, equivalence, gate-level simulation, coverage and mutants all
-pass. The one open row, in `signoff/pending`, starts with 'tool:': the
-routing check's top-layer item counts the 68 signal ports, whose pins are
-their bond pads on TopMetal2, as routing above Metal5. No signal wire is
-above Metal5; `make check-top-layer` stands in for that item and passes.
-The project's own checks (`make checks`) all pass on the same database.
+The design is **not signed off**. The whole sign-off run of release 1.0
+ends in `SIGNOFF OPEN lorca_llr (not signed off): 28 passed; open: routing`. The one open item, in `signoff/pending`, starts
+with 'tool:'. The routing check's top-layer item counts the 68 signal
+ports, whose pins are their bond pads on TopMetal2, as routing above
+Metal5. No signal wire is above Metal5, and `make check-top-layer` stands in
+for that item and passes. Every other sign-off check passes: setup and hold
+in func, shift and capture at the slow, typical and fast corners, clocks,
+electrical limits, DRC with the density rules, LVS, antennas, grid, static
+IR, power, equivalence, gate-level simulation, coverage and mutants. The
+project's own checks (`make checks`) all pass, and so does `make views`.
 
-**RTL freeze** is declared: the RTL is frozen from the commit that carries
-this README (section 10 of the interface specification, `doc/interface.rst`).
-No run called for an RTL change. A later change to `rtl/` needs a reason
-from a report, a review or a failing test. The pad ring sets the die at
-2410 x 2410 um (5.81 mm2); the core is 1708.8 x 1708.6 um.
+Open and known:
 
-Open and noticed, not yet acted on:
+- The routing top-layer item ('tool:' row), as above.
+- The CRC-3 of the ack word misses about one random multi-bit error in
+  eight, and a corrupted ack can release a block that the receiver never
+  got. This is a known limitation of the ack format (interface
+  specification, section 4.1); the format stays.
+- Four sampled mutants survive; each is argued equivalent in the protocol
+  models document, section 6. `resets_minimum` starts from a random state,
+  but Verilator gives every word of one SRAM array the same random value,
+  and the bench's own two-state variables start at 0.
+- The Liberty views give no arcs for link_data, link_frame and link_clk,
+  whose clocks are generated inside the chip, so their timing is given in
+  the results instead (integration notes, section 1).
+- The XOFF flops' clk_fe insertion is 2.349 ns at the slow corner against
+  2.4 ns, the closest own-check margin. scan_en settles with 1.288 ns
+  of setup and 0.507 ns of hold margin at the slow corner against the
+  tester protocol of the interface specification, section 9.
+- The clock tree stage's timing repair still runs with both corners in one
+  session, where the forwarded clock's latency mixes them; the route
+  stage's hold repair and the ECO stage time one corner a session at
+  sign-off's parasitics and agree with sign-off (`runs/eco.rst`, section 7).
+- The bad-input scripts of the checks under `tests/cases/` repeat a small
+  `expect_fail` helper each (`duplicates`).
 
-- The func and capture constraints cut the scan data checks of the 1x
-  scan flops only (`sg13g2_sdfrbp_1`, `sg13g2_sdfrbpq_1`). The MISO flop
-  is a 2x scan flop whose scan data check is timed in func (it passes).
-  Widening the cut changes the func constraints that every flow stage
-  reads from synthesis on, so it waits for the next pass from synthesis
-  (run eco4 in `runs/eco.rst`).
-- The forwarded clock's flop is listed under `[[timing.offset]]` in
-  `signoff/lorca_llr.toml`: it has its own buffered tap for the link
-  window, and in capture its clock lies 0.75 ns after the port
-  registers' mean (limit 0.6 ns for the data registers, run full2).
-- The XOFF flops' clk_fe insertion is 2.335 ns at the slow corner against
-  2.4 ns, the closest own-check margin.
-- The own clock and IR checks extract with nominal RC at every corner;
-  sign-off scales capacitance by 1.12 and 0.88.
-- Eight sampled mutants survive the bench (the bars are met): missing
-  resets of `publish_pointer`, a reset synchronizer's first stage and
-  `snapshot_toggle_seen`, the fe clock multiplexer's select, two nodes of
-  the leading-zero detector, `fragment_done` and `core_freeze` stuck.
-  No new test has been written for them yet (full3's mutants notes).
-- `flow/eco.tcl` repeats the pin lookup and the wire removal of
-  `flow/hold_eco.tcl` (`duplicates`); not factored, since either edit
-  reruns the ECO.
-- `runs/signoff.csv` is written by `signoff run --record` (run full3) and
-  committed as the record that later runs are compared with.
+## Targets
 
-The picture is the final GDS of run eco5, drawn by `make layout-image`
-(`flow/render_layout.py` with the kit's layer colours): pad ring with
-bond pads, SRAMs in yellow, the supply grid and the filled core.
-
-The targets against the measured figures are given below. The figures come
-from commit 0e4885f (the flow and sign-off configuration of this commit; only documents and the pending list changed since) (runs eco5 and full3) unless a run is named, and
-the runs are recorded in `runs/` (`runs/eco.rst` for the last ones).
+The targets against the measured figures are given below. Every figure
+comes from release run rel1 on commit 33f6024 unless another run is named.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, func, slow corner | WNS >= 0 at 7.142 ns | +0.096 ns (worst over every mode and corner) | run full3 |
-| Hold, every mode and corner | >= 0 | +0.079 ns (worst over every mode and corner) | run full3 |
-| Tester strobe, shift and capture | outputs by the next edge | pass | run full3 |
-| Placed timing, func, slow | WNS >= -0.36 ns | +0.007 ns on internal paths after one repair | run r01 |
-| Throughput | <= 64 core cycles per block | 64.00 | run full3 (bench) |
-| Testbench | every run passes | 17 of 17 items | run full3 (bench) |
-| Mutants | 26 of 30 and 14 of 20 in control | bars met | run full3 (mutants) |
-| Coverage | 90% of lines and branches | met | run full3 (coverage) |
-| Gate-level simulation | every run on the netlist | 24 of 24 | run full3 (gatesim) |
-| Equivalence, RTL against netlist | proved | pass | run full3 (equiv, rtl) |
-| Crossings and structure | listed and clean | pass | run full3 |
-| Constraints in every mode | sdc, constrained, exceptions | pass | run full3 |
-| Clock slew and port skew | 150 ps; 0.6 ns of the mean in capture | pass, forwarded clock flop listed apart | run full3 (clocks) |
-| Electrical | Liberty's slew, capacitance, fanout 8 | pass; output pads held to their tables | run full3 (electrical) |
-| Protocol models | no error, < 5 min | 2.1 M states in 78 s, 278 k states in 98 s | `make model` |
-| Core utilization with macros | <= 52% | 38.8% placed, 42% after global routing | runs r01, grt3 |
-| Largest shift group | <= 30% of flops | 27.8% | `make check-shift-groups` |
-| Routing overflow | 0 | 0 | run grt3 |
-| Router markers | 0 | 0 after the ECO and its hold repair | run eco5 |
-| Static IR, shift | 24 mV per rail at 1.25 x shift load | VDD 2.67 mV, VSS 1.54 mV | `make check-shift-ir` |
-| Static IR, func | signoff ir | pass | run full3 |
-| Power, func | signoff power | 52.2 mW | run full3 |
-| clk_fe insertion, every flop | <= 3.5 ns | 2.734 ns slow, 1.782 ns typical, 1.227 ns fast | `make check-fe-insertion` |
-| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.335 ns slow, 1.526 ns typical, 1.047 ns fast | same run |
-| Shift group edge separation | >= 15 ns | 18.806 ns slow, 19.416 ns fast | `make check-shift-groups` |
-| Shift group insertion spread | <= 5 ns | 1.159 ns slow | flow clock check, run eco5 |
-| Scan shift through every chain | data out equals data in | pass on all eight chains | `make check-scan-shift` |
-| Four-state reset | no control output unknown | pass | `make check-reset-x` |
-| LVS, antennas | clean | pass | run full3 |
-| DRC, density rules on | clean | clean (988 markers inside the pad cells, where a bond pad meets its I/O cell, are not counted by the check) | run full3 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5; ports are bond pads | `make check-top-layer`; 'tool:' row |
-| Die | set by the pad ring | 2410 x 2410 um, 5.81 mm2 | `flow/config.mk` |
+| Setup, every mode and corner | WNS >= 0, clk_core at 7.142 ns | +0.051 ns (func, slow) | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.093 ns | sign-off slack |
+| Link data window, slow | 6.4 ns setup, 1 ns hold at link_clk | setup +1.020 ns, hold +2.531 ns of slack | `make timing-summary` |
+| Throughput | <= 64 core cycles per block | 64.00 | sign-off bench |
+| Testbench | every run passes | pass, 17 of 17 items | sign-off bench |
+| Mutants | 26 of 30 and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | sign-off mutants |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | sign-off coverage |
+| Gate-level simulation | every run on the netlist | pass, 24 of 24 items | sign-off gatesim |
+| Equivalence, RTL against netlist | proved | pass, 6 of 6 items | sign-off equiv |
+| Clocks, slew and port skew | 150 ps; port registers near the mean | pass, 30 of 30 items | sign-off clocks |
+| Electrical | Liberty's slew, capacitance, fanout 8 | pass, 28 of 28 items | sign-off electrical |
+| DRC, density rules on | clean | pass, 3 of 3 items | sign-off drc |
+| LVS | clean | pass, 23 of 23 items | sign-off lvs |
+| Static IR, func | 19.2 mV at the load (24 mV at 1.25 x) | VDD 3.4 mV, VSS 2.77 mV | sign-off ir |
+| Static IR, shift | 24 mV at 1.25 x the shift load | VDD 3.05 mV, VSS 1.82 mV (typical) | `make check-shift-ir` |
+| Power, func workload | reported | 52.2 mW | sign-off power |
+| clk_fe insertion, every flop | <= 3.5 ns | 2.768 ns slow | `make check-fe-insertion` |
+| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.349 ns slow | same |
+| Shift group edge separation | >= 15 ns | 18.706 ns slow | `make check-shift-groups` |
+| Largest shift group | <= 30% of flops | 27.8% | same |
+| scan_en against the tester window | settled before the next edge | 1.288 ns setup, 0.507 ns hold margin, slow | `make check-scan-en` |
+| Scan shift through every chain | data out equals data in | pass, eight chains | `make check-scan-shift` |
+| Timing exceptions | none inside one clock; SCD timed in shift only | pass | `make check-exceptions` |
+| Pinout | table equals the database | pass, 86 pads | `make check-pinout` |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-top-layer`; 'tool:' row |
+| Routing overflow | 0 | 0 | run clean1, global route |
+| Die | at most 5,808,100 um2 | 2410 x 2410 um, 5.81 mm2 | sign-off goals |
 
-The cell count is about half of the 30,000 in the plan at the largest
-window (WINDOW_BLOCKS = 64): 14,583 cells synthesized and about 24,000
-placed with scan, repair buffers and ties. No logic was added to reach a
-size, and the planned size is corrected in `doc/plan.rst`.
+The measured results are given in full in the results document
+(`doc/results.rst`, generated from run rel1), the pads in the pinout
+(`doc/pinout.rst`) and the board and tester rules in the integration notes
+(`doc/integration.rst`).
+
+## Documents
+
+| Document | File |
+|---|---|
+| Interface specification | doc/interface.rst |
+| Architecture plan | doc/plan.rst |
+| Pinout | doc/pinout.rst |
+| Results | doc/results.rst |
+| Integration notes | doc/integration.rst |
+| Unit interfaces | doc/units.rst |
+| Protocol models and mutation results | doc/protocol_models.rst |
+| Design review findings | doc/design_review.rst |
+| Run records | runs/ |
 
 ## Layout of the repository
 
@@ -116,17 +125,17 @@ size, and the planned size is corrected in `doc/plan.rst`.
 | tb/, model/ | Top-level testbench and its reference model |
 | model/murphi/ | Murphi models of the retransmission protocol |
 | constraints/ | SDC by mode: func, shift, capture, and the flow's wrapper |
-| flow/ | OpenROAD-flow-scripts settings and the project's Tcl hooks |
-| scripts/ | The project's own checks (floorplan, scan shift, reset, clocks, IR) |
-| signoff/ | Sign-off configuration and the locked limits |
-| doc/ | Specification, plan, unit interfaces, review table, protocol models |
+| flow/ | OpenROAD-flow-scripts settings, the project's Tcl hooks, the ECO stage and the views |
+| scripts/ | The project's own checks and the generators of the pinout and results |
+| signoff/ | Sign-off configuration, the locked limits and the pending list |
+| doc/ | Specification, plan, pinout, results, integration notes and reviews |
 | runs/ | Run table and run records |
 | tests/cases/ | Unit testbenches and the bad inputs of the project's checks |
 
 ## Tools
 
 The build needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with read_slang, OpenROAD, Verilator 5, Icarus
+`$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator 5, Icarus
 Verilog, KLayout and the `signoff` command, which is the project's
 sign-off. `make model` also needs Debian's `rumur` package.
 
@@ -134,10 +143,11 @@ sign-off. `make model` also needs Debian's `rumur` package.
 
     make ci
 
-This runs `signoff run signoff/lorca_llr.toml --only lock,design,bench`,
+This runs `signoff run signoff/lorca_llr.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks, the floorplan and scan
 check, and `signoff run --early` on the placed database. `make bench`,
-`make unit-tests`, `make lint` and `make model` run the other tests, and
+`make unit-tests`, `make lint` and `make model` run the other tests.
 `make signoff` rebuilds everything to GDS (through the ECO stage), runs the
-project's own checks (`make checks`) and the whole sign-off. The chip's
-database is the ECO variant's (`build/flow/results/.../eco/`).
+project's own checks (`make checks`), the whole sign-off and `make views`.
+`make results RESULTS_RUN=NAME` writes the results document from a run.
+The chip's database is the ECO variant's (`build/flow/results/.../eco/`).
