@@ -186,3 +186,53 @@ The findings and their cover are given in the table below.
      - The link reads one word every four core cycles, the rate at which it
        sends them.
      - Pipeline model; unit test of ``lorca_link_tx``
+   * - F1
+     - A functional review of release 1.0 against the interface
+       specification: FE_RESET is set about 3 us into a run of 300
+       back-to-back ack words from sequence 2000 and cleared by the next
+       SPI write, whose effect is moved in 25 ns steps. The ack receiver
+       counted nibbles from the first cycle after the release, so with the
+       release at three of the four nibble phases 173 to 205 words failed
+       the CRC-3, and about one in eight passed it with a wrong number (the
+       core took sequences 72, 296, 568, 856 and 1048 and a nack for 1156).
+       A wrong number inside the window releases a block that the receiver
+       never got.
+     - high
+     - Release 1.1: the nibble count and the word so far run on the front
+       end's chip reset, so CORE_RESET and FE_RESET keep the word phase.
+       After rst_n the receiver takes ack_frame as low until it has seen
+       it low, and the receiver rules oblige the DAQ side to let it fall
+       within the quiet time (interface specification, sections 4.1, 4.3
+       and 5). A receiver that waited for ack_frame to fall after every
+       reset was not taken, because the DAQ side may hold it high for as
+       long as it has words and every ack would then be lost.
+     - Release 1.1 bench: ``test=resets_minimum`` (CORE_RESET at each
+       nibble phase) and ``test=stale_acks`` (FE_RESET at each nibble
+       phase, rst_n at two release phases), which fail on release 1.0
+       (run record rel11)
+   * - F2
+     - The same review: port 0 sends a 63-word fragment, and FE_RESET is
+       set 200 ns in and cleared by the next SPI write with p0_frame still
+       high. frame_capture reset to 0, so FRAME_SKIP ended at the first
+       edge and the next edge started a fragment in the middle of the
+       frame. PORT_DISCARDED_0 read 1 where it should read 0, and the same
+       followed CORE_RESET and rst_n. No data was lost.
+     - low
+     - Release 1.1: frame_capture resets to 1, so a port that leaves reset
+       ignores the frame in progress to its end and counts nothing for it
+       (interface specification, section 2.2).
+     - Release 1.1 bench, ``test=resets_mid_traffic``, which fails on
+       release 1.0 (run record rel11)
+
+2. Test weaknesses
+==================
+
+Two habits of the release 1.0 bench hid F1 and F2, and both are removed
+for the cases above in release 1.1.
+
+* Every CONTROL write that changed a reset bit blacked out ack words from
+  6 clk_fe cycles before it to 9 after it, so no ack word was ever in
+  progress when a receiver left reset.
+* The port checker accepted either counter outcome for a fragment near a
+  reset, and the fragment sent during a reset lay wholly inside it, so no
+  frame was ever high when a port left reset.

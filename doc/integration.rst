@@ -67,7 +67,10 @@ A readout chip must start a fragment only after a sample of pN_xoff low
 and must keep a fragment to 63 payload words. The DAQ receiver must follow
 the receiver rules of the interface specification, section 4.3, and keep
 the ack round trip below 29.3 us for full rate. It samples link_data and
-link_frame on the rising edge of link_clk.
+link_frame on the rising edge of link_clk. After a chip reset it must hold
+ack_frame low for at least one clk_fe cycle before the 58.5 us quiet time
+ends, because the ack receiver takes no word until it has seen ack_frame
+low. Across CORE_RESET and FE_RESET it may keep sending acks back to back.
 
 5. Test
 =======
@@ -76,9 +79,11 @@ The tester drives a 50 MHz test clock on the clk_core pin, high for the
 first 10 ns of each period. test_mode is set at least 20 ns before the
 first test clock edge and held. scan_en changes 11 to 12 ns after a test
 clock edge, only after the last edge of a shift cycle (edge 4k + 3) and
-after the capture edge. rst_n is held high in shift and changed in capture
-only while the test clock is stopped. Data inputs settle 4 to 6 ns after
-the edge, and outputs are strobed at the next edge.
+after the capture edge. rst_n is held high in shift. In capture it is
+changed only while the test clock is stopped, 4 to 6 ns after the last
+edge and at least 14 ns before the next, and its recovery and removal are
+timed against that window in release 1.1. Data inputs settle 4 to 6 ns
+after the edge, and outputs are strobed at the next edge.
 
 The eight scan chains enter at p0_data[0] to p5_data[0], ack_data[0] and
 ack_data[1] and leave at link_data[0] to link_data[7]. A chain shifts one

@@ -93,6 +93,13 @@ A port that is disabled (PORT_ENABLE bit clear) ignores every frame that
 starts while it is disabled and holds pN_xoff high. A fragment already in
 progress when the bit is cleared is finished and judged as usual.
 
+A port that leaves reset reads pN_frame as high until it has sampled it
+low in one clk_fe cycle. A frame that is in progress when the port leaves
+reset is therefore ignored to its end: its fragment is neither stored nor
+counted in PORT_ACCEPTED or PORT_DISCARDED. The first fragment taken is the
+first whose frame rises after that low sample, and every fragment that a
+sender starts after a sample that showed pN_xoff low is taken (2.3).
+
 2.3 Flow control
 ----------------
 
@@ -202,7 +209,25 @@ is 1.12 Gb/s. The six ports deliver at most 0.96 Gb/s.
 The DAQ side answers each block with a 16-bit word, sent as four nibbles
 on ack_data, most significant first, with ack_frame high for the four
 nibbles. Words can follow each other without a gap, with ack_frame high for
-a multiple of four cycles. A frame that ends inside a word drops that word.
+a multiple of four cycles. The receiver counts nibbles from the first
+cycle in which ack_frame is high after a cycle in which it was low. A
+frame that ends inside a word drops that word, which counts in ACK_ERRORS.
+
+The nibble count runs on through CORE_RESET and FE_RESET, so a run of words
+that is in progress when either bit is set or cleared stays framed, and
+the DAQ side does not need to let ack_frame fall. Words that end while the
+ack buffer is in reset are dropped and are not counted. After the write
+that clears the bit takes effect (section 6), every word whose last nibble
+is sampled 250 ns or more later is taken. A word that ends within those
+250 ns is either taken or dropped, and is never counted in ACK_ERRORS.
+The same window of 250 ns after the write that sets the bit separates the
+words that are still taken from those that are dropped.
+
+After rst_n the nibble count is not known. The receiver then takes
+ack_frame as low until it has sampled it low in one clk_fe cycle, and
+drops every word before that without counting it. The first word taken is
+the first that starts after that low sample. The receiver rules (4.3)
+oblige the DAQ side to let ack_frame fall within the quiet time.
 
 The fields of the ack word are given below.
 
@@ -305,6 +330,13 @@ A block more than W ahead is left unanswered rather than acked, because an
 ack would release a block that the receiver cannot hold. A restart block
 resent after a timeout is a copy like any other.
 
+After a chip reset the receiver must hold ack_frame low for at least one
+clk_fe cycle that starts 250 ns or more after the release of rst_n and
+ends before the quiet time (section 5) ends, for example between two
+words once it sees the restart idle on the link. Until ack_frame has
+been low, the chip drops every ack word, so a receiver that holds ack_frame
+high would lose every ack and the link would only resend on timeouts.
+
 5. Resets
 =========
 
@@ -313,9 +345,9 @@ low for at least 100 ns. spi_sck must be low and spi_cs_n high from 100 ns
 before its release until 100 ns after. Each domain leaves reset through a
 synchronizer on its own clock, the link and core domains within 100 ns of
 the release and the front-end sides of the port buffers and the ack buffer
-within 250 ns. pN_xoff stays high until its port can take a fragment. An
-ack word that starts before the ack front end leaves reset is dropped and
-may count in ACK_ERRORS.
+within 250 ns. pN_xoff stays high until its port can take a fragment. The
+ack receiver waits for ack_frame to fall (4.1), and the words before that
+are dropped and not counted.
 
 Two register bits, CORE_RESET and FE_RESET in CONTROL, reset one domain
 while the rest of the chip runs. Each bit holds its domain in reset until
@@ -331,7 +363,8 @@ Configuration registers                    reset     kept            kept
 Port buffers, both sides                   cleared   cleared         cleared
 Fragment capture and CRC check             reset     reset           reset
 Port counters                              reset     kept            reset
-Ack word capture and ack buffer            reset     reset           reset
+Ack nibble count                           reset     kept            kept
+Ack buffer                                 reset     reset           reset
 Ack error counter                          reset     kept            reset
 Framer and its staged block                reset     reset           cut (3.2)
 Window, states, ages and core counters     reset     reset           kept
@@ -341,7 +374,9 @@ Link output                                idle      idle            kept
 
 While any logic behind a port is in reset, that port accepts nothing:
 pN_xoff is high and frames are ignored, acks are dropped, the link sends
-idle, and SPI ignores transfers during rst_n.
+idle, and SPI ignores transfers during rst_n. A fragment or an ack word in
+progress when its receiver leaves reset is handled as 2.2 and 4.1 give,
+and nothing that is dropped at a reset is counted.
 
 After rst_n the chip sends the restart idle and drops every ack for a
 quiet time of 8192 core cycles (58.5 us), longer than the 29.3 us of the
@@ -459,8 +494,10 @@ Every data input             Settles 4 to 6 ns after the test clock edge
 scan_en                      Changes 11 to 12 ns after the test clock edge
 test_mode                    Set at least 20 ns before the first test
                              clock edge and held to the end of the test
-rst_n                        Held high in shift, changed in capture
-                             only while the test clock is stopped
+rst_n                        Held high in shift. Changed in capture
+                             only while the test clock is stopped, 4 to
+                             6 ns after the last edge and at least 14 ns
+                             before the next
 clk_fe, spi_sck              Held, changing 5 ns after the edge
 Every output                 Strobed at the next test clock edge
 ===========================  ==========================================
@@ -473,6 +510,10 @@ stable at the pin for at least 8 ns before the next edge. Within that time
 it must be settled, with the pin's setup, at every scan-enable pin (the SCE
 pins of the scan flops, the enable pins of the group clock gates and the
 shift phase counter) before the next edge reaches that pin.
+
+In capture, rst_n reaches every reset pin through the test bypass. Its
+assertion and release are timed against the window in the table above, as
+removal from the last edge and recovery to the next.
 
 10. RTL freeze
 ==============
@@ -487,3 +528,13 @@ test, named in its commit message.
 
 The pad ring sets the die at 2410 x 2410 um (5.81 mm2), with a core of
 1708.8 x 1708.6 um inside the pad ring and its supply rings.
+
+Release 1.1 changes the RTL of release 1.0 as a late change on its layout.
+In release 1.0 a receiver that left reset in the middle of traffic started
+from the wrong place. The ack receiver counted nibbles from the first cycle
+after CORE_RESET, FE_RESET or rst_n ended, wherever that fell in a word,
+so every later word of a run of back-to-back words was framed wrongly.
+A port that left reset with pN_frame high started a fragment in the middle
+of the frame and counted it in PORT_DISCARDED. Sections 2.2, 4.1, 4.3 and
+5 give the behaviour of release 1.1, and the design review lists both
+faults (F1 and F2).

@@ -269,16 +269,26 @@ No clock-crossing bound covers a path that starts and ends on one clock:
 their -from and -to clock lists are disjoint, and the check counts 0 such
 paths for each. The rst_n bounds cover paths from an asynchronous port.
 Its input delay names clk_core in func and clk_test in the test modes only
-as a reference, so the timer reports 6 func paths and, in capture, 3,339
-paths on one clock. The hold cut on them stands on the following argument
-rather than on a timed check. In func rst_n reaches only the asynchronous
-reset pins of the reset synchronizers and of the configuration registers,
-whose release is synchronized or made while spi_sck is idle (interface
-specification, section 5). In shift rst_n is held high, and in capture it
-changes only while the test clock is stopped (interface specification,
-section 9), so no test clock edge samples it while it moves. The scan data
-cut applies to every lib cell with an SCD pin. In func and capture no SCD
-check is timed, and in shift all 3,479 are.
+as a reference, so the timer reports 6 func paths on one clock. The hold
+cut on rst_n in func covers two groups of reset pins, each backed by its
+own proof. The reset synchronizers are the reset scheme of the sign-off
+crossings check, which proves that rst_n reaches them only as the first
+stage of a two-stage chain on their own clock. The configuration registers
+leave reset on rst_n itself, and their release is safe by the spi_sck idle
+rule of the interface specification, section 5 (spi_sck low from 100 ns
+before the release to 100 ns after). The crossings check takes their entry
+(scheme other) on its reason alone, so that part rests on the rule and on
+no timed check. In shift rst_n is held high. The scan data cut applies to
+every lib cell with an SCD pin. In func and capture no SCD check is timed,
+and in shift all 3,479 are.
+
+In release 1.0 the capture bounds also cut removal from rst_n on a tester
+rule that gave no time window (3,339 paths inside clk_test in run rel1).
+Release 1.1 gives rst_n a window in the tester protocol (interface
+specification, section 9: changed only with the test clock stopped, 4 to
+6 ns after the last edge and at least 14 ns before the next) and times
+recovery and removal against it as a 4 to 6 ns input delay on clk_test,
+so its capture constraints hold no rst_n exception.
 
 7. Port budgets
 ===============
