@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/pinout.mk
 include scripts/results.mk
 include scripts/exceptions.mk
+include eco/eco.mk
 
 .PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff
 
@@ -28,7 +29,9 @@ help:
 	@echo "make synth|floorplan|gpl|place   physical flow stages"
 	@echo "make check-floorplan   floorplan and scan targets on the placed database"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      the whole flow, checks, sign-off and views (hours)"
+	@echo "make signoff      release 1.0: the whole flow, checks, sign-off and views (hours)"
+	@echo "make signoff-rel11   release 1.1: release 1.0, its patch, checks, sign-off and views"
+	@echo "make signoff-record, signoff-rel11-record   sign-off runs that renew runs/signoff.csv"
 	@echo "make views        hand-off views of the final database"
 
 # ----------------------------------------------------------------------------
@@ -62,17 +65,52 @@ signoff-quick:
 signoff-early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-ci: signoff-quick gpl check-floorplan signoff-early
+ci: signoff-quick signoff-rel11-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
 # every sign-off check and the hand-off views; all run, and any fails the
-# target. The sign-off run writes its figures to runs/signoff.csv, the
-# record that later runs are compared with.
+# target. The sign-off run compares its figures with runs/signoff.csv, so
+# that a rebuild that drifts fails. signoff-record writes them there,
+# after a change that is meant to move them.
 signoff: gds
 	@status=0; $(MAKE) checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
+signoff-record: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lorca_llr
+
 # The hand-off views of the chip's final database (flow/views.mk)
 views: $(FLOW_ECO_STAMPS)/gds.done
+
+# ----------------------------------------------------------------------------
+# Release 1.1 (eco/eco.mk)
+# ----------------------------------------------------------------------------
+
+REL11_CHECKS = CHECKS_DB=$(REL11_RESULTS)/6_final.odb CHECKS_BUILD=$(REL11_BUILD)/checks \
+  CHECK_CONSTRAINTS=$(REL11_SRC)/constraints CHECK_RTL=$(REL11_SRC)/rtl \
+  EXCEPTIONS_CONSTRAINTS=$(REL11_SRC)/constraints EXCEPTIONS_BUILD=$(REL11_BUILD)/exceptions
+REL11_VIEWS  = VIEWS_DB=$(REL11_RESULTS)/6_final.odb VIEWS_GDS=$(REL11_RESULTS)/6_final.gds \
+  VIEWS_OUT=$(REL11_BUILD)/views VIEWS_CONSTRAINTS=$(REL11_SRC)/constraints
+
+.PHONY: signoff-record signoff-rel11-quick signoff-rel11 signoff-rel11-record rel11-checks rel11-views
+
+signoff-rel11-quick: $(REL11_SRC)/patched
+	signoff run $(REL11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rel11_quick
+
+# Release 1.0 is rebuilt from its own files first, as the patch's start
+signoff-rel11: $(REL11_STAMPS)/gds.done
+	@status=0; $(MAKE) rel11-checks || status=1; \
+	signoff run $(REL11_CONFIG) -j $(SIGNOFF_JOBS) --out $(REL11_SIGNOFF) || status=1; \
+	$(MAKE) rel11-views || status=1; \
+	exit $$status
+
+signoff-rel11-record: $(REL11_STAMPS)/gds.done
+	signoff run $(REL11_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(REL11_SIGNOFF)
+
+rel11-checks: $(REL11_STAMPS)/gds.done
+	$(MAKE) checks $(REL11_CHECKS)
+
+rel11-views: $(REL11_STAMPS)/gds.done
+	$(MAKE) views $(REL11_VIEWS)
