@@ -90,7 +90,8 @@ views: $(FLOW_ECO_STAMPS)/gds.done
 
 REL11_CHECKS = CHECKS_DB=$(REL11_RESULTS)/6_final.odb CHECKS_BUILD=$(REL11_BUILD)/checks \
   CHECK_CONSTRAINTS=$(REL11_SRC)/constraints CHECK_RTL=$(REL11_SRC)/rtl \
-  EXCEPTIONS_CONSTRAINTS=$(REL11_SRC)/constraints EXCEPTIONS_BUILD=$(REL11_BUILD)/exceptions
+  EXCEPTIONS_CONSTRAINTS=$(REL11_SRC)/constraints EXCEPTIONS_BUILD=$(REL11_BUILD)/exceptions \
+  EXCEPTIONS_UNCLOCKED_MODES="func shift"
 REL11_VIEWS  = VIEWS_DB=$(REL11_RESULTS)/6_final.odb VIEWS_GDS=$(REL11_RESULTS)/6_final.gds \
   VIEWS_OUT=$(REL11_BUILD)/views VIEWS_CONSTRAINTS=$(REL11_SRC)/constraints
 
@@ -99,10 +100,15 @@ REL11_VIEWS  = VIEWS_DB=$(REL11_RESULTS)/6_final.odb VIEWS_GDS=$(REL11_RESULTS)/
 signoff-rel11-quick: $(REL11_SRC)/patched
 	signoff run $(REL11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rel11_quick
 
-# Release 1.0 is rebuilt from its own files first, as the patch's start
+# Release 1.0 is rebuilt from its own files first, as the patch's start.
+# The project's checks run beside the sign-off run, on 4 threads, and
+# their log follows its verdict.
 signoff-rel11: $(REL11_STAMPS)/gds.done
-	@status=0; $(MAKE) rel11-checks || status=1; \
+	@status=0; mkdir -p $(REL11_BUILD); \
+	$(MAKE) rel11-checks > $(REL11_BUILD)/checks.log 2>&1 & checks=$$!; \
 	signoff run $(REL11_CONFIG) -j $(SIGNOFF_JOBS) --out $(REL11_SIGNOFF) || status=1; \
+	wait $$checks || status=1; \
+	cat $(REL11_BUILD)/checks.log; \
 	$(MAKE) rel11-views || status=1; \
 	exit $$status
 

@@ -113,11 +113,16 @@ $(REL11_STAMPS)/gds.sha: $(REL11_STAMPS)/final.done flow-force
 $(REL11_STAMPS)/gds.done: $(REL11_STAMPS)/gds.sha $(REL11_STAMPS)/final.checked
 	$(call flow_gds,$(REL11_ORFS),$(REL11_RESULTS))
 
+# The README's picture is release 1.1's GDS
+rel11-layout-image: $(REL11_STAMPS)/gds.done $(FLOW_DIR)/render_layout.py
+	python3 $(FLOW_DIR)/render_layout.py $(REL11_RESULTS)/6_final.gds \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(FLOW_ROOT)/doc/layout.png
+
 # ----------------------------------------------------------------------------
 # Phony targets
 # ----------------------------------------------------------------------------
 
-.PHONY: rel11-source rel11-synth rel11-bench-faults rel11-patch rel11-gds
+.PHONY: rel11-source rel11-synth rel11-bench-faults rel11-patch rel11-gds rel11-layout-image
 
 rel11-source: $(REL11_SRC)/patched
 

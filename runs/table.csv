@@ -28,3 +28,4 @@ clean1-eco1,ECO on clean1 at c523adb,5_route,stopped: DRT-1010 after extraction 
 clean1-eco2,ECO on clean1 at c0a0729 (extraction apart),6_final,-0.079 (SRAM read behind an ECO buffer),-0.079,+0.096,0,0 markers,2919587,42
 clean1-eco3,ECO on clean1 at 33f6024 (no buffer behind SRAM outputs),6_final,+0.051,0.00,+0.093,0,0 markers,2919587,42
 rel1,make signoff at 33f6024 on clean1's build (release 1.0),6_final,+0.051,0.00,+0.093,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42
+dev11,release 1.1 patch on clean1's release 1.0 database at e8af784 (development),6_final (rel11),+0.048,0.00,+0.102,0,DRC clean; SIGNOFF FAIL (frozen: unmatched filler exception; clocks: capture port skew of rst_n registers),2919587,42

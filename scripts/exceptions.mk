@@ -7,6 +7,7 @@ EXCEPTIONS_BUILD       ?= build/exceptions
 EXCEPTIONS_CONSTRAINTS ?= constraints
 EXCEPTIONS_MODES       ?= func shift capture
 EXCEPTIONS_UNCLOCKED   ?= rst_n
+EXCEPTIONS_UNCLOCKED_MODES ?= $(EXCEPTIONS_MODES)
 EXCEPTIONS_OPENROAD    := timeout 1800 openroad -exit -no_init -no_splash -threads 1
 
 # The slow corner's libraries as the flow reads them. MAKEFLAGS is cleared
@@ -25,8 +26,9 @@ exception-table:
 	for mode in $(EXCEPTIONS_MODES); do \
 	  log=$(EXCEPTIONS_BUILD)/$$mode.log; \
 	  rm -f $(EXCEPTIONS_BUILD)/$$mode.tsv; \
+	  case " $(EXCEPTIONS_UNCLOCKED_MODES) " in *" $$mode "*) unclocked="$(EXCEPTIONS_UNCLOCKED)" ;; *) unclocked="" ;; esac; \
 	  EXCEPTIONS_DB=$(EXCEPTIONS_DB) EXCEPTIONS_MODE=$$mode EXCEPTIONS_LIBS="$(EXCEPTIONS_LIBS)" \
-	  EXCEPTIONS_OUT=$(EXCEPTIONS_BUILD) EXCEPTIONS_UNCLOCKED_PORTS="$(EXCEPTIONS_UNCLOCKED)" \
+	  EXCEPTIONS_OUT=$(EXCEPTIONS_BUILD) EXCEPTIONS_UNCLOCKED_PORTS="$$unclocked" \
 	  CHECK_CONSTRAINTS=$(EXCEPTIONS_CONSTRAINTS) \
 	    $(EXCEPTIONS_OPENROAD) scripts/exception_table.tcl > $$log 2>&1; \
 	  grep -v '^\[\|^$$' $$log; \

@@ -4,6 +4,7 @@
 
 RESULTS_DB    ?= build/flow/results/ihp-sg13g2/lorca_llr/eco/6_final.odb
 RESULTS_BUILD ?= build/results
+RESULTS_CONSTRAINTS ?= constraints
 RESULTS_ORFS  := $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk)
 RESULTS_SETTING = $(shell $(RESULTS_ORFS) print-$(1) | sed 's/^[A-Z_]*: //')
 
@@ -25,6 +26,7 @@ timing-summary:
 	    case $$corner in slow) libs=$$SLOW_LIBS ;; typ) libs=$$TYP_LIBS ;; fast) libs=$$FAST_LIBS ;; esac; \
 	    log=$(RESULTS_BUILD)/timing/$${mode}_$$corner.log; \
 	    SUMMARY_DB=$(RESULTS_DB) SUMMARY_MODE=$$mode SUMMARY_CORNER=$$corner SUMMARY_LIBS="$$libs" \
+	      SUMMARY_CONSTRAINTS=$(RESULTS_CONSTRAINTS) \
 	      SUMMARY_OUT=$(abspath $(RESULTS_BUILD))/timing/$${mode}_$$corner.tsv \
 	      timeout 1800 openroad -exit -no_init -no_splash -threads 2 scripts/timing_summary.tcl > $$log 2>&1 & \
 	  done; \

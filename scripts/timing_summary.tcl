@@ -26,8 +26,12 @@ foreach lib $::env(SUMMARY_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SUMMARY_DB)
-read_sdc $root/constraints/lorca_llr_common.sdc
-read_sdc $root/constraints/lorca_llr_$mode.sdc
+set constraints $root/constraints
+if { [info exists ::env(SUMMARY_CONSTRAINTS)] && $::env(SUMMARY_CONSTRAINTS) != "" } {
+  set constraints $::env(SUMMARY_CONSTRAINTS)
+}
+read_sdc $constraints/lorca_llr_common.sdc
+read_sdc $constraints/lorca_llr_$mode.sdc
 set_propagated_clock [all_clocks]
 lorca_signoff_parasitics [file rootname $::env(SUMMARY_OUT)] [list $corner]
 

@@ -56,5 +56,43 @@ reason = "In test mode every reset pin takes rst_n through the bypass multiplexe
 start  = "$flow/results/ihp-sg13g2/lorca_llr/eco/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["FILLER*"]
-reason = "Filler cells are removed before the patch is placed and put back in the gaps after it"
+
+# ------------------------------------------------------------------
+# rst_n as a timed input in capture
+# ------------------------------------------------------------------
+
+# With rst_n timed in capture, every register whose reset pin it reaches
+# through the test bypass counts as a port register of rst_n. Recovery and
+# removal are timed at each register's own clock arrival against the
+# tester's window (4 to 6 ns after the edge, 14 ns before the next), so
+# these registers' distance from the mean arrival narrows no budget.
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.shift_phase_count*"]
+reason = "shift phase counter on the test clock root ahead of the group clock gates that it enables, about 1 ns before the gated registers; a port register in capture only through rst_n at its reset pin"
+
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.u_reset_sync_link.*"]
+reason = "link domain reset synchronizer on the divided link clock tree, about 0.7 ns after the mean in capture; a port register in capture only through rst_n at its reset pin"
+
+# ------------------------------------------------------------------
+# Targets of the patch
+# ------------------------------------------------------------------
+
+# The patch adds 18 cells (12 inverters at the port frame registers, the
+# aligned flop, two gates and three reset buffers) and its hold repair one
+# delay cell; no start cell is moved, resized or removed
+[[goal]]
+figure = "cells_added"
+max    = 19
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
