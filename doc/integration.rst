@@ -16,10 +16,13 @@ are in the results.
 1. Hand-off views
 =================
 
-``make views`` builds every hand-off view from the chip's final database
-into build/views/, and reads each one back with a tool that consumes it.
-A view that cannot be read back fails the target, and ``make signoff``
-builds the views after the sign-off run. The views are given below.
+The chip is handed off as release 1.1. ``make rel11-views`` builds every
+hand-off view from release 1.1's final database into build/rel11/views/,
+with release 1.1's constraints, and reads each one back with a tool that
+consumes it (``make views`` does the same for release 1.0 into
+build/views/). A view that cannot be read back fails the target, and the
+sign-off targets build the views after the sign-off run. The views are
+given below.
 
 =====================================  ==========================  =============================================
 View                                   File                        Read back by

@@ -180,7 +180,8 @@ take an early tap of that trunk, at most 2.4 ns at the slow corner.
 
 The timing exceptions of each mode are given in the table below, with the
 reason written above each in the constraints and the endpoints that it
-covers in each mode on the final database (run rel1, slow corner). The
+covers in each mode on release 1.1's final database (run rel11, slow
+corner). The
 table is written by ``scripts/exception_table.py`` from the records of
 ``scripts/exception_table.tcl``, which ``make check-exceptions`` runs. An
 endpoint under several exceptions counts under each.
@@ -193,7 +194,7 @@ endpoint under several exceptions counts under each.
 | u_core.u_clock_reset.u_mux_link.u_cell   |           | analysis has disabled, and would see clk_core at every   |          |          |          |
 | u_core.u_clock_reset.u_mux_spi.u_cell}   |           | clk_fe, clk_spi and clk_link flop.                       |          |          |          |
 +------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
-| set_disable_timing -from CLK -to SCD     | func,     | Scan data inputs are deselected while scan_en is 0.      | 3,479    | -        | 3,479    |
+| set_disable_timing -from CLK -to SCD     | func,     | Scan data inputs are deselected while scan_en is 0.      | 3,480    | -        | 3,480    |
 | {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1         | capture   | OpenSTA does not apply the Liberty's SCE condition to    |          |          |          |
 | sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1         |           | the SCD setup and hold checks, so those checks are cut   |          |          |          |
 | sg13g2_sdfrbpq_2}                        |           | here; shift mode times them. The cut takes every scan    |          |          |          |
@@ -241,29 +242,22 @@ endpoint under several exceptions counts under each.
 | set_false_path -hold -from clk_spi -to   | func      | Hold, configuration to core and front end                | 61       | -        | -        |
 | {clk_core clk_link clk_fe}               |           |                                                          |          |          |          |
 +------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
-| set_max_delay 20.0 -ignore_clock_latency | shift     | rst_n is asynchronous and held high in shift. Through    | -        | 3,339    | -        |
+| set_max_delay 20.0 -ignore_clock_latency | shift     | rst_n is asynchronous and held high in shift. Through    | -        | 3,340    | -        |
 | -from rst_n                              |           | the test bypass it reaches every reset pin, bounded to   |          |          |          |
 |                                          |           | one test clock period.                                   |          |          |          |
 +------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
-| set_false_path -hold -from rst_n         | shift     | No removal check: rst_n stays high through the whole     | -        | 3,339    | -        |
+| set_false_path -hold -from rst_n         | shift     | No removal check: rst_n stays high through the whole     | -        | 3,340    | -        |
 |                                          |           | shift                                                    |          |          |          |
-+------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
-| set_max_delay 20.0 -ignore_clock_latency | capture   | rst_n is asynchronous. Through the test bypass it        | -        | -        | 3,339    |
-| -from rst_n                              |           | reaches every reset pin, bounded to one test clock       |          |          |          |
-|                                          |           | period.                                                  |          |          |          |
-+------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
-| set_false_path -hold -from rst_n         | capture   | No removal check: the tester releases rst_n with the     | -        | -        | 3,339    |
-|                                          |           | test clock stopped                                       |          |          |          |
 +------------------------------------------+-----------+----------------------------------------------------------+----------+----------+----------+
 
 An endpoint is counted under every exception whose -from, -through and -to
 select a path to it, with no path exception applied, so an endpoint covered
 by two exceptions counts under both. A disabled check arc counts the pins
 that it checks, and a disabled delay arc the endpoints of the paths through
-it. Setup is timed at 6,896 endpoints in func, 10,404 in shift and 6,900 in
-capture. Paths from rst_n count as starting without a clock, because its
-input delay only marks the port as driven and the exceptions from it replace
-every check.
+it. Setup is timed at 6,898 endpoints in func, 10,409 in shift and 6,892 in
+capture. In func and shift, paths from rst_n count as starting without a
+clock, because its input delay only marks the port as driven and the
+exceptions from it replace every check. In capture rst_n is timed.
 
 No clock-crossing bound covers a path that starts and ends on one clock:
 their -from and -to clock lists are disjoint, and the check counts 0 such
@@ -280,7 +274,7 @@ before the release to 100 ns after). The crossings check takes their entry
 (scheme other) on its reason alone, so that part rests on the rule and on
 no timed check. In shift rst_n is held high. The scan data cut applies to
 every lib cell with an SCD pin. In func and capture no SCD check is timed,
-and in shift all 3,479 are.
+and in shift all 3,480 are.
 
 In release 1.0 the capture bounds also cut removal from rst_n on a tester
 rule that gave no time window (3,339 paths inside clk_test in run rel1).

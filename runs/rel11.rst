@@ -157,3 +157,74 @@ counted rst_n as unclocked in capture:
 are unclocked (EXCEPTIONS_UNCLOCKED_MODES, every mode by default), and the
 release 1.1 checks name func and shift. The check then passed, with no
 excepted endpoint in capture; the run above is its failing case.
+
+4. Run rel11, the release run
+=============================
+
+Release 1.0 was first rebuilt from an empty build folder: ``make gds`` from
+a clean clone of commit ae79843, whose release 1.0 files are those of the
+release 1.1 commit, at 8 threads, from 03:48 to 06:07 while other jobs ran
+on the machine. Its ECO stage gave release 1.0's figures again (setup
++0.133 ns before the ECO, 17 hold cells). Run rel11 is then ``make
+signoff-rel11`` from a clean clone of commit d75ba9d in that build folder,
+started at 06:13. No stage of release 1.0 ran again, since no input's
+content differed; its clock checks and the release 1.0 GDS were redone,
+because the checked out scripts were newer than their stamps. The release
+1.1 stages all ran: synthesis, the patch stage (06:29 to 06:49, with the
+same log lines as run dev11), finishing and GDS (to 06:54), then the
+project's checks beside the sign-off run, and the views.
+
+The run ended after 5,222 s with these lines (the checks' log follows the
+verdict, since they ran beside it):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 179 s
+   PASS  frozen       9 of 9 items passed, 238 s
+   PASS  clocks       30 of 30 items passed, 257 s
+   OPEN  routing      5 of 6 items passed, 584 s
+   PASS  drc          3 of 3 items passed, 2779 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
+   Checks passed
+   VIEWS PASS
+
+The record check compared the run's figures with those that run dev11
+wrote from clean1's build folder, and every figure agreed. The frozen and
+goal figures were 19 cells added, 0 removed, 0 resized, 0 moved and 101
+nets routed again. The figures against release 1.0 are given below.
+
+==============================  ==================  ==================
+Figure                          Release 1.0 (rel1)  Release 1.1 (rel11)
+==============================  ==================  ==================
+Setup WNS, func slow            +0.051 ns           +0.048 ns
+Hold WNS, worst mode            +0.093 ns           +0.102 ns
+Timed endpoints                 24,200              24,199
+Excepted endpoints              14,274              7,582
+Exceptions                      24                  22
+Power, func workload            52.19 mW            52.19 mW
+Static IR, func, VDD / VSS      3.40 / 2.77 mV      3.40 / 2.77 mV
+clk_fe insertion, XOFF, slow    2.349 ns            2.352 ns
+scan_en margins, slow           1.288 / 0.507 ns    1.288 / 0.507 ns
+Shift group separation, slow    18.706 ns           18.706 ns
+Verdict                         SIGNOFF OPEN        SIGNOFF OPEN
+==============================  ==================  ==================
+
+The excepted endpoints fell by 6,692 because capture no longer cuts
+rst_n's checks: its recovery and removal are timed at every reset pin.
+The hold gain is the delay cell on release 1.0's worst hold path. The
+results document, the pinout and the layout picture were generated from
+this run; the pinout did not change.
+
+5. Not done
+===========
+
+- The patch stage saves its final database and the hold repair's starting
+  copy, but not a database after each of its steps.
+- The register comparison that chose the patch is the manual reading of
+  the RTL change; the two automatic comparisons above were not clean
+  enough to use, and sign-off's equivalence check is the proof.
+- Release 1.0 was rebuilt from ae79843 before the release 1.1 commit
+  existed, in the folder that run rel11 then used; its stages did not run
+  again at d75ba9d because their inputs were the same.

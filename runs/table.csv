@@ -29,3 +29,4 @@ clean1-eco2,ECO on clean1 at c0a0729 (extraction apart),6_final,-0.079 (SRAM rea
 clean1-eco3,ECO on clean1 at 33f6024 (no buffer behind SRAM outputs),6_final,+0.051,0.00,+0.093,0,0 markers,2919587,42
 rel1,make signoff at 33f6024 on clean1's build (release 1.0),6_final,+0.051,0.00,+0.093,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42
 dev11,release 1.1 patch on clean1's release 1.0 database at e8af784 (development),6_final (rel11),+0.048,0.00,+0.102,0,DRC clean; SIGNOFF FAIL (frozen: unmatched filler exception; clocks: capture port skew of rst_n registers),2919587,42
+rel11,make signoff-rel11 at d75ba9d on release 1.0 rebuilt from ae79843 in an empty folder (release 1.1),6_final (rel11),+0.048,0.00,+0.102,0,DRC clean; SIGNOFF OPEN (routing top layer only); record 16 of 16,2919587,42
