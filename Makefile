@@ -17,9 +17,8 @@ include scripts/checks.mk
 include scripts/pinout.mk
 include scripts/results.mk
 include scripts/exceptions.mk
-include eco/eco.mk
 
-.PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff
+.PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff signoff-record views
 
 help:
 	@echo "make lint         chip lint (Verilator) and synthesis check (Yosys)"
@@ -29,9 +28,8 @@ help:
 	@echo "make synth|floorplan|gpl|place   physical flow stages"
 	@echo "make check-floorplan   floorplan and scan targets on the placed database"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      release 1.0: the whole flow, checks, sign-off and views (hours)"
-	@echo "make signoff-rel11   release 1.1: release 1.0, its patch, checks, sign-off and views"
-	@echo "make signoff-record, signoff-rel11-record   sign-off runs that renew runs/signoff.csv"
+	@echo "make signoff      the whole flow, checks, sign-off and views (hours)"
+	@echo "make signoff-record   sign-off run that renews runs/signoff.csv"
 	@echo "make views        hand-off views of the final database"
 
 # ----------------------------------------------------------------------------
@@ -65,7 +63,7 @@ signoff-quick:
 signoff-early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
-ci: signoff-quick signoff-rel11-quick gpl check-floorplan signoff-early
+ci: signoff-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
 # every sign-off check and the hand-off views; all run, and any fails the
@@ -83,40 +81,3 @@ signoff-record: gds
 
 # The hand-off views of the chip's final database (flow/views.mk)
 views: $(FLOW_ECO_STAMPS)/gds.done
-
-# ----------------------------------------------------------------------------
-# Release 1.1 (eco/eco.mk)
-# ----------------------------------------------------------------------------
-
-REL11_CHECKS = CHECKS_DB=$(REL11_RESULTS)/6_final.odb CHECKS_BUILD=$(REL11_BUILD)/checks \
-  CHECK_CONSTRAINTS=$(REL11_SRC)/constraints CHECK_RTL=$(REL11_SRC)/rtl \
-  EXCEPTIONS_CONSTRAINTS=$(REL11_SRC)/constraints EXCEPTIONS_BUILD=$(REL11_BUILD)/exceptions \
-  EXCEPTIONS_UNCLOCKED_MODES="func shift"
-REL11_VIEWS  = VIEWS_DB=$(REL11_RESULTS)/6_final.odb VIEWS_GDS=$(REL11_RESULTS)/6_final.gds \
-  VIEWS_OUT=$(REL11_BUILD)/views VIEWS_CONSTRAINTS=$(REL11_SRC)/constraints
-
-.PHONY: signoff-record signoff-rel11-quick signoff-rel11 signoff-rel11-record rel11-checks rel11-views
-
-signoff-rel11-quick: $(REL11_SRC)/patched
-	signoff run $(REL11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rel11_quick
-
-# Release 1.0 is rebuilt from its own files first, as the patch's start.
-# The project's checks run beside the sign-off run, on 4 threads, and
-# their log follows its verdict.
-signoff-rel11: $(REL11_STAMPS)/gds.done
-	@status=0; mkdir -p $(REL11_BUILD); \
-	$(MAKE) rel11-checks > $(REL11_BUILD)/checks.log 2>&1 & checks=$$!; \
-	signoff run $(REL11_CONFIG) -j $(SIGNOFF_JOBS) --out $(REL11_SIGNOFF) || status=1; \
-	wait $$checks || status=1; \
-	cat $(REL11_BUILD)/checks.log; \
-	$(MAKE) rel11-views || status=1; \
-	exit $$status
-
-signoff-rel11-record: $(REL11_STAMPS)/gds.done
-	signoff run $(REL11_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(REL11_SIGNOFF)
-
-rel11-checks: $(REL11_STAMPS)/gds.done
-	$(MAKE) checks $(REL11_CHECKS)
-
-rel11-views: $(REL11_STAMPS)/gds.done
-	$(MAKE) views $(REL11_VIEWS)

@@ -54,12 +54,10 @@ set_output_delay -clock clk_test -min 0.0 [all_outputs]
 # Chip reset
 # ============================================================================
 
-# rst_n has no clock. The zero delay only marks the port as driven, and the
-# bound below replaces every check from it.
-set_input_delay -clock clk_test 0.0 [get_ports rst_n]
-
-# rst_n is asynchronous. Through the test bypass it reaches every reset pin,
-# bounded to one test clock period.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-# No removal check: the tester releases rst_n with the test clock stopped
-set_false_path -hold -from [get_ports rst_n]
+# The tester changes rst_n with the test clock stopped, 4 to 6 ns after the
+# last edge and at least 14 ns before the next, which is a 4 to 6 ns input
+# delay on the 20 ns test clock. Through the test bypass rst_n reaches
+# every reset pin, so its removal is timed from the last edge and its
+# recovery to the next.
+set_input_delay -clock clk_test -min 4.0 [get_ports rst_n]
+set_input_delay -clock clk_test -max 6.0 [get_ports rst_n]

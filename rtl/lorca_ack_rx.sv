@@ -5,6 +5,7 @@
 module lorca_ack_rx (
   input  logic        clk_fe,
   input  logic        clk_core,
+  input  logic        rst_chip_fe_n,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,
   input  logic        rst_bridge_core_n,
@@ -23,6 +24,7 @@ module lorca_ack_rx (
   localparam int POINTER_BITS = DEPTH_BITS + 1;
 
   // Front-end side
+  logic                    aligned;
   logic [3:0]              data_capture;
   logic                    frame_capture;
   logic [1:0]              nibble_index;
@@ -76,18 +78,29 @@ module lorca_ack_rx (
   // Word capture
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
-    if (!rst_bridge_fe_n) begin
+  // The nibble phase runs through CORE_RESET and FE_RESET, so a run of ack
+  // words stays framed across them. After rst_n the phase is unknown, and
+  // the frame is taken as low until ack_frame has been seen low once.
+  always_ff @(posedge clk_fe or negedge rst_chip_fe_n) begin
+    if (!rst_chip_fe_n) begin
+      aligned <= 1'b0;
+    end else if (!ack_frame) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_fe or negedge rst_chip_fe_n) begin
+    if (!rst_chip_fe_n) begin
       data_capture <= '0;
       frame_capture <= 1'b0;
     end else begin
       data_capture <= ack_data;
-      frame_capture <= ack_frame;
+      frame_capture <= ack_frame && aligned;
     end
   end
 
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
-    if (!rst_bridge_fe_n) begin
+  always_ff @(posedge clk_fe or negedge rst_chip_fe_n) begin
+    if (!rst_chip_fe_n) begin
       nibble_index <= '0;
       word_high <= '0;
     end else if (frame_capture) begin

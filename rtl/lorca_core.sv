@@ -494,6 +494,7 @@ module lorca_core #(
   lorca_ack_rx u_ack_rx (
     .clk_fe            (clk_ack_fe),
     .clk_core          (clk_ack_core),
+    .rst_chip_fe_n     (rst_chip_fe_n),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),

@@ -118,10 +118,12 @@ module lorca_port_rx #(
   // Pad capture
   // ---------------------------------------------------------------------------
 
+  // The frame reads as high from reset, so FRAME_SKIP waits for a frame
+  // in progress at the release to end
   always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
     if (!rst_bridge_fe_n) begin
       data_capture <= 4'h0;
-      frame_capture <= 1'b0;
+      frame_capture <= 1'b1;
     end else begin
       data_capture <= data;
       frame_capture <= frame;

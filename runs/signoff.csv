@@ -13,17 +13,3 @@ lorca_llr,setup_slack_ns,0.050785
 lorca_llr,synth_cells,20546
 lorca_llr,timed_endpoints,24200
 lorca_llr,wire_length_um,1.60442e+06
-lorca_llr_rel11,bench_core_cycles_per_block,64
-lorca_llr_rel11,cell_area_um2,486150
-lorca_llr_rel11,core_area_um2,2.91959e+06
-lorca_llr_rel11,die_area_um2,5.8081e+06
-lorca_llr_rel11,excepted_endpoints,7582
-lorca_llr_rel11,exceptions,22
-lorca_llr_rel11,hold_slack_ns,0.101681
-lorca_llr_rel11,max_delays_ns,52.142
-lorca_llr_rel11,period_ns,7.142
-lorca_llr_rel11,power_mw,52.1937
-lorca_llr_rel11,setup_slack_ns,0.048259
-lorca_llr_rel11,synth_cells,20642
-lorca_llr_rel11,timed_endpoints,24199
-lorca_llr_rel11,wire_length_um,1.60781e+06

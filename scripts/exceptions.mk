@@ -7,7 +7,7 @@ EXCEPTIONS_BUILD       ?= build/exceptions
 EXCEPTIONS_CONSTRAINTS ?= constraints
 EXCEPTIONS_MODES       ?= func shift capture
 EXCEPTIONS_UNCLOCKED   ?= rst_n
-EXCEPTIONS_UNCLOCKED_MODES ?= $(EXCEPTIONS_MODES)
+EXCEPTIONS_UNCLOCKED_MODES ?= func shift
 EXCEPTIONS_OPENROAD    := timeout 1800 openroad -exit -no_init -no_splash -threads 1
 
 # The slow corner's libraries as the flow reads them. MAKEFLAGS is cleared

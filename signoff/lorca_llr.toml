@@ -39,8 +39,27 @@ sdc  = ["constraints/lorca_llr_common.sdc", "constraints/lorca_llr_capture.sdc"]
 # Chip reset in test mode
 # ------------------------------------------------------------------
 
+# In capture rst_n is timed against the tester's window (recovery and
+# removal at every reset pin), so only shift needs an entry
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["shift", "capture"]
-reason = "In test mode every reset pin takes rst_n through the bypass multiplexers, and the tester holds it high in shift"
+modes  = ["shift"]
+reason = "In test mode every reset pin takes rst_n through the bypass multiplexers, and the tester holds it high through the whole shift"
+
+# ------------------------------------------------------------------
+# rst_n as a timed input in capture
+# ------------------------------------------------------------------
+
+# With rst_n timed in capture, every register whose reset pin it reaches
+# through the test bypass counts as a port register of rst_n. Recovery and
+# removal are timed at each register's own clock arrival against the
+# tester's window (4 to 6 ns after the edge, 14 ns before the next), so
+# these registers' distance from the mean arrival narrows no budget.
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.shift_phase_count*"]
+reason = "shift phase counter on the test clock root ahead of the group clock gates that it enables, about 1 ns before the gated registers; a port register in capture only through rst_n at its reset pin"
+
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.u_reset_sync_link.*"]
+reason = "link domain reset synchronizer on the divided link clock tree, about 0.7 ns after the mean in capture; a port register in capture only through rst_n at its reset pin"
