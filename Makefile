@@ -18,12 +18,13 @@ include scripts/pinout.mk
 include scripts/results.mk
 include scripts/exceptions.mk
 
-.PHONY: help lint unit-tests bench signoff-quick signoff-early ci signoff signoff-record views
+.PHONY: help lint unit-tests bench bench-seeds signoff-quick signoff-early ci signoff signoff-record views
 
 help:
 	@echo "make lint         chip lint (Verilator) and synthesis check (Yosys)"
 	@echo "make unit-tests   unit testbenches"
 	@echo "make bench        top-level testbench, every run"
+	@echo "make bench-seeds  every run at 20 seeds"
 	@echo "make model        Murphi protocol models (outside CI)"
 	@echo "make synth|floorplan|gpl|place   physical flow stages"
 	@echo "make check-floorplan   floorplan and scan targets on the placed database"
@@ -42,6 +43,7 @@ lint:
 unit-tests: test-clock-reset
 	sh tests/cases/port_rx/run.sh
 	sh tests/cases/framer/run.sh
+	sh tests/cases/framer_ports/run.sh
 	sh tests/cases/link_tx/run.sh
 	sh tests/cases/spi_regs/run.sh
 	sh tests/cases/retx_ctrl/run.sh
@@ -49,6 +51,10 @@ unit-tests: test-clock-reset
 
 bench:
 	sh tests/cases/bench/run.sh
+
+# Every run at its own seed and 19 more, outside sign-off
+bench-seeds:
+	bash tests/cases/bench/seeds.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -68,24 +68,69 @@ loaded on ``snapshot_load``. The snapshot registers are read by
 3. Port receiver to framer
 ==========================
 
-Each ``lorca_port_rx`` has a read interface on clk_core.
+Each ``lorca_port_rx`` has the read interface given in the table below, on
+clk_core. Its outputs change only after a clock edge, and none of them
+depends on rd_en in the same cycle.
 
-================  =====  ========================================================
-Signal            Dir    Meaning
-================  =====  ========================================================
-frag_ready        out    A whole fragment is published and its stored header has
-                         been read ahead. Falls in the cycle after the first rd_en
-                         of that fragment
-frag_words[6:0]   out    Stored words of that fragment, L + 1, valid with frag_ready
-rd_en             in     Read the next word; the framer gives exactly frag_words
-                         strobes per fragment, the first returning the header
-rd_valid          out    rd_data is valid, two cycles after rd_en
-rd_data[15:0]     out    Stored word, header first (port number in bits 15:13)
-================  =====  ========================================================
+=================  =====  =======================================================
+Signal             Dir    Meaning
+=================  =====  =======================================================
+frag_ready         out    The fragment at the head of the buffer is wholly
+                          published and its stored header is held
+frag_words[6:0]    out    Stored words of that fragment, L + 1, valid with
+                          frag_ready
+frag_next_ready    out    The fragment after it is also wholly published and its
+                          header is held. Never high without frag_ready
+rd_en              in     Read the next word. The framer gives exactly frag_words
+                          strobes per fragment, the first returning the header
+rd_valid           out    rd_data is valid, two cycles after rd_en
+rd_data[15:0]      out    Stored word, header first (port number in bits 15:13)
+=================  =====  =======================================================
 
-frag_ready of the next fragment may rise while the last words of the
-current one are still being read, so the framer can switch ports without a
-lost cycle.
+3.1 Fragment hand-over
+----------------------
+
+A first rd_en is the first strobe of a fragment, given while no fragment
+of the port is being read. It is allowed only while frag_ready is high and
+takes the fragment announced in that cycle. In the cycle of a first rd_en,
+frag_ready, frag_words and frag_next_ready still describe that fragment.
+
+In the cycle after a first rd_en, frag_ready equals the frag_next_ready of
+the first rd_en's cycle. When it is high, frag_words already gives the
+length of the following fragment, and its first rd_en may follow the last
+strobe of the current fragment directly. When it is low, frag_ready can
+rise in any later cycle, also before the last strobe of the current
+fragment.
+
+Once high, frag_ready and frag_next_ready stay high and frag_words keeps
+its value until the next first rd_en. rst_bridge_core_n clears all three.
+
+The port reads headers ahead of the framer and holds up to three. The
+first rd_en is answered from a register, which leaves the buffer's read
+port free for a header read in that cycle, and a header read can start in
+the cycle that the previous one returns. The three places fill within
+eight cycles without rd_en when enough whole fragments are published.
+From then on, frag_next_ready is high at every first rd_en of fragments
+read back to back, at any fragment length, as long as at least four whole
+fragments are published beyond the one being read.
+
+3.2 Framer choice
+-----------------
+
+The framer forms one request per port in every cycle. The request is
+frag_ready, except for a port that has its first rd_en in that cycle,
+which requests with frag_next_ready. The framer registers its round-robin
+choice from the requests of cycle t - 2, checks in cycle t - 1 that the
+chosen port still shows frag_ready, and gives the first rd_en in cycle t.
+The choice is the first requesting port after the port of the previous
+first rd_en, in port order.
+
+A fragment therefore follows the last strobe of the previous one without a
+lost cycle when some port requested in the cycle before that last strobe,
+and the block has room. From a single port, this holds for fragments of
+any length because frag_next_ready covers the cycle of the first rd_en. A
+block has room from copy_start until it holds 28 halfwords, counting reads
+still in flight.
 
 4. Framer, retransmission controller and link
 =============================================

@@ -90,6 +90,7 @@ module lorca_core #(
   // Port buffers to framer
   logic [5:0]  frag_ready;
   logic [41:0] frag_words;
+  logic [5:0]  frag_next_ready;
   logic [5:0]  port_rd_en;
   logic [5:0]  port_rd_valid;
   logic [95:0] port_rd_data;
@@ -190,6 +191,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[15:0]),
     .frag_ready        (frag_ready[0]),
     .frag_words        (frag_words[6:0]),
+    .frag_next_ready   (frag_next_ready[0]),
     .rd_en             (port_rd_en[0]),
     .rd_valid          (port_rd_valid[0]),
     .rd_data           (port_rd_data[15:0])
@@ -227,6 +229,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[31:16]),
     .frag_ready        (frag_ready[1]),
     .frag_words        (frag_words[13:7]),
+    .frag_next_ready   (frag_next_ready[1]),
     .rd_en             (port_rd_en[1]),
     .rd_valid          (port_rd_valid[1]),
     .rd_data           (port_rd_data[31:16])
@@ -264,6 +267,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[47:32]),
     .frag_ready        (frag_ready[2]),
     .frag_words        (frag_words[20:14]),
+    .frag_next_ready   (frag_next_ready[2]),
     .rd_en             (port_rd_en[2]),
     .rd_valid          (port_rd_valid[2]),
     .rd_data           (port_rd_data[47:32])
@@ -301,6 +305,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[63:48]),
     .frag_ready        (frag_ready[3]),
     .frag_words        (frag_words[27:21]),
+    .frag_next_ready   (frag_next_ready[3]),
     .rd_en             (port_rd_en[3]),
     .rd_valid          (port_rd_valid[3]),
     .rd_data           (port_rd_data[63:48])
@@ -338,6 +343,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[79:64]),
     .frag_ready        (frag_ready[4]),
     .frag_words        (frag_words[34:28]),
+    .frag_next_ready   (frag_next_ready[4]),
     .rd_en             (port_rd_en[4]),
     .rd_valid          (port_rd_valid[4]),
     .rd_data           (port_rd_data[79:64])
@@ -375,6 +381,7 @@ module lorca_core #(
     .discarded_count   (port_discarded_count[95:80]),
     .frag_ready        (frag_ready[5]),
     .frag_words        (frag_words[41:35]),
+    .frag_next_ready   (frag_next_ready[5]),
     .rd_en             (port_rd_en[5]),
     .rd_valid          (port_rd_valid[5]),
     .rd_data           (port_rd_data[95:80])
@@ -394,24 +401,25 @@ module lorca_core #(
   assign port_reset = !rst_bridge_core_n;
 
   lorca_framer u_framer (
-    .clk          (clk_framer),
-    .rst_n        (rst_core_n),
-    .port_reset   (port_reset),
-    .frag_ready   (frag_ready),
-    .frag_words   (frag_words),
-    .rd_en        (port_rd_en),
-    .rd_valid     (port_rd_valid),
-    .rd_data      (port_rd_data),
-    .close_idle   (close_idle_core),
-    .staged_valid (staged_valid),
-    .copy_start   (copy_start),
-    .copy_seq     (copy_seq),
-    .copy_restart (copy_restart),
-    .copy_slot    (copy_slot),
-    .wr_en        (replay_wr_en),
-    .wr_slot      (replay_wr_slot),
-    .wr_word      (replay_wr_word),
-    .wr_data      (replay_wr_data)
+    .clk             (clk_framer),
+    .rst_n           (rst_core_n),
+    .port_reset      (port_reset),
+    .frag_ready      (frag_ready),
+    .frag_words      (frag_words),
+    .frag_next_ready (frag_next_ready),
+    .rd_en           (port_rd_en),
+    .rd_valid        (port_rd_valid),
+    .rd_data         (port_rd_data),
+    .close_idle      (close_idle_core),
+    .staged_valid    (staged_valid),
+    .copy_start      (copy_start),
+    .copy_seq        (copy_seq),
+    .copy_restart    (copy_restart),
+    .copy_slot       (copy_slot),
+    .wr_en           (replay_wr_en),
+    .wr_slot         (replay_wr_slot),
+    .wr_word         (replay_wr_word),
+    .wr_data         (replay_wr_data)
   );
 
   // ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@ module lorca_framer (
   input  logic        port_reset,
   input  logic [5:0]  frag_ready,
   input  logic [41:0] frag_words,
+  input  logic [5:0]  frag_next_ready,
   output logic [5:0]  rd_en,
   input  logic [5:0]  rd_valid,
   input  logic [95:0] rd_data,
@@ -40,6 +41,7 @@ module lorca_framer (
   endfunction
 
   // Arbiter
+  logic [5:0]   first_ports;
   logic [5:0]   requests;
   logic [7:0]   rotated;
   logic [2:0]   zero_count;
@@ -97,10 +99,13 @@ module lorca_framer (
   // Round-robin arbiter
   // ---------------------------------------------------------------------------
 
-  // The candidate is registered a cycle ahead of its use. The port whose
+  // The candidate is registered a cycle ahead of its use. A port whose
   // first read is on rd_en now still shows frag_ready for that fragment, so
-  // it is masked.
-  assign requests = frag_ready & ~(strobe_first ? rd_en : 6'b000000);
+  // it asks with frag_next_ready instead. A chained fragment can then be
+  // chosen in the cycle after that first read, when the port's frag_ready
+  // and frag_words already show it.
+  assign first_ports = strobe_first ? rd_en : 6'b000000;
+  assign requests    = (frag_ready & ~first_ports) | (frag_next_ready & first_ports);
 
   lorca_rotate #(
     .WIDTH (8)
@@ -146,8 +151,10 @@ module lorca_framer (
   // ---------------------------------------------------------------------------
 
   // requested counts the reads of the open block, including those in flight,
-  // so reading stops exactly at 28 halfwords
-  assign room        = !staged_valid && (requested != BLOCK_HALFWORDS) && !port_reset;
+  // so reading stops exactly at 28 halfwords. Reading resumes in the cycle
+  // of copy_start, which keeps a block of one-word fragments from a single
+  // port within 58 cycles.
+  assign room        = (copy_start || (!staged_valid && (requested != BLOCK_HALFWORDS))) && !port_reset;
   assign strobe_next = room && (remaining != 6'd0);
   assign select      = room && (remaining == 6'd0) && candidate_valid && ((candidate_port & frag_ready) != 6'b000000);
 
@@ -232,7 +239,7 @@ module lorca_framer (
   assign staging_write = halfword_valid && !port_reset;
 
   // Packing resumes as soon as copy_start has taken the closed block. The
-  // first new halfword is written six cycles after copy_start and the copy
+  // first new halfword is written five cycles after copy_start and the copy
   // reads two halfwords per cycle, so the new block never overtakes it.
   always_ff @(posedge clk) begin
     if (staging_write) begin
@@ -302,7 +309,7 @@ module lorca_framer (
       if (copy_start) begin
         staged_valid <= 1'b0;
         fill_index <= 5'd0;
-        requested <= 5'd0;
+        requested <= {4'd0, strobe_next || select};
         first <= FIRST_NONE;
         block_cut <= 1'b0;
       end

@@ -21,6 +21,7 @@ module lorca_port_rx #(
   output logic [15:0] discarded_count,
   output logic        frag_ready,
   output logic [6:0]  frag_words,
+  output logic        frag_next_ready,
   input  logic        rd_en,
   output logic        rd_valid,
   output logic [15:0] rd_data
@@ -35,10 +36,9 @@ module lorca_port_rx #(
   } frame_state_t;
 
   typedef enum logic [1:0] {
-    AHEAD_EMPTY,
+    AHEAD_IDLE,
     AHEAD_PENDING,
-    AHEAD_LOADED,
-    AHEAD_READY
+    AHEAD_LOADED
   } ahead_state_t;
 
   function automatic logic [8:0] binary_to_gray(input logic [8:0] value);
@@ -94,6 +94,7 @@ module lorca_port_rx #(
   logic [8:0]   read_pointer;
   logic [8:0]   release_gray;
   logic [5:0]   read_remaining;
+  logic         read_idle;
   ahead_state_t ahead_state;
   logic [8:0]   ahead_pointer;
   logic [8:0]   ahead_distance;
@@ -101,11 +102,23 @@ module lorca_port_rx #(
   logic         ahead_covered;
   logic         ahead_beyond;
   logic         next_published;
+  logic         idle_request;
+  logic         chain_request;
   logic         ahead_request;
+  logic [8:0]   return_pointer;
   logic [1:0]   ahead_return;
   logic [1:0]   header_return;
   logic [1:0]   valid_return;
+  logic [1:0]   header_count;
   logic [15:0]  header_stored;
+  logic [15:0]  header_next;
+  logic [15:0]  header_after;
+  logic [15:0]  header_taken;
+  logic [1:0]   header_slot;
+  logic [2:0]   return_into;
+  logic         head_complete;
+  logic         next_complete;
+  logic         next_announced;
   logic [6:0]   return_words;
 
   logic         first_strobe;
@@ -349,81 +362,145 @@ module lorca_port_rx #(
   // Header read-ahead
   // ---------------------------------------------------------------------------
 
-  // ahead_pointer is the header of the next fragment to announce. The first
-  // rd_en of a fragment is served from header_stored, which frees the read
-  // port in that cycle for the header after it. Otherwise the read-ahead
-  // waits for a cycle without a payload read.
-  assign first_strobe   = rd_en && (read_remaining == 6'd0);
-  assign payload_strobe = rd_en && (read_remaining != 6'd0);
+  // Up to three headers are held in order, header_stored for the fragment
+  // that frag_ready announces, then header_next and header_after.
+  // ahead_pointer is the next header to read. The first rd_en of a fragment
+  // is served from header_taken, which frees the read port in that cycle.
+  // Otherwise the read-ahead waits for a cycle without a payload read.
+  assign first_strobe   = rd_en && read_idle;
+  assign payload_strobe = rd_en && !read_idle;
 
   // The distance stays within -63 to 256, so only 448 and up are negative
   assign ahead_distance = published - ahead_pointer;
   assign ahead_covered  = ahead_distance[8:6] != 3'b111;
   assign ahead_beyond   = ahead_covered && (ahead_distance != 9'd0);
 
-  assign ahead_request  = next_published
-                          && (((ahead_state == AHEAD_READY) && first_strobe)
-                              || ((ahead_state == AHEAD_EMPTY) && !rd_en));
-
-  assign buffer_read    = payload_strobe || ahead_request;
-  assign buffer_address = ahead_request ? ahead_pointer : read_pointer;
-
   assign return_words   = {1'b0, buffer_data[5:0]} + 7'd1;
+  assign return_pointer = ahead_pointer + {2'b00, return_words};
+
+  // A read is issued only if its header finds a free place on return,
+  // counting a first strobe of this cycle but none of later ones. rd_en
+  // arrives late, so it only selects between terms of registered state.
+  assign header_slot    = header_count - {1'b0, first_strobe};
+
+  assign idle_request   = next_published
+                          && (ahead_state == AHEAD_IDLE)
+                          && (rd_en ? read_idle : (header_count != 2'd3));
+
+  // The next header is read in the cycle that the previous one returns, at
+  // an address taken from the read data flop. Through a register the loop
+  // would take three cycles, and one-word fragments need a header every
+  // two cycles.
+  assign chain_request  = ahead_return[1]
+                          && (ahead_distance_last > {2'b00, return_words})
+                          && (rd_en ? (read_idle && (header_count != 2'd3)) : !header_count[1]);
+
+  assign ahead_request  = idle_request || chain_request;
+  assign buffer_read    = payload_strobe || ahead_request;
+  assign buffer_address = chain_request ? return_pointer
+                        : idle_request  ? ahead_pointer
+                        : read_pointer;
 
   // At the return, ahead_distance_last still holds the distance to the
   // header just read, one cycle old, which is safe because published only
   // grows
   always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
-      ahead_state <= AHEAD_EMPTY;
+      ahead_state <= AHEAD_IDLE;
       ahead_pointer <= 9'd0;
       ahead_distance_last <= 9'd0;
       next_published <= 1'b0;
       ahead_return <= 2'b00;
-      header_stored <= 16'h0000;
-      frag_words <= 7'd0;
     end else begin
       ahead_distance_last <= ahead_distance;
       next_published <= ahead_beyond;
       ahead_return <= {ahead_return[0], ahead_request};
 
       case (ahead_state)
-        AHEAD_EMPTY: begin
-          if (ahead_request) begin
+        AHEAD_IDLE: begin
+          if (idle_request) begin
             ahead_state <= AHEAD_PENDING;
           end
         end
 
         AHEAD_PENDING: begin
           if (ahead_return[1]) begin
-            header_stored <= buffer_data;
-            frag_words <= return_words;
-            ahead_pointer <= ahead_pointer + {2'b00, return_words};
+            ahead_pointer <= return_pointer;
             next_published <= ahead_distance_last > {2'b00, return_words};
-            if (ahead_distance_last >= {2'b00, return_words}) begin
-              ahead_state <= AHEAD_READY;
+            if (chain_request) begin
+              ahead_state <= AHEAD_PENDING;
+            end else if (ahead_distance_last >= {2'b00, return_words}) begin
+              ahead_state <= AHEAD_IDLE;
             end else begin
               ahead_state <= AHEAD_LOADED;
             end
           end
         end
 
-        AHEAD_LOADED: begin
-          if (ahead_covered) begin
-            ahead_state <= AHEAD_READY;
-          end
-        end
-
         default: begin
-          if (first_strobe) begin
-            ahead_state <= ahead_request ? AHEAD_PENDING : AHEAD_EMPTY;
+          if (ahead_covered) begin
+            ahead_state <= AHEAD_IDLE;
           end
         end
       endcase
     end
   end
 
-  assign frag_ready = ahead_state == AHEAD_READY;
+  // ---------------------------------------------------------------------------
+  // Header queue
+  // ---------------------------------------------------------------------------
+
+  // A first strobe takes the head and a returning read joins behind the
+  // headers that stay. The return position comes from registers alone and
+  // first_strobe only picks the shifted or the unshifted value.
+  assign return_into = {3{ahead_return[1]}} & {header_count == 2'd2, header_count == 2'd1, header_count == 2'd0};
+
+  always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_count <= 2'd0;
+      header_stored <= 16'h0000;
+      header_next <= 16'h0000;
+      header_after <= 16'h0000;
+      header_taken <= 16'h0000;
+      frag_words <= 7'd0;
+      next_announced <= 1'b0;
+    end else begin
+      // header_taken copies the head while no fragment is being read, so
+      // that it adds no load to first_strobe
+      if (read_idle) begin
+        header_taken <= header_stored;
+      end
+
+      if (return_into[2]) begin
+        header_after <= buffer_data;
+      end
+
+      if (first_strobe) begin
+        header_stored <= return_into[1] ? buffer_data : header_next;
+        header_next <= return_into[2] ? buffer_data : header_after;
+        frag_words <= return_into[1] ? return_words : {1'b0, header_next[5:0]} + 7'd1;
+      end else begin
+        if (return_into[0]) begin
+          header_stored <= buffer_data;
+          frag_words <= return_words;
+        end
+        if (return_into[1]) begin
+          header_next <= buffer_data;
+        end
+      end
+
+      header_count <= header_slot + {1'b0, ahead_return[1]};
+      next_announced <= first_strobe && frag_next_ready;
+    end
+  end
+
+  // Only the last header read can still wait for publication. In the cycle
+  // after a first strobe frag_ready repeats the frag_next_ready of that
+  // strobe, because header_stored has just moved up.
+  assign head_complete   = header_count[1] || (ahead_state != AHEAD_LOADED);
+  assign next_complete   = (header_count == 2'd3) || (ahead_state != AHEAD_LOADED);
+  assign frag_ready      = (header_count != 2'd0) && head_complete && (!header_return[0] || next_announced);
+  assign frag_next_ready = frag_ready && header_count[1] && next_complete;
 
   // ---------------------------------------------------------------------------
   // Read side
@@ -434,6 +511,7 @@ module lorca_port_rx #(
       read_pointer <= 9'd0;
       release_gray <= 9'd0;
       read_remaining <= 6'd0;
+      read_idle <= 1'b1;
       header_return <= 2'b00;
       valid_return <= 2'b00;
     end else begin
@@ -441,10 +519,13 @@ module lorca_port_rx #(
         read_pointer <= read_pointer + 9'd1;
       end
 
+      // A stored header has a length of at least 1
       if (first_strobe) begin
         read_remaining <= header_stored[5:0];
+        read_idle <= 1'b0;
       end else if (payload_strobe) begin
         read_remaining <= read_remaining - 6'd1;
+        read_idle <= read_remaining == 6'd1;
       end
 
       release_gray <= binary_to_gray(read_pointer);
@@ -454,7 +535,7 @@ module lorca_port_rx #(
   end
 
   assign rd_valid = valid_return[1];
-  assign rd_data  = header_return[1] ? header_stored : buffer_data;
+  assign rd_data  = header_return[1] ? header_taken : buffer_data;
 
   // ---------------------------------------------------------------------------
   // Assertions
@@ -475,6 +556,11 @@ module lorca_port_rx #(
   read_only_published : assert property (
     @(posedge clk_core) disable iff (!rst_bridge_core_n)
     !buffer_read || (((published - buffer_address) != 9'd0) && ((published - buffer_address) <= 9'd256))
+  );
+
+  header_queue_room : assert property (
+    @(posedge clk_core) disable iff (!rst_bridge_core_n)
+    !ahead_return[1] || (header_slot != 2'd3)
   );
 
   first_read_announced : assert property (

@@ -6,16 +6,19 @@
 
 module lorca_framer_tb;
 
-  localparam int CORE_HALF = 3571;
-  localparam int PORTS     = 6;
-  localparam int FRAGMENTS = 32768;
-  localparam int RING      = 1024;
+  localparam int CORE_HALF    = 3571;
+  localparam int PORTS        = 6;
+  localparam int FRAGMENTS    = 32768;
+  localparam int RING         = 1024;
+  localparam int RATE_BLOCKS  = 20;
+  localparam int BLOCK_BUDGET = 58;
 
   logic        clk;
   logic        rst_n;
   logic        port_reset;
   logic [5:0]  frag_ready;
   logic [41:0] frag_words;
+  logic [5:0]  frag_next_ready;
   logic [5:0]  rd_en;
   logic [5:0]  rd_valid;
   logic [95:0] rd_data;
@@ -37,6 +40,7 @@ module lorca_framer_tb;
   logic [15:0] store_words [FRAGMENTS][64];
   int          store_size [FRAGMENTS];
   bit          store_may_lose [FRAGMENTS];
+  longint      store_announce [FRAGMENTS];
   longint      store_last_strobe [FRAGMENTS];
   int          store_count;
 
@@ -58,10 +62,16 @@ module lorca_framer_tb;
   logic [5:0]  first_now;
   bit          generate_enable;
   int          short_percent;
+  int          fixed_length;
+  int          ready_delay_max;
+  int          announce_delay_max;
+  longint      announce_last [PORTS];
 
   // Arbitration history
   logic [5:0]  ready_history_1;
   logic [5:0]  ready_history_2;
+  logic [5:0]  next_history_1;
+  logic [5:0]  next_history_2;
   logic [5:0]  first_history_1;
   logic [5:0]  first_history_2;
   int          last_served;
@@ -87,6 +97,16 @@ module lorca_framer_tb;
   bit          measure_build;
   int          idle_run;
 
+  // Backlog measurement
+  bit          measure_rate;
+  longint      last_read;
+  bit          copy_in_gap;
+  int          lost_cycles;
+  int          worst_gap;
+  longint      measured_copy;
+  int          measured_blocks;
+  int          period_worst;
+
   // Decoder
   bit          pending;
   int          pending_left;
@@ -96,26 +116,9 @@ module lorca_framer_tb;
   int          lost;
   int          cuts_by_first;
 
-  lorca_framer dut (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .port_reset   (port_reset),
-    .frag_ready   (frag_ready),
-    .frag_words   (frag_words),
-    .rd_en        (rd_en),
-    .rd_valid     (rd_valid),
-    .rd_data      (rd_data),
-    .close_idle   (close_idle),
-    .staged_valid (staged_valid),
-    .copy_start   (copy_start),
-    .copy_seq     (copy_seq),
-    .copy_restart (copy_restart),
-    .copy_slot    (copy_slot),
-    .wr_en        (wr_en),
-    .wr_slot      (wr_slot),
-    .wr_word      (wr_word),
-    .wr_data      (wr_data)
-  );
+  // Connected by name, so that the testbench also builds against a framer
+  // without frag_next_ready (release 1.1), whose lost cycles it shows
+  lorca_framer dut (.*);
 
   initial begin
     clk = 1'b0;
@@ -144,7 +147,11 @@ module lorca_framer_tb;
     int length;
     id = store_count;
     store_count++;
-    length = ($urandom_range(99) < short_percent) ? $urandom_range(3, 1) : $urandom_range(63, 1);
+    if (fixed_length > 0) begin
+      length = fixed_length;
+    end else begin
+      length = ($urandom_range(99) < short_percent) ? $urandom_range(3, 1) : $urandom_range(63, 1);
+    end
     store_words[id][0] = {3'(port), 7'(serial_next[port]), 6'(length)};
     for (int index = 1; index <= length; index++) begin
       store_words[id][index] = 16'($urandom);
@@ -152,13 +159,21 @@ module lorca_framer_tb;
     store_size[id] = length + 1;
     store_may_lose[id] = 1'b0;
     store_last_strobe[id] = -1;
+    store_announce[id] = cycle + $urandom_range(announce_delay_max, 1);
+    if (store_announce[id] < announce_last[port]) begin
+      store_announce[id] = announce_last[port];
+    end
+    announce_last[port] = store_announce[id];
     serial_next[port]++;
     offered[port][offered_tail[port] % RING] = id;
     offered_tail[port]++;
   endtask
 
   // The ports sample rd_en at the edge and answer just after it, as the
-  // port receiver does with its registered read data
+  // port receiver does with its registered read data. A fragment is
+  // announced (its header held) from store_announce on. After a first
+  // rd_en, frag_ready stays high for the next fragment when frag_next_ready
+  // showed it, and is otherwise low for one to ready_delay_max cycles.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     first_now = 6'b000000;
@@ -180,7 +195,9 @@ module lorca_framer_tb;
             started[port][started_tail[port] % RING] = current[port];
             started_tail[port]++;
             strobes_left[port] = store_size[current[port]];
-            ready_time[port] = cycle + 1 + $urandom_range(4, 2);
+            if (!frag_next_ready[port]) begin
+              ready_time[port] = cycle + 1 + $urandom_range(ready_delay_max, 1);
+            end
             first_now[port] = 1'b1;
           end
         end
@@ -200,7 +217,7 @@ module lorca_framer_tb;
     return_valid_2 <= port_reset ? 6'b000000 : return_valid_1;
 
     // The framer chooses in the cycle before the first rd_en, from the
-    // frag_ready of the cycle before that
+    // requests of the cycle before that
     if (rst_n && !port_reset) begin
       for (int port = 0; port < PORTS; port++) begin
         if (first_now[port]) begin
@@ -210,6 +227,8 @@ module lorca_framer_tb;
     end
     ready_history_1 <= frag_ready;
     ready_history_2 <= ready_history_1;
+    next_history_1 <= frag_next_ready;
+    next_history_2 <= next_history_1;
     first_history_1 <= first_now;
     first_history_2 <= first_history_1;
   end
@@ -221,18 +240,21 @@ module lorca_framer_tb;
     end
   end
 
-  // frag_ready and frag_words change just after the edge
+  // frag_ready, frag_words and frag_next_ready change just after the edge
   always @(posedge clk) begin
     #100;
     for (int port = 0; port < PORTS; port++) begin
       if (port_reset) begin
         offered_head[port] = offered_tail[port];
         ready_time[port] = cycle + 4;
-      end else if (generate_enable && (offered_tail[port] - offered_head[port] < 2) && ($urandom_range(3) == 0)) begin
+      end else if (generate_enable && (offered_tail[port] - offered_head[port] < 3) && ($urandom_range(3) == 0)) begin
         offer_fragment(port);
       end
-      frag_ready[port] = (offered_tail[port] != offered_head[port]) && (cycle >= ready_time[port]) && !port_reset;
+      frag_ready[port] = (offered_tail[port] != offered_head[port]) && (cycle >= ready_time[port])
+                         && (cycle >= store_announce[offered[port][offered_head[port] % RING]]) && !port_reset;
       frag_words[7 * port +: 7] = frag_ready[port] ? 7'(store_size[offered[port][offered_head[port] % RING]]) : 7'h7f;
+      frag_next_ready[port] = frag_ready[port] && (offered_tail[port] - offered_head[port] >= 2)
+                              && (cycle >= store_announce[offered[port][(offered_head[port] + 1) % RING]]);
     end
   end
 
@@ -243,7 +265,7 @@ module lorca_framer_tb;
   task automatic check_round_robin(input int port);
     logic [5:0] requests;
     int         expected;
-    requests = ready_history_2 & ~first_history_2;
+    requests = (ready_history_2 & ~first_history_2) | (next_history_2 & first_history_2);
     expected = -1;
     for (int step = 1; step <= PORTS; step++) begin
       if ((expected < 0) && requests[(last_served + step) % PORTS]) begin
@@ -352,6 +374,41 @@ module lorca_framer_tb;
     if (rst_n && !staged_valid && !port_reset && (dut.fill_index != 5'd0) && (idle_run > int'(close_idle) + 8)) begin
       $display("FAIL block with data still open after %0d idle cycles", idle_run);
       errors++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read rate under a backlog
+  // ---------------------------------------------------------------------------
+
+  // A pause in the reads is allowed only at a block boundary, which the
+  // copy_start inside it marks
+  always @(posedge clk) begin
+    if (!measure_rate) begin
+      last_read = -1;
+      measured_copy = -1;
+      copy_in_gap = 1'b0;
+    end else begin
+      if (copy_start) begin
+        if (measured_copy >= 0) begin
+          measured_blocks++;
+          if (cycle - measured_copy > period_worst) begin
+            period_worst = int'(cycle - measured_copy);
+          end
+        end
+        measured_copy = cycle;
+        copy_in_gap = 1'b1;
+      end
+      if (rd_en != 6'b000000) begin
+        if ((last_read >= 0) && !copy_in_gap && (cycle - last_read > 1)) begin
+          lost_cycles += int'(cycle - last_read - 1);
+          if (cycle - last_read - 1 > worst_gap) begin
+            worst_gap = int'(cycle - last_read - 1);
+          end
+        end
+        last_read = cycle;
+        copy_in_gap = 1'b0;
+      end
     end
   end
 
@@ -566,6 +623,59 @@ module lorca_framer_tb;
     cycles(40);
   endtask
 
+  // Fragments of one length wait on one port or on all six, and the
+  // controller copies each block as soon as it is staged
+  task automatic backlog(input int length, input int ports_used);
+    string name;
+    int    first_port;
+    int    per_port;
+    int    copies;
+    name = $sformatf("%0d-word fragments from %0s", length, (ports_used == 1) ? "one port" : "six ports");
+    first_port = (ports_used == 1) ? $urandom_range(PORTS - 1) : 0;
+    per_port = (RATE_BLOCKS + 6) * 28 / (length + 1) / ports_used + 2;
+    fixed_length = length;
+    ready_delay_max = 1;
+    announce_delay_max = 1;
+    copy_delay_max = 0;
+    copy_gap_min = 17;
+    for (int index = 0; index < per_port; index++) begin
+      for (int port = first_port; port < first_port + ports_used; port++) begin
+        offer_fragment(port);
+      end
+    end
+
+    copies = sequence_next;
+    while (sequence_next < copies + 2) begin
+      cycles(1);
+    end
+    lost_cycles = 0;
+    worst_gap = 0;
+    measured_blocks = 0;
+    period_worst = 0;
+    measure_rate = 1'b1;
+    while (measured_blocks < RATE_BLOCKS) begin
+      cycles(1);
+    end
+    measure_rate = 1'b0;
+
+    $display("INFO %s: %0d blocks, at most %0d cycles from one copy_start to the next, %0d cycles lost between fragments",
+             name, measured_blocks, period_worst, lost_cycles);
+    if (period_worst > BLOCK_BUDGET) begin
+      $display("FAIL %s: a block took %0d cycles, expected at most %0d", name, period_worst, BLOCK_BUDGET);
+      errors++;
+    end
+    if (lost_cycles != 0) begin
+      $display("FAIL %s: %0d cycles without rd_en between fragments, up to %0d in a row, expected 0",
+               name, lost_cycles, worst_gap);
+      errors++;
+    end
+    quiesce();
+    check_leftover(name);
+    fixed_length = 0;
+    ready_delay_max = 4;
+    announce_delay_max = 8;
+  endtask
+
   task automatic check_leftover(input string step);
     int id;
     for (int port = 0; port < PORTS; port++) begin
@@ -613,16 +723,22 @@ module lorca_framer_tb;
       started_tail[port] = 0;
       strobes_left[port] = 0;
       ready_time[port] = 0;
+      announce_last[port] = 0;
       serial_next[port] = 0;
       current[port] = 0;
     end
     rst_n = 1'b0;
     port_reset = 1'b0;
     frag_ready = 6'b000000;
+    frag_next_ready = 6'b000000;
     frag_words = 42'h0;
     close_idle = 16'd24;
     generate_enable = 1'b0;
     short_percent = 30;
+    fixed_length = 0;
+    ready_delay_max = 4;
+    announce_delay_max = 8;
+    measure_rate = 1'b0;
     copy_gap_min = 17;
     copy_delay_max = 3;
     #50000;
@@ -691,6 +807,14 @@ module lorca_framer_tb;
     copy_gap_min = 17;
     quiesce();
     check_leftover("reset while staged");
+
+    // Backlogs of the shortest, a short and the longest fragments
+    backlog(1, 1);
+    backlog(1, PORTS);
+    backlog(2, 1);
+    backlog(2, PORTS);
+    backlog(63, 1);
+    backlog(63, PORTS);
 
     if (errors == 0) begin
       $display("TEST PASS");

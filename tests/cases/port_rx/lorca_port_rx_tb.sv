@@ -43,6 +43,7 @@ module lorca_port_rx_tb;
   logic [15:0] discarded_count;
   logic        frag_ready;
   logic [6:0]  frag_words;
+  logic        frag_next_ready;
   logic        rd_en;
   logic        rd_valid;
   logic [15:0] rd_data;
@@ -69,10 +70,17 @@ module lorca_port_rx_tb;
   longint      core_cycle;
   longint      last_strobe_cycle;
   bit          switch_pending;
+  int          preloaded_left;
+  int          next_ready_count;
+  int          next_ready_due;
 
   // Checker state
   logic        frag_ready_seen;
   logic        first_strobe_last;
+  logic        ready_last;
+  logic        next_ready_last;
+  logic [6:0]  words_last;
+  logic [8:0]  outputs_early;
   logic [1:0]  strobe_pipe;
   int          checker_words_left;
   int          announced [$];
@@ -98,6 +106,7 @@ module lorca_port_rx_tb;
     .discarded_count   (discarded_count),
     .frag_ready        (frag_ready),
     .frag_words        (frag_words),
+    .frag_next_ready   (frag_next_ready),
     .rd_en             (rd_en),
     .rd_valid          (rd_valid),
     .rd_data           (rd_data)
@@ -289,19 +298,52 @@ module lorca_port_rx_tb;
   always @(posedge clk_core) begin
     first_strobe_last <= rd_en && (checker_words_left == 0);
     strobe_pipe <= {strobe_pipe[0], rd_en};
+    ready_last <= frag_ready;
+    next_ready_last <= frag_next_ready;
+    words_last <= frag_words;
     if (!rst_bridge_core_n) begin
       checker_words_left <= 0;
       strobe_pipe <= 2'b00;
+      ready_last <= 1'b0;
+      next_ready_last <= 1'b0;
       announced.delete();
+      if (frag_ready || frag_next_ready || (frag_words != 7'd0)) begin
+        $display("FAIL bridge reset leaves frag_ready %0b, frag_next_ready %0b, frag_words %0d",
+                 frag_ready, frag_next_ready, frag_words);
+        errors++;
+      end
     end else begin
       if (rd_valid !== strobe_pipe[1]) begin
         $display("FAIL rd_valid %0b two cycles after rd_en %0b", rd_valid, strobe_pipe[1]);
         errors++;
       end
-      if (first_strobe_last && frag_ready) begin
-        $display("FAIL frag_ready still high in the cycle after the first rd_en");
+
+      // Fragment hand-over
+      if (frag_next_ready && !frag_ready) begin
+        $display("FAIL frag_next_ready high without frag_ready");
         errors++;
       end
+      if (first_strobe_last) begin
+        if (frag_ready !== next_ready_last) begin
+          $display("FAIL frag_ready %0b in the cycle after the first rd_en, frag_next_ready was %0b",
+                   frag_ready, next_ready_last);
+          errors++;
+        end
+      end else begin
+        if (ready_last && !frag_ready) begin
+          $display("FAIL frag_ready fell without a first rd_en");
+          errors++;
+        end
+        if (ready_last && (frag_words != words_last)) begin
+          $display("FAIL frag_words changed from %0d to %0d without a first rd_en", words_last, frag_words);
+          errors++;
+        end
+        if (next_ready_last && !frag_next_ready) begin
+          $display("FAIL frag_next_ready fell without a first rd_en");
+          errors++;
+        end
+      end
+
       if (measure_switch && switch_pending && frag_ready) begin
         if (core_cycle - last_strobe_cycle > switch_worst) begin
           switch_worst = int'(core_cycle - last_strobe_cycle);
@@ -317,10 +359,34 @@ module lorca_port_rx_tb;
           end
           announced.push_back(int'(frag_words));
           checker_words_left <= frag_words - 1;
+          if (measure_switch) begin
+            preloaded_left--;
+            if (preloaded_left >= 4) begin
+              next_ready_due++;
+              if (frag_next_ready) begin
+                next_ready_count++;
+              end else begin
+                $display("FAIL frag_next_ready low at a first rd_en with %0d whole fragments behind", preloaded_left);
+                errors++;
+              end
+            end
+          end
         end else begin
           checker_words_left <= checker_words_left - 1;
         end
       end
+    end
+  end
+
+  // The reader drives rd_en 500 ps after the edge, so any change between
+  // 400 ps and the falling edge comes from rd_en within the cycle.
+  always @(posedge clk_core) begin
+    #400;
+    outputs_early = {frag_ready, frag_next_ready, frag_words};
+    @(negedge clk_core);
+    if (rst_bridge_core_n && ({frag_ready, frag_next_ready, frag_words} !== outputs_early)) begin
+      $display("FAIL frag_ready, frag_next_ready or frag_words follow rd_en within the cycle");
+      errors++;
     end
   end
 
@@ -414,6 +480,36 @@ module lorca_port_rx_tb;
     end
   endtask
 
+  task automatic back_to_back(input string step, input int lengths [$]);
+    reader_gap_percent = 0;
+    reader_hold = 1'b1;
+    foreach (lengths[index]) begin
+      send_fragment(KIND_GOOD, lengths[index], 1'b1);
+    end
+    // The reader starts only after every fragment is published, so
+    // preloaded_left counts the whole fragments beyond the one being read.
+    fe_cycles(200);
+    switch_pending = 1'b0;
+    switch_worst = 0;
+    switch_count = 0;
+    next_ready_count = 0;
+    next_ready_due = 0;
+    preloaded_left = lengths.size();
+    measure_switch = 1'b1;
+    reader_hold = 1'b0;
+    drain();
+    measure_switch = 1'b0;
+    check_leftover(step);
+    $display("INFO %s: frag_ready rose at most %0d cycles after the last rd_en (%0d switches)",
+             step, switch_worst, switch_count);
+    $display("INFO %s: frag_next_ready high at %0d of %0d first rd_en with four or more fragments behind",
+             step, next_ready_count, next_ready_due);
+    if (switch_worst > 2) begin
+      $display("FAIL frag_ready came back %0d cycles after the last rd_en", switch_worst);
+      errors++;
+    end
+  endtask
+
   task automatic check_counts(input string step);
     int accepted_expected;
     int discarded_expected;
@@ -440,6 +536,7 @@ module lorca_port_rx_tb;
   endtask
 
   initial begin
+    int lengths [$];
     errors = 0;
     sent_enabled = 0;
     received = 0;
@@ -508,24 +605,18 @@ module lorca_port_rx_tb;
     end
 
     // Back-to-back reads of a full buffer
-    reader_gap_percent = 0;
-    reader_hold = 1'b1;
+    lengths.delete();
     for (int index = 0; index < 30; index++) begin
-      send_fragment(KIND_GOOD, $urandom_range(6, 1), 1'b1);
+      lengths.push_back($urandom_range(6, 1));
     end
-    fe_cycles(200);
-    switch_pending = 1'b0;
-    measure_switch = 1'b1;
-    reader_hold = 1'b0;
-    drain();
-    measure_switch = 1'b0;
-    check_leftover("back to back");
-    $display("INFO back to back: frag_ready rose at most %0d cycles after the last rd_en (%0d switches)",
-             switch_worst, switch_count);
-    if (switch_worst > 2) begin
-      $display("FAIL frag_ready came back %0d cycles after the last rd_en", switch_worst);
-      errors++;
+    back_to_back("back to back", lengths);
+
+    // Two long fragments among short ones, kept below XOFF_ON
+    lengths.delete();
+    for (int index = 0; index < 10; index++) begin
+      lengths.push_back(((index % 5) == 0) ? $urandom_range(63, 32) : $urandom_range(6, 1));
     end
+    back_to_back("back to back, long", lengths);
 
     // Sender ignores XOFF while the reader holds, so the buffer overflows
     reader_gap_percent = 10;
@@ -596,8 +687,8 @@ module lorca_port_rx_tb;
     expected.delete();
     reader_hold = 1'b0;
     fe_cycles(20);
-    if (frag_ready) begin
-      $display("FAIL frag_ready after the bridge reset");
+    if (frag_ready || frag_next_ready) begin
+      $display("FAIL frag_ready or frag_next_ready after the bridge reset");
       errors++;
     end
     send_random(60);

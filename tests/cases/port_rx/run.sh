@@ -6,6 +6,7 @@
 set -e
 cd "$(dirname "$0")/../../.."
 BUILD=${BUILD:-build/tests/port_rx}
+RTL=${RTL:-rtl}
 SEED=${SEED:-1}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$BUILD"
@@ -15,10 +16,10 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lorca_port_rx_tb --Mdir "$BUILD/obj" -o tb \
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$SRAM/RM_IHPSG13_2P_256x16_c2_bm_bist.v" \
-  rtl/lorca_crc_pkg.sv \
-  rtl/lorca_sync.sv \
-  rtl/lorca_sram_2p_256x16.sv \
-  rtl/lorca_port_rx.sv \
+  "$RTL/lorca_crc_pkg.sv" \
+  "$RTL/lorca_sync.sv" \
+  "$RTL/lorca_sram_2p_256x16.sv" \
+  "$RTL/lorca_port_rx.sv" \
   tests/cases/port_rx/lorca_port_rx_tb.sv > "$BUILD/build.log" 2>&1 || { cat "$BUILD/build.log"; exit 1; }
 
 "$BUILD/obj/tb" +verilator+seed+"$SEED" > "$BUILD/tb.log" 2>&1 || true
