@@ -12,6 +12,9 @@ concrete cases through it. Each case that broke the plan is listed below
 with its severity, the change that was made, and the test or run that
 covers it. Bench runs are named by their plusargs (for example
 ``test=workload``). A second review of the plan added the cases R1 to R5.
+The H cases are places where two implementations that both met the
+interface specification would differ at the pins. Each is settled in the
+specification to the behaviour of the RTL.
 
 1. Findings
 ===========
@@ -223,6 +226,73 @@ The findings and their cover are given in the table below.
        (interface specification, section 2.2).
      - Release 1.1 bench, ``test=resets_mid_traffic``, which fails on
        release 1.0 (run record rel11)
+   * - H1
+     - The specification let the link choose its next block either once,
+       six core cycles before the current block ends, or again in each of
+       the last six cycles. A nack that arrives after a new block is chosen
+       is resent in the next slot under the second reading and one block
+       later under the first.
+     - low
+     - Interface specification, section 4.2: the choice is made again in
+       each of the last six core cycles and the last one starts. A nack
+       sampled 15 core cycles or more before the next link_frame takes the
+       slot, and one sampled under 13 does not.
+     - Top testbench, run ``test=collisions``
+   * - H2
+     - The specification said that an empty block is never sent, while the
+       framer sends one with the cut bit when FE_RESET comes just after
+       the link starts a block that ends inside a fragment. A receiver
+       written to the first reading rejects that block or misses the cut.
+     - low
+     - Interface specification, section 3.2: the empty block with the cut
+       bit, first = 31 and 28 halfwords of fill is the one block sent
+       without data, and it is numbered, acked and resent like any other.
+     - Top testbench, run ``test=resets_mid_traffic``
+   * - H3
+     - The specification gave the restart idle (0xFFFF) for the whole quiet
+       time, while the link register resets to 0x0000, so a CORE_RESET in
+       the quiet time shows either pattern for its length.
+     - low
+     - Interface specification, section 3.3: link_data is 0x0000 while the
+       link domain is in reset, and the restart idle returns when it
+       leaves reset inside the quiet time.
+     - Top testbench, run ``test=stale_acks``
+   * - H4
+     - CLOSE_IDLE was read either as core cycles since a port last had a
+       complete fragment or as idle cycles after the last halfword is
+       packed. The two readings close the block of a lone fragment up to
+       64 core cycles apart.
+     - low
+     - Interface specification, section 3.2: a block closes after
+       CLOSE_IDLE + 1 idle core cycles in a row, counted from the cycle
+       after its last halfword is written.
+     - Top testbench, run ``test=spi_registers``
+   * - H5
+     - Ack words with a bad CRC-3 that end within 250 ns of a reset write,
+       or in the quiet time, were either counted in ACK_ERRORS or not.
+     - low
+     - Interface specification, section 4.1: a bad word counts in the
+       quiet time and from 250 ns after a clearing write, may or may not
+       count within the 250 ns, and does not count while the ack buffer is
+       in reset.
+     - Top testbench, run ``test=stale_acks``
+   * - H6
+     - With XOFF_OFF above XOFF_ON, pN_xoff could follow XOFF_ON alone,
+       stay high until the fill level drops below XOFF_OFF, or toggle
+       between the two thresholds.
+     - low
+     - Interface specification, section 2.3: XOFF_ON wins, and pN_xoff has
+       no hysteresis and falls as soon as the fill level drops below it.
+     - Top testbench, run ``test=xoff_limits``
+   * - H7
+     - The ack round trip for full rate was bounded by one window (29.3 us)
+       without the pins it is measured between, so the chip's own ack
+       latency of about 15 core cycles fell on either side.
+     - low
+     - Interface specification, section 8: measured from the link_clk edge
+       that samples link_frame to the clk_fe edge that samples the ack's
+       last nibble, at most 29.1 us for full rate.
+     - Top testbench, run ``test=window_full``
 
 2. Test weaknesses
 ==================

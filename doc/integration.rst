@@ -54,6 +54,23 @@ and is timed into a board load of 10 pF, above the pad's own Liberty limit
 (2.1 pF at the slow corner), with its delay taken from the pad's tables.
 Inputs are timed from a driver like the kit's four-times buffer.
 
+Both of these are board conditions. The 10 pF load must not be exceeded,
+and the board must supply the I/O pads for the outputs that switch
+together on each side, as given in the table below. The pad ring's I/O
+supply bus runs round the whole ring, so each side's pair carries most of
+the current of its own outputs.
+
+=====  ===================  ==========================================  ===================
+Side   I/O supply pair      Outputs                                     Switching together
+=====  ===================  ==========================================  ===================
+East   iovdd_e, iovss_e     link_data0 to link_data15, link_frame,      17 on each link
+                            link_clk                                    launch, link_clk
+                                                                        3.57 ns apart
+West   iovdd_w, iovss_w     p0_xoff, p1_xoff, p2_xoff                   3, on clk_fe
+North  iovdd_n, iovss_n     p3_xoff, p4_xoff, p5_xoff                   3, on clk_fe
+South  iovdd_s0, iovss_s0   spi_miso                                    1, on spi_sck
+=====  ===================  ==========================================  ===================
+
 3. Clocks and resets
 ====================
 
@@ -69,7 +86,7 @@ first block.
 A readout chip must start a fragment only after a sample of pN_xoff low
 and must keep a fragment to 63 payload words. The DAQ receiver must follow
 the receiver rules of the interface specification, section 4.3, and keep
-the ack round trip below 29.3 us for full rate. It samples link_data and
+the ack round trip below 29.1 us for full rate. It samples link_data and
 link_frame on the rising edge of link_clk. After a chip reset it must hold
 ack_frame low for at least one clk_fe cycle before the 58.5 us quiet time
 ends, because the ack receiver takes no word until it has seen ack_frame

@@ -110,7 +110,11 @@ that showed pN_xoff low. A fragment in progress is always sent whole.
 The fill level of a port is the number of words written into its buffer,
 including the fragment in progress, that the core has not yet read.
 pN_xoff rises when the fill level reaches XOFF_ON and falls when it drops
-below XOFF_OFF. A write to XOFF_ON above 192 stores 192.
+below XOFF_OFF. It is high in the clk_fe cycle after one in which the
+fill level is at least XOFF_ON, or at least XOFF_OFF while pN_xoff is
+high. XOFF_ON therefore wins when XOFF_OFF is set above it, and pN_xoff
+then has no hysteresis and falls as soon as the fill level drops below
+XOFF_ON. A write to XOFF_ON above 192 stores 192.
 
 XOFF_ON is limited to 192 because a sender that saw pN_xoff low at fill
 level XOFF_ON - 1 can still deliver one whole fragment of 64 stored words,
@@ -170,15 +174,35 @@ most significant bit first. The CRC of "123456789" is 0xFC891918.
 
 The framer takes whole fragments from the ports in round-robin order,
 starting after the port it served last, and skips ports that have no
-complete fragment. A block is closed when its 28 halfwords are full, or
-with fill when no port has had a complete fragment for CLOSE_IDLE core
-cycles while the block holds data. An empty block is never sent.
+complete fragment. A fragment is complete once all of its words are
+published to the core (section 2.4). A block is closed when its 28
+halfwords are full, or with fill once it has been idle for CLOSE_IDLE + 1
+core cycles in a row. A core cycle is idle when the block holds at least
+one halfword, the framer is reading no fragment and no port has a complete
+fragment. The count therefore starts in the core cycle after the last
+halfword of a fragment is written into the block, and any other cycle sets
+it back to zero. A lone fragment of L payload words closes its block
+CLOSE_IDLE + 1 core cycles after the last of its L + 1 halfwords is
+packed, and the framer packs one halfword per core cycle (section 8).
 
-When a reset clears a port buffer while the framer is reading a fragment
-from it, the framer drops the rest of the fragment, sets the cut bit and
-closes the block with fill. The receiver must then discard that fragment,
-including any part of it in earlier blocks. The receiver must also discard
-a fragment left incomplete before a block with the restart bit.
+When a reset clears a port buffer while a fragment from it is partly
+packed, the framer drops the rest of the fragment and sets the cut bit. If
+the block with the packed part is closed and still waits for the link,
+that block carries the cut bit. Otherwise the open block carries it and is
+closed at once with fill, even when it holds no halfword because the
+packed part all went out in earlier blocks. This happens when the reset
+comes after the link has started a block that ends inside the fragment and
+before the next halfword of the fragment is packed, a window of about five
+core cycles. The block is then sent with first = 31, the cut bit and 28
+halfwords of fill, and is numbered, acked and resent like any other. It is
+the only block that is ever sent without data, and its cut bit refers to
+the fragment left open at the end of the block before it. A fragment of
+which no halfword is packed yet is cleared with the port buffer and sets
+no cut bit.
+
+The receiver must discard a cut fragment, including any part of it in
+earlier blocks. The receiver must also discard a fragment left incomplete
+before a block with the restart bit.
 
 3.3 Link timing
 ---------------
@@ -191,6 +215,16 @@ link is idle, with link_data = 0x0000 and link_frame low. During the quiet
 time after rst_n (section 5) the idle pattern is link_data = 0xFFFF, the
 restart idle, so that the receiver knows that the next block starts a new
 numbering.
+
+The link output register is cleared to 0x0000 whenever the link domain is
+in reset, and this holds in the quiet time too. link_data is 0x0000 while
+rst_n is low and until the link domain leaves reset, at most 100 ns after
+the release. CORE_RESET holds the link domain in reset as well, and
+link_data is 0x0000 from at most 100 ns after the write that sets the bit
+until at most 100 ns after the write that clears it. The quiet time runs on
+through CORE_RESET, so the restart idle returns after a CORE_RESET that
+ends inside the quiet time. The first block after the quiet time carries
+the restart bit either way.
 
 link_data and link_frame change 0.0 to 6.4 ns after a rising clk_link edge
 inside the chip. link_clk rises 10.71 ns after that edge, so the receiver
@@ -218,16 +252,26 @@ that is in progress when either bit is set or cleared stays framed, and
 the DAQ side does not need to let ack_frame fall. Words that end while the
 ack buffer is in reset are dropped and are not counted. After the write
 that clears the bit takes effect (section 6), every word whose last nibble
-is sampled 250 ns or more later is taken. A word that ends within those
-250 ns is either taken or dropped, and is never counted in ACK_ERRORS.
-The same window of 250 ns after the write that sets the bit separates the
-words that are still taken from those that are dropped.
+is sampled 250 ns or more later is taken, or counted in ACK_ERRORS if it
+is bad (its CRC-3 fails or its frame ends inside it). A good word that
+ends within those 250 ns is either taken or dropped, and is never counted
+in ACK_ERRORS. A bad word that ends within them may or may not be counted.
+When the bit is set, a word whose last nibble is sampled more than 50 ns
+before the write is taken or counted, and one that ends from 50 ns before
+the write to 250 ns after it is either taken, counted or dropped. The
+50 ns cover a word that is still crossing the ack buffer when its core
+side enters reset. Later words are dropped without a count.
 
 After rst_n the nibble count is not known. The receiver then takes
 ack_frame as low until it has sampled it low in one clk_fe cycle, and
 drops every word before that without counting it. The first word taken is
 the first that starts after that low sample. The receiver rules (4.3)
 oblige the DAQ side to let ack_frame fall within the quiet time.
+
+In the quiet time (section 5) the receiver works as at any other time once
+it has sampled ack_frame low. A bad word counts in ACK_ERRORS, and a good
+word reaches the core, which drops it without counting it in ACKS, NACKS
+or ACKS_IGNORED.
 
 The fields of the ack word are given below.
 
@@ -280,10 +324,19 @@ off.
 
 When the link needs its next block, it takes the oldest block in state
 resend, counted from base, and otherwise the next new block if one is
-framed and the window has room, and otherwise stays idle. The choice is
-made six core cycles before the current block ends, so blocks leave back to
-back, and checked again when the block starts. A choice whose block has
-meanwhile been acked is dropped and the link chooses again.
+framed and the window has room, and otherwise stays idle. While a block is
+being sent, the choice is made again in each of its last six core cycles,
+and the choice of the last cycle is the one that starts, so blocks leave
+back to back. A nack or a timeout that marks a block for resend within
+those cycles therefore takes the slot from a new block chosen before it,
+and a block framed within them can still follow without a gap. At the
+pins, a nack whose last nibble is sampled 15 core cycles (107 ns) or more
+before the rising link_clk edge that samples link_frame for the next
+block, 64 core cycles after that of the current one, is resent in that
+slot. A nack sampled less than 13 core cycles (93 ns) before that edge is
+resent after the block already chosen, and in between either can happen. The choice is checked again when the block starts, and
+a choice whose block has meanwhile been acked is dropped and the link
+chooses again.
 
 The outcome where two events meet on one block is given below.
 
@@ -424,7 +477,7 @@ Addr     Name              Access  Reset     Function
 0x02     PORT_ENABLE       RW      0x003F    Bits 5:0, one per port
 0x03     XOFF_ON           RW      0x0080    Bits 7:0, fill level that raises XOFF, at most 192
 0x04     XOFF_OFF          RW      0x0060    Bits 7:0, fill level below which XOFF falls
-0x05     CLOSE_IDLE        RW      0x0100    Core cycles without a complete fragment before a block closes
+0x05     CLOSE_IDLE        RW      0x0100    Idle count that closes a block with fill (3.2)
 0x06     TIMEOUT_TICK      RW      0x0800    Core cycles per age tick, 0 for no timeouts
 0x07     STATUS            RO      0x0001    Bit 0 SNAPSHOT_DONE, 1 when no copy is pending
 0x10+N   PORT_ACCEPTED_N   RO      0x0000    Fragments accepted by port N
@@ -458,8 +511,14 @@ fragments without a lost cycle. Copying a block into the replay buffer
 takes 16 core cycles, so the framer needs at most 16 + 28 + 14 = 58 of the
 64 core cycles of a block at any fragment length. With the six ports
 offering 0.96 Gb/s and one block in eight nacked, the link starts a block
-every 64 core cycles on average. The ack round trip for full rate must be
-less than one window, 64 x 457 ns = 29.3 us.
+every 64 core cycles on average.
+
+The ack round trip is measured at the pins, from the rising link_clk edge
+that samples link_frame high for a block to the rising clk_fe edge that
+samples the last nibble of the ack word for that block. The link keeps
+full rate when every round trip is at most 29.1 us. That is one window,
+64 x 457 ns = 29.3 us, less about 15 core cycles that an ack takes from
+ack_data to the choice of the block after the window.
 
 9. Test modes
 =============

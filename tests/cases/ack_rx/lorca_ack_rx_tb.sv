@@ -8,9 +8,12 @@ module lorca_ack_rx_tb;
 
   localparam int FE_HALF = 12500;
   localparam int CORE_HALF = 3571;
+  localparam int RESET_WINDOW = 250000;
+  localparam int IN_FLIGHT_WINDOW = 50000;
 
   logic        clk_fe;
   logic        clk_core;
+  logic        rst_chip_fe_n;
   logic        rst_fe_n;
   logic        rst_bridge_fe_n;
   logic        rst_bridge_core_n;
@@ -25,6 +28,7 @@ module lorca_ack_rx_tb;
   lorca_ack_rx dut (
     .clk_fe            (clk_fe),
     .clk_core          (clk_core),
+    .rst_chip_fe_n     (rst_chip_fe_n),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -83,19 +87,30 @@ module lorca_ack_rx_tb;
   // Expected words and the core-side checker
   // ---------------------------------------------------------------------------
 
-  logic [12:0] expected [$];
+  // Bit 13 marks a word near a reset that may be taken or dropped
+  logic [13:0] expected [$];
   int          expected_errors = 0;
   int          delivered = 0;
+  time         run_word_end [logic [12:0]];
+  time         set_time;
+  time         clear_time;
+  string       reset_name;
 
   always @(posedge clk_core) begin
-    logic [12:0] head;
+    logic [13:0] head;
     if (ack_valid) begin
       delivered++;
+      while (expected.size() > 0 && expected[0][13] && expected[0][12:0] !== {ack_seq, ack_nack}) begin
+        void'(expected.pop_front());
+      end
       if (expected.size() == 0) begin
         fail($sformatf("unexpected word %03h nack %b", ack_seq, ack_nack));
       end else begin
         head = expected.pop_front();
-        if ({ack_seq, ack_nack} !== head) begin
+        if ({ack_seq, ack_nack} !== head[12:0] && run_word_end.exists(head[12:0]) && run_word_end[head[12:0]] < set_time - IN_FLIGHT_WINDOW) begin
+          fail($sformatf("word %03h nack %b dropped, last nibble sampled %0d ps before the write that set %s",
+                         head[12:1], head[0], set_time - run_word_end[head[12:0]], reset_name));
+        end else if ({ack_seq, ack_nack} !== head[12:0]) begin
           fail($sformatf("word %03h nack %b, expected %03h nack %b", ack_seq, ack_nack, head[12:1], head[0]));
         end
       end
@@ -141,7 +156,7 @@ module lorca_ack_rx_tb;
         if (bad_mask[index]) begin
           expected_errors++;
         end else begin
-          expected.push_back({seq, nack});
+          expected.push_back({1'b0, seq, nack});
         end
       end
     end
@@ -169,11 +184,17 @@ module lorca_ack_rx_tb;
 
   // Wait until every word has come out, then compare the error count
   task automatic check_drained(input string step);
+    int missing = 0;
     idle_fe(12);
-    if (expected.size() != 0) begin
-      fail($sformatf("%s: %0d words not delivered", step, expected.size()));
-      expected.delete();
+    foreach (expected[index]) begin
+      if (!expected[index][13]) begin
+        missing++;
+      end
     end
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d words not delivered", step, missing));
+    end
+    expected.delete();
     snapshot_load_fe = 1'b1;
     fe_cycle();
     snapshot_load_fe = 1'b0;
@@ -188,19 +209,88 @@ module lorca_ack_rx_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
-  task automatic chip_reset();
+  // rst_n asserts every reset at once
+  task automatic chip_reset_assert();
+    rst_chip_fe_n = 1'b0;
     rst_fe_n = 1'b0;
     rst_bridge_fe_n = 1'b0;
     rst_bridge_core_n = 1'b0;
+    expected_errors = 0;
+  endtask
+
+  // Release after rst_n rises, in the order and within the delays of the
+  // chip's synchronizers. The front-end side of the buffer waits for the
+  // core to leave reset, and every side is out within 250 ns.
+  task automatic chip_reset_release();
+    fork
+      begin
+        repeat (2) @(posedge clk_fe);
+        #1000;
+        rst_chip_fe_n = 1'b1;
+        rst_fe_n = 1'b1;
+      end
+      begin
+        repeat (7) @(posedge clk_core);
+        #1000;
+        rst_bridge_core_n = 1'b1;
+      end
+      begin
+        repeat (5) @(posedge clk_core);
+        repeat (4) @(posedge clk_fe);
+        #1000;
+        rst_bridge_fe_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic chip_reset();
+    chip_reset_assert();
     #100000;
-    @(posedge clk_core);
-    #1000;
-    rst_bridge_core_n = 1'b1;
-    @(posedge clk_fe);
-    #1000;
-    rst_fe_n = 1'b1;
-    rst_bridge_fe_n = 1'b1;
+    chip_reset_release();
     idle_fe(4);
+  endtask
+
+  // CONTROL writes that set and clear CORE_RESET or FE_RESET, taking
+  // effect at set_time and clear_time, with the domain delays of the chip
+  task automatic register_reset(input bit fe_bit);
+    #(set_time - $time);
+    fork
+      begin
+        repeat (fe_bit ? 2 : 7) @(posedge clk_core);
+        #1000;
+        rst_bridge_core_n = 1'b0;
+      end
+      begin
+        if (!fe_bit) begin
+          repeat (7) @(posedge clk_core);
+        end
+        repeat (2) @(posedge clk_fe);
+        #1000;
+        rst_bridge_fe_n = 1'b0;
+        if (fe_bit) begin
+          rst_fe_n = 1'b0;
+          expected_errors = 0;
+        end
+      end
+    join
+
+    #(clear_time - $time);
+    fork
+      begin
+        repeat (fe_bit ? 4 : 9) @(posedge clk_core);
+        #1000;
+        rst_bridge_core_n = 1'b1;
+      end
+      begin
+        if (!fe_bit) begin
+          repeat (7) @(posedge clk_core);
+        end
+        repeat (4) @(posedge clk_fe);
+        #1000;
+        rst_bridge_fe_n = 1'b1;
+        rst_fe_n = 1'b1;
+      end
+    join
   endtask
 
   // The core side falls first and leaves first, as in a core or front-end reset
@@ -249,6 +339,124 @@ module lorca_ack_rx_tb;
       rst_bridge_fe_n = 1'b1;
     end
     idle_fe(6);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs of words through a reset
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] run_seq;
+
+  // One good or corrupt word with the next sequence number, frame high.
+  // Returns the clk_fe edge that samples its last nibble.
+  task automatic send_run_word(input bit corrupt, output logic [12:0] value, output time sample);
+    logic [15:0] word;
+    value = {run_seq, 1'($urandom)};
+    run_seq++;
+    word = make_word(value[12:1], value[0], corrupt);
+    for (int nibble = 3; nibble >= 0; nibble--) begin
+      ack_frame = 1'b1;
+      ack_data = word[4*nibble +: 4];
+      fe_cycle();
+    end
+    sample = $time - 2000;
+    run_word_end[value] = sample;
+  endtask
+
+  // Words that end while the bit is set must be dropped and not counted,
+  // and words that end before the set or 250 ns or more after the clear
+  // must be taken. Either outcome is allowed within 250 ns of each write.
+  // The frame stays high throughout, and corrupt words are sent only where
+  // a drop is certain.
+  task automatic reset_run(input bit fe_bit);
+    int          hold;
+    int          word_time;
+    int          dropped;
+    int          taken;
+    logic [12:0] value;
+    time         sample;
+    time         last_end;
+    bit          corrupt;
+
+    hold = $urandom_range(1000000, 2000000);
+    word_time = 8 * FE_HALF;
+    dropped = 0;
+    taken = 0;
+    set_time = $time + $urandom_range(16, 40) * FE_HALF + $urandom_range(0, 2 * FE_HALF - 1);
+    clear_time = set_time + hold;
+    reset_name = fe_bit ? "FE_RESET" : "CORE_RESET";
+    run_word_end.delete();
+    fork
+      begin
+        while ($time < clear_time + RESET_WINDOW + 4 * word_time) begin
+          last_end = $time + word_time;
+          corrupt = last_end >= set_time + RESET_WINDOW + 2 * FE_HALF
+                    && last_end < clear_time - 2 * FE_HALF && $urandom_range(0, 2) == 0;
+          send_run_word(corrupt, value, sample);
+          if (sample < set_time - IN_FLIGHT_WINDOW) begin
+            expected.push_back({1'b0, value});
+            taken++;
+          end else if (sample < set_time + RESET_WINDOW) begin
+            expected.push_back({1'b1, value});
+          end else if (sample < clear_time) begin
+            dropped++;
+          end else if (sample < clear_time + RESET_WINDOW) begin
+            expected.push_back({1'b1, value});
+          end else begin
+            expected.push_back({1'b0, value});
+            taken++;
+          end
+        end
+        ack_frame = 1'b0;
+        fe_cycle();
+      end
+      register_reset(fe_bit);
+    join
+    if (dropped < 6 || taken < 5) begin
+      fail($sformatf("reset run with %0d words dropped and %0d taken", dropped, taken));
+    end
+  endtask
+
+  // rst_n falls inside the first word and the frame stays high until at
+  // least 250 ns after its release. Every word up to the first low sample
+  // must be dropped and not counted, and every word after it taken.
+  task automatic chip_reset_run(input int words_after);
+    logic [12:0] value;
+    time         sample;
+    time         release_time;
+    bit          released;
+    int          extra;
+
+    released = 1'b0;
+    extra = $urandom_range(0, 800000);
+    fork
+      begin
+        while (!released || $time < release_time + RESET_WINDOW + extra) begin
+          send_run_word($urandom_range(0, 3) == 0, value, sample);
+        end
+        ack_frame = 1'b0;
+        ack_data = 4'($urandom);
+        fe_cycle();
+        for (int index = 0; index < words_after; index++) begin
+          send_run_word(index % 4 == 2, value, sample);
+          if (index % 4 == 2) begin
+            expected_errors++;
+          end else begin
+            expected.push_back({1'b0, value});
+          end
+        end
+        ack_frame = 1'b0;
+        fe_cycle();
+      end
+      begin
+        #($urandom_range(0, 6 * FE_HALF));
+        chip_reset_assert();
+        #($urandom_range(100000, 300000));
+        release_time = $time;
+        released = 1'b1;
+        chip_reset_release();
+      end
+    join
   endtask
 
   // ---------------------------------------------------------------------------
@@ -322,6 +530,21 @@ module lorca_ack_rx_tb;
     check_drained("words during a core-side reset");
     send_frame(4, 0, 0, 1);
     check_drained("words after single-side resets");
+
+    // Back-to-back words through CORE_RESET and FE_RESET
+    run_seq = 12'($urandom);
+    for (int index = 0; index < 8; index++) begin
+      reset_run(index % 2);
+      check_drained({"run through ", reset_name});
+    end
+
+    // Chip reset inside a run
+    for (int index = 0; index < 4; index++) begin
+      chip_reset_run(8);
+      check_drained("run through a chip reset");
+    end
+    send_frame(3, 0, 0, 1);
+    check_drained("words after a chip reset in a run");
 
     if (delivered < 100) begin
       fail($sformatf("only %0d words delivered", delivered));

@@ -21,8 +21,10 @@ check_run() {
   fi
 }
 
-# The clock phases are random delays that may be zero
-verilator --binary --timing --assert -Wno-fatal -Wno-ZERODLY --timescale 1ps/1ps -j 2 \
+# The clock phases are random delays that may be zero. A port left
+# unconnected is an error, because Verilator ties it to 0 and a reset input
+# then holds the receiver in reset.
+verilator --binary --timing --assert -Wno-fatal -Wno-ZERODLY -Werror-PINMISSING --timescale 1ps/1ps -j 2 \
   --top-module lorca_ack_rx_tb --Mdir "$BUILD/obj" -o tb \
   rtl/lorca_crc_pkg.sv \
   rtl/lorca_sync.sv \
