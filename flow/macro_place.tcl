@@ -89,12 +89,19 @@ foreach port {3 4 5} {
   set next_x [expr {$x + $width + $channel}]
 }
 
-# Pull the row back from the east edge where the last buffer overhangs it
-set overhang [expr {[lindex $north_row end-1] + [lindex $north_row end] - $core_urx}]
-foreach {inst x width} $north_row {
-  if { $overhang > 0 } {
-    set x [expr {$x - $overhang}]
-  }
+# The last buffer ends a halo and a flop band short of the east edge. The
+# port 5 XOFF pad stands over the core's north-east corner, and its flop
+# must sit under it rather than below the buffer and its halo.
+set flop_band 40.0
+set north_end [expr {$core_urx - [lindex $::env(MACRO_PLACE_HALO) 0] - $flop_band}]
+set east_limit $north_end
+set placed {}
+foreach {width x inst} [lreverse $north_row] {
+  set x [expr {min($x, $east_limit - $width)}]
+  set placed [linsert $placed 0 $inst $x]
+  set east_limit [expr {$x - $channel}]
+}
+foreach {inst x} $placed {
   put_macro $inst $x $north_y R0
 }
 

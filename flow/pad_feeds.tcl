@@ -18,7 +18,15 @@ set ::via [$tech findVia TopVia2EWNS]
 set ::via_pitch 2000
 set ::via_margin 1000
 set clearance 3000
-set max_width 40000
+
+# TopMetal1 and TopMetal2 wider than 30 um need slits (Slt.c)
+set max_width 28000
+
+# A feed via within 0.2 um of the grid's own via array breaks TV2.a and
+# TV2.b, so those positions are left out
+set ::via_space 200
+set ::grid_vias {}
+set ::vias_dropped 0
 
 set feeds {
   VDD sg13g2_IOPadVdd {TopMetal2 TopMetal2}
@@ -30,7 +38,16 @@ proc add_vias { swire box } {
   lassign $box x0 y0 x1 y1
   for {set x [expr {$x0 + $::via_margin}]} {$x <= $x1 - $::via_margin} {incr x $::via_pitch} {
     for {set y [expr {$y0 + $::via_margin}]} {$y <= $y1 - $::via_margin} {incr y $::via_pitch} {
-      odb::dbSBox_create $swire $::via $x $y STRIPE
+      set cut [odb::dbSBox_create $swire $::via $x $y STRIPE]
+      foreach other $::grid_vias {
+        lassign $other gx0 gy0 gx1 gy1
+        if { [$cut xMin] < $gx1 + $::via_space && [$cut xMax] > $gx0 - $::via_space
+             && [$cut yMin] < $gy1 + $::via_space && [$cut yMax] > $gy0 - $::via_space } {
+          odb::dbSBox_destroy $cut
+          incr ::vias_dropped
+          break
+        }
+      }
     }
   }
 }
@@ -139,6 +156,15 @@ proc free_span { lo hi blocked } {
 
 foreach {net_name master_name layers} $feeds {
   set net [$block findNet $net_name]
+  set ::grid_vias {}
+  foreach grid [$net getSWires] {
+    foreach box [$grid getWires] {
+      if { [$box isVia] && ([$box xMax] < [$::core xMin] || [$box xMin] > [$::core xMax]
+                            || [$box yMax] < [$::core yMin] || [$box yMin] > [$::core yMax]) } {
+        lappend ::grid_vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set count 0
 
@@ -231,3 +257,4 @@ foreach {net_name master_name layers} $feeds {
     utl::error FLW 933 "No $master_name pad feeds the $net_name ring."
   }
 }
+utl::info FLW 935 "$::vias_dropped feed vias left out beside the grid's own vias."
