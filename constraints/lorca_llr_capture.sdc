@@ -61,3 +61,10 @@ set_output_delay -clock clk_test -min 0.0 [all_outputs]
 # recovery to the next.
 set_input_delay -clock clk_test -min 4.0 [get_ports rst_n]
 set_input_delay -clock clk_test -max 6.0 [get_ports rst_n]
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# 0.6 ns on clock paths at every corner, pad pins included (plan, section 6)
+set_max_transition -clock_path 0.6 [all_clocks]

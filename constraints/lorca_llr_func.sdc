@@ -149,3 +149,10 @@ set_false_path -hold -from [get_clocks {clk_core clk_link}] -to [get_clocks {clk
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks {clk_core clk_link clk_spi}]
 # Hold, configuration to core and front end
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks {clk_core clk_link clk_fe}]
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# 0.6 ns on clock paths at every corner, pad pins included (plan, section 6)
+set_max_transition -clock_path 0.6 [all_clocks]

@@ -63,3 +63,10 @@ set_input_delay -clock clk_test 0.0 [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 # No removal check: rst_n stays high through the whole shift
 set_false_path -hold -from [get_ports rst_n]
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# 0.6 ns on clock paths at every corner, pad pins included (plan, section 6)
+set_max_transition -clock_path 0.6 [all_clocks]

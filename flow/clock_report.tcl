@@ -13,6 +13,13 @@ read_db $::env(REPORT_ODB)
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Before routing, the estimate is made while the clocks are still ideal,
+# which leaves the clock nets without wires. The limits of the clock tree
+# stage were set on that view. With the platform's clock wires the XOFF
+# taps read 2.7 ns at the slow corner after the tree, where release 1.0
+# read 2.28 ns on its routed database. The SPEF of a routed database
+# holds every wire.
 if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) != "" } {
   read_spef $::env(REPORT_SPEF)
 } else {
@@ -76,6 +83,8 @@ proc insertion { iterm } {
 # count with their gate. Shift clocks rise 20 ns apart by group, and that
 # offset is taken out.
 set groups {}
+set sram_values {}
+set register_values {}
 set gate_rows {}
 set gate_values {}
 set taps {}
@@ -115,6 +124,11 @@ foreach gate [$block getInsts] {
       set value [expr {$value - $offset}]
       lappend values $value
       dict lappend groups $group $value
+      if { [$sink isBlock] } {
+        dict lappend sram_values [$gate getName] $value
+      } else {
+        dict lappend register_values [$gate getName] $value
+      }
       if { [regexp {u_port\d\.xoff\$|spi_miso\$|link_divider\$} [$sink getName]] } {
         lappend taps [$sink getName] $value
       }
@@ -133,6 +147,65 @@ foreach group [lsort [dict keys $groups]] {
 }
 foreach {name value} $taps {
   puts [format "  %-48s %7.3f" "tap $name" $value]
+}
+
+# The SRAMs are clocked ahead of the registers of their gate on purpose
+# (cts_repair.tcl), by the lead printed here
+dict for {name values} $sram_values {
+  lassign [spread $values] low mean high
+  lassign [spread [dict get $register_values $name]] register_low register_mean
+  puts [format "FLW-SRAM %s %s mode %s sram_min %.3f sram_max %.3f register_mean %.3f lead %.3f" \
+    $name $corner $mode $low $high $register_mean [expr {$register_mean - $high}]]
+}
+
+# ----------------------------------------------------------------------------
+# Latency and slew by clock
+# ----------------------------------------------------------------------------
+
+# Arrival at every register and SRAM clock pin less the clock's first
+# edge, and the worst slew at any pin of the clock's network, pads
+# included. A pin that several clocks reach counts under their joined
+# names.
+set latencies {}
+set slews {}
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  set sink [expr {[string match RM_IHPSG13_* $master] || [regexp {^sg13g2_(s?df|dl)} $master]}]
+  foreach pin [get_pins -of_objects $inst] {
+    set clocks [get_property $pin clocks]
+    if { $clocks == "" } {
+      continue
+    }
+    set name [join [lsort [lmap clock $clocks {get_name $clock}]] +]
+    set slew [get_property $pin slew_max]
+    if { $slew != "" && (![dict exists $slews $name] || [lindex [dict get $slews $name] 0] < $slew) } {
+      dict set slews $name [list $slew [get_full_name $pin]]
+    }
+    if { !$sink || [get_property $pin direction] != "input" } {
+      continue
+    }
+    set edge [expr {1e9 * [tcl::mathfunc::min {*}[lmap clock $clocks {lindex [$clock waveform] 0}]]}]
+    set arrival {}
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if { $value != "" && $value < 1e6 && ($arrival == {} || $value < $arrival) } {
+        set arrival $value
+      }
+    }
+    if { $arrival != {} } {
+      dict lappend latencies $name [expr {$arrival - $edge}]
+    }
+  }
+}
+foreach name [lsort [dict keys $slews]] {
+  lassign [dict get $slews $name] slew pin
+  if { [dict exists $latencies $name] } {
+    lassign [spread [dict get $latencies $name]] low mean high count
+    puts [format "FLW-CLK %s %s mode %s latency_min %.3f latency_max %.3f spread %.3f slew_max %.3f sinks %d slew_pin %s" \
+      $name $corner $mode $low $high [expr {$high - $low}] $slew $count $pin]
+  } else {
+    puts [format "FLW-CLK %s %s mode %s sinks 0 slew_max %.3f slew_pin %s" $name $corner $mode $slew $pin]
+  }
 }
 
 # ----------------------------------------------------------------------------

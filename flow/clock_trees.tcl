@@ -99,8 +99,9 @@ proc along { from to distance } {
 }
 
 # Buffers from one point toward another, one at the start and one every
-# trunk step. Returns the net that reaches the end point.
-proc trunk { prefix net from to } {
+# trunk step. Returns the net that reaches the end point. A net that is
+# already driven from the start point takes the repeaters alone (first 1).
+proc trunk { prefix net from to { first 0 } } {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -108,7 +109,7 @@ proc trunk { prefix net from to } {
     return $net
   }
   set segments [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
-  for { set index 0 } { $index < $segments } { incr index } {
+  for { set index $first } { $index < $segments } { incr index } {
     lassign [along $from $to [expr {$index * $length / $segments}]] x y
     set net [add_buffer $prefix $net $x $y]
   }
@@ -133,9 +134,11 @@ foreach port {0 1 2 3 4 5} {
   set driver [driver_of [[$pad findITerm c2p] getNet]]
   set flop [$driver getInst]
   set moved [list $flop]
-  if { ![string match *xoff* [$flop getName]] } {
+
+  # Placement repair may have put buffers between the inverter and the pad
+  while { ![string match *xoff* [$flop getName]] && [$flop findITerm A] != "NULL" && [llength $moved] < 4 } {
     set flop [[driver_of [[$flop findITerm A] getNet]] getInst]
-    set moved [list $flop [$driver getInst]]
+    lappend moved $flop
   }
   if { ![string match u_core.u_port$port.xoff* [$flop getName]] } {
     utl::error FLW 961 "No XOFF flop found behind u_pad_p${port}_xoff."

@@ -132,117 +132,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-remove_fillers
+lorca_remove_fill
 source $here/fastroute.tcl
 global_route -start_incremental
-
-# ----------------------------------------------------------------------------
-# Supply feeds
-# ----------------------------------------------------------------------------
-
-# The feeds from the supply pads to the core ring (pad_feeds.tcl) were drawn
-# 40 um wide, over the 30 um that TopMetal1 and TopMetal2 allow without a
-# slit (Slt.c), and at the north VSS pad their TopVia2 array overlapped the
-# grid's own array on a stripe that crosses the feed (TV2.a, TV2.b), both
-# seen in the sign-off DRC of run final2. Each feed is narrowed to 28 um
-# about its centre, and its vias that leave the narrowed strap or come
-# 0.2 um of another array of the net are removed.
-set feed_width 28000
-set via_space 200
-proc box_list { box } {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc near { a b margin } {
-  lassign $a ax0 ay0 ax1 ay1
-  lassign $b bx0 by0 bx1 by1
-  return [expr {$ax0 < $bx1 + $margin && $ax1 > $bx0 - $margin &&
-                $ay0 < $by1 + $margin && $ay1 > $by0 - $margin}]
-}
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    if { [$swire getWireType] != "ROUTED" } {
-      continue
-    }
-    set straps {}
-    foreach box [$swire getWires] {
-      if { [$box isVia] || [[$box getTechLayer] getName] ni {TopMetal1 TopMetal2} } {
-        continue
-      }
-      if { min([$box getDX], [$box getDY]) <= 30000 } {
-        continue
-      }
-      set layer [$box getTechLayer]
-      lassign [box_list $box] x0 y0 x1 y1
-      if { [$box getDX] <= [$box getDY] } {
-        set centre [expr {($x0 + $x1) / 2}]
-        set x0 [expr {$centre - $feed_width / 2}]
-        set x1 [expr {$centre + $feed_width / 2}]
-      } else {
-        set centre [expr {($y0 + $y1) / 2}]
-        set y0 [expr {$centre - $feed_width / 2}]
-        set y1 [expr {$centre + $feed_width / 2}]
-      }
-      lappend straps [list [box_list $box] [list $x0 $y0 $x1 $y1]]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-      utl::info FLW 974 [format "%s feed at (%.1f, %.1f) um narrowed to %.1f um" $net_name \
-        [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$feed_width / 1000.0}]]
-    }
-    if { $straps == {} } {
-      continue
-    }
-
-    # The grid's own vias of the net near the feeds
-    set grid_vias {}
-    foreach other [$net getSWires] {
-      if { $other == $swire } {
-        continue
-      }
-      foreach box [$other getWires] {
-        if { ![$box isVia] } {
-          continue
-        }
-        set shape [box_list $box]
-        foreach strap $straps {
-          if { [near $shape [lindex $strap 0] $via_space] } {
-            lappend grid_vias $shape
-            break
-          }
-        }
-      }
-    }
-
-    set removed 0
-    foreach box [$swire getWires] {
-      if { ![$box isVia] } {
-        continue
-      }
-      set shape [box_list $box]
-      lassign $shape vx0 vy0 vx1 vy1
-      set drop 0
-      foreach strap $straps {
-        lassign [lindex $strap 0] ox0 oy0 ox1 oy1
-        lassign [lindex $strap 1] nx0 ny0 nx1 ny1
-        set in_old [expr {$vx0 >= $ox0 && $vx1 <= $ox1 && $vy0 >= $oy0 && $vy1 <= $oy1}]
-        set in_new [expr {$vx0 >= $nx0 && $vx1 <= $nx1 && $vy0 >= $ny0 && $vy1 <= $ny1}]
-        if { $in_old && !$in_new } {
-          set drop 1
-        }
-      }
-      foreach other $grid_vias {
-        if { [near $shape $other $via_space] } {
-          set drop 1
-        }
-      }
-      if { $drop } {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-    utl::info FLW 975 "$net_name feeds: $removed vias removed, [llength $grid_vias] grid vias nearby."
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Clock edits
@@ -323,7 +215,7 @@ utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind
 # ----------------------------------------------------------------------------
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement
 global_connect

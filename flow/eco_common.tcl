@@ -68,6 +68,20 @@ proc ::eco_unroute { nets } {
   return [llength $nets]
 }
 
+# Filler cells out before an edit, by master name. Decap cells are of the
+# same LEF class, so remove_fillers would take them as well.
+proc ::lorca_remove_fill { } {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] in {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  utl::info FLW 997 "$removed filler cells removed."
+  return $removed
+}
+
 # Detailed routing with the settings in ::all_args (the route stage's, or
 # eco.tcl's), then antenna repair and routing again while check_antennas
 # finds violations, at most MAX_REPAIR_ANTENNAS_ITER_DRT times

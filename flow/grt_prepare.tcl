@@ -1,18 +1,20 @@
 # ----------------------------------------------------------------------------
-# grt_prepare.tcl    SRAM diodes and hold scope before global routing
+# grt_prepare.tcl    SRAM diodes and repair scope before global routing
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
-# Core to link hold
+# Stock repair
 # ----------------------------------------------------------------------------
 
-# With both corners loaded, clk_link takes the slow latency up to its
-# divider at the fast corner as well, and core-to-link hold reads about
-# 2 ns worse than in one corner. The repair after the tree has mended those
-# paths as far as setup allows. Left in, they stop the hold repair here
-# before it reaches any other endpoint, so they are left out from now on
-# and checked one corner at a time.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+# The stage's own repair after routing runs with both corners loaded, where
+# clk_link takes the slow latency up to its divider at the fast corner too
+# and core-to-link hold reads about 2 ns worse than sign-off's. It is left
+# out (SKIP_INCREMENTAL_REPAIR). Setup was repaired with margin after the
+# tree, and hold is repaired one corner a session after detailed routing.
+if { ![info exists ::env(SKIP_INCREMENTAL_REPAIR)] || !$::env(SKIP_INCREMENTAL_REPAIR) } {
+  utl::warn FLW 987 "SKIP_INCREMENTAL_REPAIR is not set, so it is set here."
+  set ::env(SKIP_INCREMENTAL_REPAIR) 1
+}
 
 # ----------------------------------------------------------------------------
 # SRAM diodes

@@ -14,8 +14,7 @@ set title "CLOCK SLEW"
 # Limits in the constraints
 # ----------------------------------------------------------------------------
 
-# Every SDC under constraints/ is searched, so a limit set for the flow
-# alone binds the sign-off modes as well
+# Every SDC under constraints/ is searched for the statement
 set searched [lsort [glob -nocomplain -directory $::constraints_dir -- *.sdc */*.sdc]]
 set statements {}
 foreach file $searched {
@@ -34,11 +33,10 @@ if { [llength $searched] == 0 } {
 }
 puts "Searched   $::constraints_dir: [join [lmap file $searched {file tail $file}] {, }]"
 if { [llength $statements] == 0 } {
-  puts "No SDC sets set_max_transition -clock_path, so no clock-path slew limit applies"
-  finish $title
+  give_up $title "no SDC sets set_max_transition -clock_path"
 }
 foreach statement $statements {
-  puts "Limit      [lindex $statement 0]: set_max_transition [lindex $statement 1]"
+  puts "Stated     [lindex $statement 0]: set_max_transition [lindex $statement 1]"
 }
 
 # ----------------------------------------------------------------------------
@@ -57,53 +55,83 @@ load_mode $title $mode
 puts "Database   $::env(CHECK_DB)"
 puts "Mode       $mode, corner $corner, parasitics $parasitics"
 
-# The value is the first argument that is a number, the rest name clocks
+# ----------------------------------------------------------------------------
+# Limits as the timer holds them
+# ----------------------------------------------------------------------------
+
+# A statement binds only the clocks that exist when it is read, so the
+# limits are taken from the constraints that the session writes back, not
+# from the text above
+set stream [file tempfile written .sdc]
+close $stream
+write_sdc -no_timestamp $written
+set stream [open $written]
+set text [read $stream]
+close $stream
+file delete $written
 set clock_limit {}
-foreach statement $statements {
-  lassign $statement file arguments
-  set value ""
-  set objects {}
-  foreach word [regexp -all -inline {\[[^\]]*\]|\S+} $arguments] {
-    if { [string index $word 0] == "-" } {
-      continue
-    }
-    if { $value == "" && [string is double -strict $word] } {
-      set value $word
-    } else {
-      lappend objects $word
-    }
-  }
-  if { $value == "" } {
-    verdict "Limit read from $file" 0 "no value in: $arguments"
+foreach line [split $text "\n"] {
+  if { ![regexp {^set_max_transition\s+-clock_path\s+(\S+)\s+(.*)$} $line -> value objects] } {
     continue
   }
-  foreach object $objects {
-    if { [catch { set clocks [subst $object] } message] } {
-      verdict "Limit read from $file" 0 $message
-      continue
-    }
-    foreach clock $clocks {
-      set name [get_name $clock]
-      if { ![dict exists $clock_limit $name] || [dict get $clock_limit $name] > $value } {
-        dict set clock_limit $name $value
-      }
+  foreach clock [subst $objects] {
+    set name [get_name $clock]
+    if { ![dict exists $clock_limit $name] || [dict get $clock_limit $name] > $value } {
+      dict set clock_limit $name $value
     }
   }
 }
-if { [dict size $clock_limit] == 0 } {
-  puts "No clock of mode $mode carries a limit"
-  finish $title
+set unlimited {}
+foreach clock [all_clocks] {
+  if { ![dict exists $clock_limit [get_name $clock]] } {
+    lappend unlimited [get_name $clock]
+  }
 }
+dict for {name value} $clock_limit {
+  puts [format "Limit      %-14s %.3f ns" $name $value]
+}
+
+# A stated value that no clock carries was read before the clocks existed
+foreach statement $statements {
+  lassign $statement file arguments
+  set value [lsearch -inline -regexp [regexp -all -inline {\S+} $arguments] {^[0-9.]+$}]
+  if { $value == "" } {
+    continue
+  }
+  set bound 0
+  dict for {name limit} $clock_limit {
+    if { abs($limit - $value) < 1e-4 } {
+      set bound 1
+    }
+  }
+  verdict "Limit $value of $file" $bound [expr {$bound ? "binds" : "binds no clock"}]
+}
+verdict "Limit on every clock of $mode" [expr {[llength $unlimited] == 0}] \
+  [expr {[llength $unlimited] == 0 ? "[dict size $clock_limit] clocks" : "none on [join $unlimited {, }]"}]
 
 # ----------------------------------------------------------------------------
 # Slew at every pin of the clock networks
 # ----------------------------------------------------------------------------
 
+# Pads, SRAMs and registers are counted apart, so that a run that reads no
+# pin of a kind shows it
 set pins_read 0
 set over {}
 set worst_margin 1.0e30
 set worst_text ""
+set kinds {pad 0 sram 0 register 0 tree 0}
+set kind_worst {}
 foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if { [string match sg13g2_IOPad* $master] || [string match bondpad_* $master] } {
+    set kind pad
+  } elseif { [string match RM_IHPSG13_* $master] } {
+    set kind sram
+  } elseif { [regexp {^sg13g2_(s?df|dl)} $master] } {
+    set kind register
+  } else {
+    set kind tree
+  }
   foreach pin [get_pins -of_objects $inst] {
     set clocks [get_property $pin clocks]
     if { $clocks == "" } {
@@ -125,19 +153,32 @@ foreach inst [get_cells *] {
       continue
     }
     incr pins_read
+    dict incr kinds $kind
+    if { ![dict exists $kind_worst $kind] || [lindex [dict get $kind_worst $kind] 0] < $slew } {
+      dict set kind_worst $kind [list $slew [get_full_name $pin]]
+    }
     set margin [expr {$limit - $slew}]
     if { $margin < $worst_margin } {
       set worst_margin $margin
       set worst_text [format "%.3f ns at %s, limit %.3f" $slew [get_full_name $pin] $limit]
     }
     if { $margin < 0.0 } {
-      lappend over [format "%.3f ns at %s" $slew [get_full_name $pin]]
+      lappend over [format "%.3f ns at %s, limit %.3f" $slew [get_full_name $pin] $limit]
     }
   }
 }
 
-verdict "Clock pins read" [expr {$pins_read > 0}] "$pins_read pins"
-verdict "Clock-path slew" [expr {[llength $over] == 0}] "worst $worst_text, [llength $over] pins over"
+dict for {kind count} $kinds {
+  if { [dict exists $kind_worst $kind] } {
+    puts [format "  %-9s %6d pins, worst %.3f ns at %s" $kind $count {*}[dict get $kind_worst $kind]]
+  } else {
+    puts [format "  %-9s %6d pins" $kind $count]
+  }
+}
+verdict "Clock pins read" [expr {$pins_read > 0 && [dict get $kinds register] > 0}] "$pins_read pins"
+if { $pins_read > 0 } {
+  verdict "Clock-path slew" [expr {[llength $over] == 0}] "worst $worst_text, [llength $over] pins over"
+}
 foreach line [lrange $over 0 9] {
   puts "  over: $line"
 }

@@ -115,7 +115,7 @@ fi
 if wanted clock_slew_limit; then
   rm -rf "$out/constraints_slew"
   cp -r "$root/constraints" "$out/constraints_slew"
-  echo 'set_max_transition -clock_path 0.05 [all_clocks]' >> "$out/constraints_slew/lorca_llr_common.sdc"
+  sed -i 's/-clock_path 0.6/-clock_path 0.05/' "$out/constraints_slew/lorca_llr_shift.sdc"
   expect_fail clock_slew_limit '^Clock-path slew +FAIL' env CHECK_DB="$db" CHECK_MODE=shift CHECK_CORNER=slow \
     CHECK_CONSTRAINTS="$out/constraints_slew" $openroad "$scripts/check_clock_slew.tcl"
 fi
