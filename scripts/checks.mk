@@ -26,13 +26,13 @@ CHECKS_PASSED = tail -n 1 $$log | grep -q '^$(1) PASS$$'
 
 .PHONY: checks checks-cases check-scan-shift check-reset-x check-fe-insertion \
         check-shift-groups check-clock-slew check-shift-ir check-scan-en \
-        check-top-layer check-exceptions
+        check-top-layer check-exceptions check-decap check-current-density
 
 # Every check runs, and the failures are listed at the end
 checks:
 	@failed=""; \
 	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir scan-en top-layer \
-	  pinout exceptions; do \
+	  pinout exceptions decap; do \
 	  start=$$(date +%s); \
 	  echo "== check-$$check on $(CHECKS_DB)"; \
 	  $(CHECKS_MAKE) check-$$check || failed="$$failed check-$$check"; \
@@ -112,6 +112,31 @@ check-shift-ir:
 	  $(CHECKS_SHOW) $$log; \
 	  $(call CHECKS_PASSED,SHIFT IR) || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Decap and current density
+# ----------------------------------------------------------------------------
+
+check-decap:
+	@mkdir -p $(CHECKS_BUILD)/decap; \
+	log=$(CHECKS_BUILD)/decap/$(CHECKS_NAME).log; \
+	CHECK_DB=$(CHECKS_DB) $(CHECKS_OPENROAD) scripts/check_decap.tcl > $$log 2>&1; \
+	$(CHECKS_SHOW) $$log; \
+	$(call CHECKS_PASSED,DECAP)
+
+# Reads the currents of a sign-off run and the layout that it solved, so it
+# runs after sign-off and is left out of the list above. The kit's limits
+# hold at 105 C. At 125 C they are halved, from Black's equation with a
+# current exponent of 2 and an activation energy of 0.9 eV.
+CHECKS_SIGNOFF_IR ?= build/signoff/lorca_llr/ir
+CHECKS_EM_DERATE  ?= 2.0
+
+check-current-density:
+	@mkdir -p $(CHECKS_BUILD)/current_density; \
+	log=$(CHECKS_BUILD)/current_density/current_density.log; \
+	CHECK_EM_DERATE=$(CHECKS_EM_DERATE) timeout 1800 openroad -python -no_splash -exit scripts/check_current_density.py $(CHECKS_SIGNOFF_IR) > $$log 2>&1; \
+	$(CHECKS_SHOW) $$log; \
+	$(call CHECKS_PASSED,CURRENT DENSITY)
 
 # ----------------------------------------------------------------------------
 # Test signals

@@ -20,6 +20,16 @@ odb   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/$stage.odb"
 gds   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
+# Power at full load
+# ------------------------------------------------------------------
+
+# The workload run's steady part, every port at line rate under XOFF and
+# blocks resent, as the run prints it ("full load from ... ns")
+[power]
+from_ns = 66700
+to_ns   = 86700
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
