@@ -340,3 +340,6 @@ dict for {chain members} $chains {
   utl::info FLW 948 [format "Chain %d: %5d flops, %d falling-edge heads, %d lockup latches, %.0f um between flops" \
     $chain [llength $members] $falling [dict get $lockup_count $chain] [expr {[dict get $chain_wire $chain] / 1000.0}]]
 }
+
+# Spare cells go in once the chains are stitched, so that none of them joins one
+source [file join [file dirname [info script]] spares.tcl]

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl    Floorplan and scan targets on a placed database
+# check_floorplan.tcl    Floorplan, scan and spare targets on a placed database
 # ----------------------------------------------------------------------------
 
 # Usage: CHECK_DB=placed.odb CHECK_CONFIG=flow/config.mk
@@ -15,6 +15,10 @@ set grid_layers     {TopMetal1 TopMetal2}
 
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set lockup_master sg13g2_dllrq_1
+
+set spare_clusters     25
+set spare_cluster_size 18
+set max_spare_distance 400.0
 
 set failures 0
 
@@ -384,9 +388,10 @@ set scan_inputs {
   4 u_pad_p4_data0 5 u_pad_p5_data0 6 u_pad_ack_data0 7 u_pad_ack_data1
 }
 
+# Spare flops are scan flops too, but stay out of the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in $scan_masters } {
+  if { [[$inst getMaster] getName] in $scan_masters && ![string match u_spare_* [$inst getName]] } {
     incr scan_flops
   }
 }
@@ -527,6 +532,80 @@ if { [info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) != "" } {
     }
     verdict "Chain file matches the database" [expr {$mismatched == 0}] "$mismatched chains differ"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A cluster sits at the mean of its cells, and distances are Manhattan, as
+# the wires of a metal-only change run
+set clusters {}
+set held_flops 0
+set free_gates 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_spare_(\d+)_\d+$} [$inst getName] -> cluster] } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set sequential [[$inst getMaster] isSequential]
+  if { $sequential && [$inst isDoNotTouch] } {
+    incr held_flops
+  }
+  if { !$sequential && ![$inst isDoNotTouch] } {
+    incr free_gates
+  }
+}
+
+set centres {}
+set sizes {}
+dict for {cluster points} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+  dict incr sizes [llength $points]
+}
+verdict "Spare clusters" [expr {[dict size $clusters] == $spare_clusters && [dict keys $sizes] == $spare_cluster_size}] \
+  "[dict size $clusters] of $spare_clusters, cells per cluster [join [lmap {size count} $sizes {format "%d (%d)" $size $count}] {, }]"
+verdict "Spare gates dont_touch, flops free" [expr {$free_gates == 0 && $held_flops == 0}] \
+  "$free_gates gates free, $held_flops flops dont_touch"
+
+set registers 0
+set farthest 0.0
+set farthest_name none
+set beyond 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![$master isSequential] || [string match u_spare_* [$inst getName]] } {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest 1e12
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+  }
+  if { $nearest > $farthest } {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+  if { [um $nearest] > $max_spare_distance } {
+    incr beyond
+  }
+}
+if { [llength $centres] == 0 } {
+  verdict "Spare cluster near every register" 0 "$registers registers, no spare cluster"
+} else {
+  verdict "Spare cluster near every register" [expr {$beyond == 0 && $registers > 0}] \
+    [format "%d registers, farthest %.0f um (%s), %d beyond the limit of %.0f um" $registers [um $farthest] \
+      $farthest_name $beyond $max_spare_distance]
 }
 
 finish

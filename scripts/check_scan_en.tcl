@@ -37,7 +37,8 @@ puts "Corner     $corner, parasitics $parasitics, SDC derates applied"
 set scan_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master findMTerm SCE] != "NULL" && [$master findMTerm SCD] != "NULL" } {
+  if { [$master findMTerm SCE] != "NULL" && [$master findMTerm SCD] != "NULL"
+       && ![string match u_spare_* [$inst getName]] } {
     dict set scan_flops [string map {\\ {}} [$inst getName]] 1
   }
 }

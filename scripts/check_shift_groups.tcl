@@ -72,6 +72,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ni $scan_masters } {
     continue
   }
+
+  # Spare flops have their clock tied and stand outside the chains
+  if { [string match u_spare_* [$inst getName]] } {
+    continue
+  }
   set name [string map {\\ {}} [$inst getName]]
   lassign [trace_clock [$inst findITerm CLK]] gate inversions
   if { $gate == "NULL" || ![regexp {(^|\.)u_cg_\w+_g([0-3])\.u_cell$} [$gate getName] -> _ group] } {
