@@ -73,16 +73,25 @@ ci: signoff-quick gpl check-floorplan signoff-early
 
 # The whole level from a clean checkout to GDS, the project's own checks,
 # every sign-off check and the hand-off views; all run, and any fails the
-# target. The sign-off run compares its figures with runs/signoff.csv, so
-# that a rebuild that drifts fails. signoff-record writes them there,
+# target. The project's checks run beside the sign-off run on 4 threads,
+# and the current density check reads the sign-off run's IR solution
+# after it. The sign-off run compares its figures with runs/signoff.csv,
+# so that a rebuild that drifts fails; signoff-record writes them there,
 # after a change that is meant to move them.
 signoff: gds
-	@status=0; $(MAKE) checks || status=1; \
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	sh scripts/tool_versions.sh | tee $(SIGNOFF_OUT)/versions.txt || status=1; \
+	$(MAKE) checks > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lorca_llr || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/checks.log; \
+	$(MAKE) check-current-density CHECKS_SIGNOFF_IR=$(SIGNOFF_OUT)/lorca_llr/ir || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-record: gds
+	mkdir -p $(SIGNOFF_OUT)
+	sh scripts/tool_versions.sh | tee $(SIGNOFF_OUT)/versions.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/lorca_llr
 
 # The hand-off views of the chip's final database (flow/views.mk)

@@ -30,15 +30,21 @@ export LORCA_CONSTRAINTS ?= $(LORCA_ROOT)/constraints
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 
+# The kit's own Liberty, as sign-off reads it. The flow platform's copies
+# are an older revision whose delays differ (0.24 ns on one clk_core path
+# after the tree).
+KIT_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+KIT_IO_LIB      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+export SLOW_LIB_FILES = $(KIT_STDCELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT_IO_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+export FAST_LIB_FILES = $(KIT_STDCELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT_IO_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                         $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_fast_1p32V_m55C.lib)
-export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                        $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+export TYP_LIB_FILES  = $(KIT_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(KIT_IO_LIB)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
                         $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
 
 # ABC would otherwise use input pads as buffers (RSZ-2001 in placement)
@@ -94,10 +100,10 @@ export DONT_BUFFER_PORTS = 1
 
 export PLACE_DENSITY = 0.60
 
-# Timing-driven placement aborts in its rebuffering pass on this design, with
-# or without scan, on an out-of-range index in OpenSTA's
-# RequiredCmp::requiredsSave. Timing is repaired after placement instead.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement, which had crashed in its rebuffering pass on
+# an earlier OpenROAD, runs with this one and takes the placed worst slack
+# from -3.4 to -1.9 ns
+export GPL_TIMING_DRIVEN = 1
 
 # Port flops are held beside their pads during global placement, and the
 # chains are stitched by location once the cells have their places
@@ -129,6 +135,11 @@ export LORCA_FLOW_SDC         = $(LORCA_ROOT)/constraints/lorca_llr_flow.sdc
 # Routing
 # ----------------------------------------------------------------------------
 
+# The stock repair after global routing times both corners in one session,
+# where the divided link clock mixes their latencies. The hooks repair one
+# corner a session instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -146,6 +157,17 @@ export POST_GLOBAL_ROUTE_TCL = $(LORCA_FLOW)/antennas.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
+# Decap goes in ahead of the router, which then keeps its wires clear of
+# the cells' Metal1. It is asked for the 5% droop target and taken out
+# again within the keepout of every register (plan, section 11).
+export PRE_DETAIL_ROUTE_TCL  = $(LORCA_FLOW)/decap.tcl
+export LORCA_DECAP_TARGET_PF = 4470
+export LORCA_DECAP_KEEPOUT   = 5.0
+
+# Filler after routing, and again after every ECO. Later steps remove these
+# cells by name and leave the decap.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 # Hold is repaired again on the routed database, one corner at a time
 export POST_DETAIL_ROUTE_TCL = $(LORCA_FLOW)/hold_eco.tcl
 export LORCA_HOLD_MARGIN     = 0.1
@@ -162,6 +184,3 @@ export LORCA_CAP_SCALE      = slow 1.12 typ 1 fast 0.88
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
-
-# Decap cells dropped in after routing break spacing to the wires
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

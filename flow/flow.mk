@@ -62,17 +62,27 @@ endef
 .PHONY: flow-force
 flow-force:
 
-$(FLOW_STAMPS)/synth.sha: flow-force
-	$(call flow_digest,synth,$(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) $(FLOW_CONFIG))
+# Tool versions and the digests of the flow scripts and kit views go into
+# every stage's digest, so that a new tool or kit reruns the flow
+FLOW_TOOLS := $(FLOW_BUILD)/tool_versions.txt
 
-$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.done flow-force
-	$(call flow_digest,floorplan,$(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_HOOKS))
+$(FLOW_TOOLS): flow-force
+	@mkdir -p $(@D)
+	@sh $(FLOW_ROOT)/scripts/tool_versions.sh > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "tool versions changed"; fi
 
-$(FLOW_STAMPS)/gpl.sha: $(FLOW_STAMPS)/floorplan.done flow-force
-	$(call flow_digest,gpl,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_DIR)/pad_flops.tcl $(FLOW_DIR)/scan_stitch.tcl)
+$(FLOW_STAMPS)/synth.sha: $(FLOW_TOOLS) flow-force
+	$(call flow_digest,synth,$(FLOW_TOOLS) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SDC_PARTS) $(FLOW_CONFIG))
 
-$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/gpl.checked flow-force
-	$(call flow_digest,place,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) $(FLOW_DIR)/supply_connect.tcl)
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/synth.done flow-force
+	$(call flow_digest,floorplan,$(FLOW_TOOLS) $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_HOOKS))
+
+$(FLOW_STAMPS)/gpl.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/floorplan.done flow-force
+	$(call flow_digest,gpl,$(FLOW_TOOLS) $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_DIR)/pad_flops.tcl $(FLOW_DIR)/scan_stitch.tcl \
+	  $(FLOW_DIR)/spares.tcl)
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/gpl.checked flow-force
+	$(call flow_digest,place,$(FLOW_TOOLS) $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG) $(FLOW_DIR)/supply_connect.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -120,28 +130,31 @@ $(FLOW_STAMPS)/place.checked: $(FLOW_STAMPS)/place.done $(FLOW_DIR)/check_placed
 # Back end stages
 # ----------------------------------------------------------------------------
 
-FLOW_CTS_HOOKS   = $(addprefix $(FLOW_DIR)/,clock_trees.tcl cts_repair.tcl)
+FLOW_CTS_HOOKS   = $(addprefix $(FLOW_DIR)/,clock_trees.tcl cts_repair.tcl hold_paths.tcl eco_common.tcl)
 FLOW_GRT_HOOKS   = $(addprefix $(FLOW_DIR)/,fastroute.tcl grt_prepare.tcl antennas.tcl)
-FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,hold_eco.tcl hold_paths.tcl eco_common.tcl)
+FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,decap.tcl hold_eco.tcl hold_paths.tcl eco_common.tcl eco_extract.tcl \
+  extract_apart.tcl fastroute.tcl)
+FLOW_FINAL_SCRIPTS =
 FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_tiles.py)
 FLOW_REPORTS     = $(FLOW_BUILD)/reports/ihp-sg13g2/lorca_llr/$(FLOW_VARIANT)
 
-$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.checked flow-force
-	$(call flow_digest,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) \
+$(FLOW_STAMPS)/cts.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/place.checked flow-force
+	$(call flow_digest,cts,$(FLOW_TOOLS) $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_CONFIG) \
 	  $(FLOW_CTS_HOOKS) $(FLOW_SDC) $(FLOW_SDC_PARTS))
 
-$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.checked flow-force
-	$(call flow_digest,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(FLOW_GRT_HOOKS))
+$(FLOW_STAMPS)/grt.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/cts.checked flow-force
+	$(call flow_digest,grt,$(FLOW_TOOLS) $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) $(FLOW_GRT_HOOKS))
 
-$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.done flow-force
-	$(call flow_digest,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG) $(FLOW_ROUTE_HOOKS) \
+$(FLOW_STAMPS)/route.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/grt.done flow-force
+	$(call flow_digest,route,$(FLOW_TOOLS) $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_CONFIG) $(FLOW_ROUTE_HOOKS) \
 	  $(FLOW_SDC_PARTS))
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.checked flow-force
-	$(call flow_digest,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG))
+$(FLOW_STAMPS)/final.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/route.checked flow-force
+	$(call flow_digest,final,$(FLOW_TOOLS) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) \
+	  $(FLOW_FINAL_SCRIPTS))
 
-$(FLOW_STAMPS)/gds.sha: $(FLOW_STAMPS)/final.done flow-force
-	$(call flow_digest,gds,$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(FLOW_GDS_SCRIPTS))
+$(FLOW_STAMPS)/gds.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/final.done flow-force
+	$(call flow_digest,gds,$(FLOW_TOOLS) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_CONFIG) $(FLOW_GDS_SCRIPTS))
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) do-4_1_cts do-4_cts
@@ -231,14 +244,14 @@ FLOW_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
   VERILOG_FILES="$(strip $(FLOW_RTL))" SDC_FILE=$(FLOW_SDC) LORCA_ECO_SOURCE=$(FLOW_RESULTS)
 
-$(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.checked flow-force
-	$(call flow_digest,eco,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
+$(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/final.checked flow-force
+	$(call flow_digest,eco,$(FLOW_TOOLS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
 	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_DIR)/eco.tcl $(FLOW_ROUTE_HOOKS) $(FLOW_DIR)/fastroute.tcl \
 	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract_apart.tcl \
 	  $(FLOW_SDC_PARTS))
 
-$(FLOW_ECO_STAMPS)/eco_gds.sha: $(FLOW_ECO_STAMPS)/eco_final.done flow-force
-	$(call flow_digest,eco_gds,$(FLOW_ECO_RESULTS)/6_final.def $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) \
+$(FLOW_ECO_STAMPS)/eco_gds.sha: $(FLOW_TOOLS) $(FLOW_ECO_STAMPS)/eco_final.done flow-force
+	$(call flow_digest,eco_gds,$(FLOW_TOOLS) $(FLOW_ECO_RESULTS)/6_final.def $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_CONFIG) \
 	  $(FLOW_GDS_SCRIPTS))
 
 # The ORFS run target drops the exit status, so the log is searched for
@@ -255,7 +268,11 @@ $(FLOW_ECO_STAMPS)/eco.done: $(FLOW_ECO_STAMPS)/eco.sha
 $(FLOW_ECO_STAMPS)/eco.checked: $(FLOW_ECO_STAMPS)/eco.done
 	$(call flow_route_check,$(FLOW_ECO_REPORTS))
 
-$(FLOW_ECO_STAMPS)/eco_final.done: $(FLOW_ECO_STAMPS)/eco.checked
+$(FLOW_ECO_STAMPS)/eco_final.sha: $(FLOW_TOOLS) $(FLOW_ECO_STAMPS)/eco.checked flow-force
+	$(call flow_digest,eco_final,$(FLOW_TOOLS) $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_route.sdc \
+	  $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS))
+
+$(FLOW_ECO_STAMPS)/eco_final.done: $(FLOW_ECO_STAMPS)/eco_final.sha
 	$(FLOW_ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	touch $@
 

@@ -4,9 +4,11 @@
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/cases/bench/run.sh [case ...]
+#        tests/cases/bench/run.sh --build-only
 # With no case named, all of them run. RTL names another RTL folder, BUILD
 # another build folder and RUN_ARGS adds simulator arguments to every run
-# (tests/cases/bench/mutants.py uses all three).
+# (tests/cases/bench/mutants.py uses all three). tests/cases/bench/seeds.sh
+# builds with --build-only and reads the case list below.
 
 # make bench starts it with sh, and the case list needs bash arrays
 if [ -z "${BASH_VERSION:-}" ]; then
@@ -61,6 +63,9 @@ if [ $? -ne 0 ]; then
   grep -m 20 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
   exit 1
+fi
+if [ "${1:-}" = "--build-only" ]; then
+  exit 0
 fi
 
 # Runs
