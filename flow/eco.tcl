@@ -214,8 +214,12 @@ utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind
 # Electrical and setup repair
 # ----------------------------------------------------------------------------
 
+# The setup margin holds the repair's own 0.1 ns and about as much again
+# for the metal fill, which the GDS gains after this database and which
+# sign-off's extraction does not see (0.18 ns on the worst data path of
+# release 1.1 by the fill timing bound)
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.2
 detailed_placement
 check_placement
 global_connect
