@@ -11,10 +11,8 @@ The architecture plan was reviewed against the requirements by working
 concrete cases through it. Each case that broke the plan is listed below
 with its severity, the change that was made, and the test or run that
 covers it. Bench runs are named by their plusargs (for example
-``test=workload``). A second review of the plan added the cases R1 to R5.
-The H cases are places where two implementations that both met the
-interface specification would differ at the pins. Each is settled in the
-specification to the behaviour of the RTL.
+``test=workload``). A second review of the plan added the cases R1 to R5. The
+hand-off review of release 1.1 is kept apart, in section 3.
 
 1. Findings
 ===========
@@ -226,73 +224,6 @@ The findings and their cover are given in the table below.
        (interface specification, section 2.2).
      - Release 1.1 bench, ``test=resets_mid_traffic``, which fails on
        release 1.0 (run record rel11)
-   * - H1
-     - The specification let the link choose its next block either once,
-       six core cycles before the current block ends, or again in each of
-       the last six cycles. A nack that arrives after a new block is chosen
-       is resent in the next slot under the second reading and one block
-       later under the first.
-     - low
-     - Interface specification, section 4.2: the choice is made again in
-       each of the last six core cycles and the last one starts. A nack
-       sampled 15 core cycles or more before the next link_frame takes the
-       slot, and one sampled under 13 does not.
-     - Top testbench, run ``test=collisions``
-   * - H2
-     - The specification said that an empty block is never sent, while the
-       framer sends one with the cut bit when FE_RESET comes just after
-       the link starts a block that ends inside a fragment. A receiver
-       written to the first reading rejects that block or misses the cut.
-     - low
-     - Interface specification, section 3.2: the empty block with the cut
-       bit, first = 31 and 28 halfwords of fill is the one block sent
-       without data, and it is numbered, acked and resent like any other.
-     - Top testbench, run ``test=resets_mid_traffic``
-   * - H3
-     - The specification gave the restart idle (0xFFFF) for the whole quiet
-       time, while the link register resets to 0x0000, so a CORE_RESET in
-       the quiet time shows either pattern for its length.
-     - low
-     - Interface specification, section 3.3: link_data is 0x0000 while the
-       link domain is in reset, and the restart idle returns when it
-       leaves reset inside the quiet time.
-     - Top testbench, run ``test=stale_acks``
-   * - H4
-     - CLOSE_IDLE was read either as core cycles since a port last had a
-       complete fragment or as idle cycles after the last halfword is
-       packed. The two readings close the block of a lone fragment up to
-       64 core cycles apart.
-     - low
-     - Interface specification, section 3.2: a block closes after
-       CLOSE_IDLE + 1 idle core cycles in a row, counted from the cycle
-       after its last halfword is written.
-     - Top testbench, run ``test=spi_registers``
-   * - H5
-     - Ack words with a bad CRC-3 that end within 250 ns of a reset write,
-       or in the quiet time, were either counted in ACK_ERRORS or not.
-     - low
-     - Interface specification, section 4.1: a bad word counts in the
-       quiet time and from 250 ns after a clearing write, may or may not
-       count within the 250 ns, and does not count while the ack buffer is
-       in reset.
-     - Top testbench, run ``test=stale_acks``
-   * - H6
-     - With XOFF_OFF above XOFF_ON, pN_xoff could follow XOFF_ON alone,
-       stay high until the fill level drops below XOFF_OFF, or toggle
-       between the two thresholds.
-     - low
-     - Interface specification, section 2.3: XOFF_ON wins, and pN_xoff has
-       no hysteresis and falls as soon as the fill level drops below it.
-     - Top testbench, run ``test=xoff_limits``
-   * - H7
-     - The ack round trip for full rate was bounded by one window (29.3 us)
-       without the pins it is measured between, so the chip's own ack
-       latency of about 15 core cycles fell on either side.
-     - low
-     - Interface specification, section 8: measured from the link_clk edge
-       that samples link_frame to the clk_fe edge that samples the ack's
-       last nibble, at most 29.1 us for full rate.
-     - Top testbench, run ``test=window_full``
 
 2. Test weaknesses
 ==================
@@ -306,3 +237,178 @@ for the cases above in release 1.1.
 * The port checker accepted either counter outcome for a fragment near a
   reset, and the fragment sent during a reset lay wholly inside it, so no
   frame was ever high when a port left reset.
+
+3. Hand-off review of release 1.1
+================================
+
+Release 1.1 was read as a tape-out hand-off against the requirements and
+the locked limits, and its RTL against the interface specification. The
+cases below are numbered in that review's own series (R, H, B and S).
+Release 2.0 is a full rebuild with them corrected at their cause. The S
+cases are places where two implementations that both met the
+specification would differ at the pins; each is settled in the
+specification to the behaviour of the RTL, which none of them showed to be
+wrong. Runs are named as in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Only port 0 enabled (XOFF_ON 192, XOFF_OFF 180), sending one-word
+       fragments back to back from power-on: blocks start 72 to 74 core
+       cycles apart (mean 73.00) once the quiet time ends. The port
+       receiver raised frag_ready only on the edge after its header read
+       returned, and the framer registered its candidate a cycle later, so
+       each one-word fragment cost five cycles for two halfwords.
+     - medium
+     - The port receiver keeps up to three headers, starts each header
+       read as the previous one returns and announces the fragment after
+       the current one (frag_next_ready), and the framer resumes reads in
+       the copy_start cycle. The SRAM read flop feeds no framer logic.
+     - Top testbench, run ``test=xoff_limits`` (fails on release 1.1:
+       "blocks 72.0 to 74.0 core cycles apart, mean 73.00, expected
+       64.00"); framer and framer_ports unit benches (no lost cycle at 1,
+       2 and 63 words, at most 58 cycles a block)
+   * - H1
+     - The metal fill was laid in the GDS alone after the final database,
+       so no timing figure contained it.
+     - high
+     - The fill's timing effect is bounded by a re-timing of every mode
+       and corner with the fill's capacitance added where it hurts (plan,
+       section 11).
+     - ``make check-fill-timing``, run dev20
+   * - H2
+     - Sign-off's power and IR averaged the whole workload run, quiet time
+       and drain included, so link_frame toggled at about a fifth of the
+       full-load rate.
+     - high
+     - The [power] window is the workload run's full-load part (66.7 to
+       86.7 us), which the run prints. The flow's IR estimate is
+       reconciled with sign-off's in the plan, section 11.
+     - Sign-off power and ir, run dev20
+   * - H3
+     - No decap, so 58% of the core was plain filler, and no current
+       density check.
+     - high
+     - Decap before detailed routing, sized in the plan, section 11, with
+       room kept beside the registers; later steps remove filler by name.
+       Own checks of the decap capacitance and of current density.
+     - ``make check-decap``, ``make check-current-density``, run dev20
+   * - H4
+     - No SDC set a clock-path slew limit, SRAM clock arrivals were not
+       set on purpose, and no record gave skew or latency per clock.
+     - high
+     - 0.6 ns on every clock path (plan, section 6), a tree built to it,
+       split buffers in compact groups, SRAM clocks on early taps with a
+       stated lead, and latency and spread per clock in the results.
+     - ``make check-clock-slew``, flow clock reports, run dev20
+   * - H5
+     - Stages that mended earlier ones: supply feeds narrowed after
+       routing, link outputs false-pathed and core-to-link hold cut for
+       mixed corners, hold cells placed with assumed delays, a setup margin
+       of 0.05 ns, timing-driven placement off.
+     - medium
+     - Feeds drawn at 28 um with their vias clear of the grid's, every
+       repair one corner a session with no cut, hold cells from the
+       timer's delays at sign-off's parasitics, margins of 0.1 ns,
+       timing-driven placement on.
+     - Run dev20
+   * - H6
+     - Port 5's XOFF flop lay below the north SRAM and its halo, about
+       200 um from its pad, the latest XOFF flop at 2.352 ns against
+       2.4 ns.
+     - medium
+     - The north row ends a halo and a flop band short of the east core
+       edge, so the flop sits under its pad (plan, section 5).
+     - ``make check-fe-insertion``, run dev20
+   * - H7
+     - No run record named the tool and kit versions, and stage digests
+       left out settings that a stage reads (FILL_CELLS in the route
+       stage).
+     - medium
+     - ``make signoff`` writes the versions into the run's folder, and
+       every stage digest holds the tool versions and each file and
+       setting that the stage reads.
+     - Run dev20
+   * - B1
+     - ``test=resets_mid_traffic`` failed for 12 of 26 seeds: the bench's
+       forced ack for base acked a block that the DAQ model had nacked
+       and whose nack FE_RESET had dropped.
+     - low
+     - The DAQ model takes a block from its first sending when the chip
+       takes an ack for it.
+     - ``make bench-seeds`` (20 seeds a run)
+   * - S1
+     - The specification let the link choose its next block either once,
+       six core cycles before the current block ends, or again in each of
+       the last six cycles. A nack that arrives after a new block is chosen
+       is resent in the next slot under the second reading and one block
+       later under the first.
+     - low
+     - Interface specification, section 4.2: the choice is made again in
+       each of the last six core cycles and the last one starts. A nack
+       sampled 15 core cycles or more before the next link_frame takes the
+       slot, and one sampled under 13 does not.
+     - Top testbench, run ``test=collisions``
+   * - S2
+     - The specification said that an empty block is never sent, while the
+       framer sends one with the cut bit when FE_RESET comes just after
+       the link starts a block that ends inside a fragment. A receiver
+       written to the first reading rejects that block or misses the cut.
+     - low
+     - Interface specification, section 3.2: the empty block with the cut
+       bit, first = 31 and 28 halfwords of fill is the one block sent
+       without data, and it is numbered, acked and resent like any other.
+     - Top testbench, run ``test=resets_mid_traffic``
+   * - S3
+     - The specification gave the restart idle (0xFFFF) for the whole quiet
+       time, while the link register resets to 0x0000, so a CORE_RESET in
+       the quiet time shows either pattern for its length.
+     - low
+     - Interface specification, section 3.3: link_data is 0x0000 while the
+       link domain is in reset, and the restart idle returns when it
+       leaves reset inside the quiet time.
+     - Top testbench, run ``test=stale_acks``
+   * - S4
+     - CLOSE_IDLE was read either as core cycles since a port last had a
+       complete fragment or as idle cycles after the last halfword is
+       packed. The two readings close the block of a lone fragment up to
+       64 core cycles apart.
+     - low
+     - Interface specification, section 3.2: a block closes after
+       CLOSE_IDLE + 1 idle core cycles in a row, counted from the cycle
+       after its last halfword is written.
+     - Top testbench, run ``test=spi_registers``
+   * - S5
+     - Ack words with a bad CRC-3 that end within 250 ns of a reset write,
+       or in the quiet time, were either counted in ACK_ERRORS or not.
+     - low
+     - Interface specification, section 4.1: a bad word counts in the
+       quiet time and from 250 ns after a clearing write, may or may not
+       count within the 250 ns, and does not count while the ack buffer is
+       in reset.
+     - Top testbench, run ``test=stale_acks``
+   * - S6
+     - With XOFF_OFF above XOFF_ON, pN_xoff could follow XOFF_ON alone,
+       stay high until the fill level drops below XOFF_OFF, or toggle
+       between the two thresholds.
+     - low
+     - Interface specification, section 2.3: XOFF_ON wins, and pN_xoff has
+       no hysteresis and falls as soon as the fill level drops below it.
+     - Top testbench, run ``test=xoff_limits``
+   * - S7
+     - The ack round trip for full rate was bounded by one window (29.3 us)
+       without the pins it is measured between, so the chip's own ack
+       latency of about 15 core cycles fell on either side.
+     - low
+     - Interface specification, section 8: measured from the link_clk edge
+       that samples link_frame to the clk_fe edge that samples the ack's
+       last nibble, at most 29.1 us for full rate.
+     - Top testbench, run ``test=window_full``
+

@@ -127,6 +127,11 @@ East          Replay SRAMs as two pairs facing each other across a logic
 South         SPI and configuration, ack receiver, clock and reset control
 ============  ==============================================================
 
+The north row ends a 40 um halo and a 40 um flop band short of the east
+core edge. The port 5 XOFF pad stands over the core's north-east corner,
+and its flop and inverter sit in that band under the pad rather than
+below the SRAM and its halo, about 200 um away, as in release 1.1.
+
 Macros keep a halo of at least 40 um, and channels between macros are at
 least 60 um wide. The macros cover 0.73 mm2, 25% of the core. With about
 30,000 standard cells of 10 to 15 um2, the core utilization is planned at
@@ -174,6 +179,36 @@ clk_core is built from its south pad to a central root. clk_fe runs on a
 trunk of its own from its south pad to the west and north port bands, with
 at most 3.5 ns of insertion from the pad to any clk_fe flop. The XOFF flops
 take an early tap of that trunk, at most 2.4 ns at the slow corner.
+
+Every clock path is held to 0.6 ns of slew at every corner and in every
+mode, the clock pads' pins included. The floor is set by the board. The
+board driver of the constraints gives 0.40 ns at the clock ports at the
+slow corner, which the pad library's 10 to 90% thresholds read as 0.53 ns
+at the pads' input pins. The pads' outputs into the core give 0.18 to
+0.35 ns, the tree's buffer stages up to 0.37 ns and the register clock
+pins about 0.18 ns, and the SRAMs' own limit at their clock pins is
+0.595 ns. Release 1.0's tree had three pins over 0.6 ns, the worst the
+SPI gate's output at 0.91 ns on a 700 um wire. Each buffer on a gate's
+output now sits beside the gate, and a net of more than eight clock loads
+is split into compact groups by halving its box along the longer side,
+each group behind one buffer sized for the heaviest group.
+
+The SRAM clock pins of each unit hang on an early tap of the unit's group
+gate, so each SRAM is clocked 0.2 to 0.5 ns ahead of the mean of its
+gate's registers at the slow corner. This is a deliberate skew. The SRAM
+read paths are the tightest setup paths of the chip, and they gain the
+lead, while the SRAM inputs, which need up to 0.34 ns of hold at the fast
+corner, gain it as hold margin. The lead is reported by the clock reports
+of the tree stage.
+
+Every timing repair runs with one corner loaded, since with several
+corners in one session the divided link clock takes the slow latency up
+to its divider at the fast corner too. Setup is repaired at the slow
+corner with a margin of 0.1 ns, and 0.2 ns in the last repair on the
+routed database (section 14), and hold at each corner with a margin of
+0.1 ns. No path is cut for the flow's sake. Hold cells are sized from
+the delays that the timer gives the delay cells already in the design, at
+sign-off's parasitics, in up to two rounds.
 
 6.1 Timing exceptions
 ---------------------
@@ -378,6 +413,163 @@ under XOFF, one block in eight resent) and random-data shift. At the
 workload's own load this is 24 / 1.25 = 19.2 mV, 1.6% of the supply. The
 grid is fed from the core supply pads only.
 
+11.1 Load
+---------
+
+Sign-off gives 52.19 mW at the typical corner for the workload, of which
+16.08 mW is drawn by the pads from their own supply. The core draws
+36.1 mW, averaged over the whole workload run, quiet time included. With
+the data activity of that run raised 4.7 times (81 blocks in 174.2 us
+against one block in 64 core cycles at full load), capped at one toggle per
+core cycle and with the clocks unchanged, the core draws 42.3 mW. The
+clocks carry most of the load, so the full load is taken as 1.25 times the
+workload's, 45.1 mW, as for static IR.
+
+One core cycle at full load then draws Q = 45.1 mW x 7.142 ns / 1.2 V =
+268 pC from VDD.
+
+11.2 Decoupling
+---------------
+
+Decap is placed before detailed routing, so that the router sees its
+Metal1 shapes, and is never added after routing. It is sized for the
+charge of one full-load cycle with no help from the pads or the grid
+within that cycle. The intrinsic capacitance of the idle logic, the
+memories and the wells is left out.
+
+The two decap cells of the kit have the capacitances below, from an AC
+simulation of the kit's SPICE netlists with its typical MOS models at
+1.2 V (transistors only).
+
+==============  ===========  ===========  ===========
+Cell            Size (um)    Capacitance  Per area
+==============  ===========  ===========  ===========
+sg13g2_decap_8  3.36 x 3.78  35.5 fF      2.79 fF/um2
+sg13g2_decap_4  1.92 x 3.78  17.9 fF      2.47 fF/um2
+==============  ===========  ===========  ===========
+
+The capacitance needed for a given droop is C = Q / dV. A droop of 5%
+(60 mV) needs 4.47 nF. The free sites of the placed core hold less, as the
+following table shows for the base run's global-routed database.
+
+==========================================  ========  =========  ========
+Case                                        Cells     Area mm2   Decap nF
+==========================================  ========  =========  ========
+Free sites in the rows                                1.206
+Every gap that takes a decap cell           87,979    1.093      3.05
+Nothing within 2 um of a register           74,660    0.940      2.62
+Nothing within 5 um of a register (plan)    69,751    0.880      2.46
+Nothing within 10 um of a register          65,472    0.827      2.31
+==========================================  ========  =========  ========
+
+A 5 um margin around every register is kept as plain filler for hold and
+ECO cells, so 0.325 mm2 (27%) of the free sites stay filler, 0.213 mm2 of
+them beside the registers. The flow asks insert_decap for the 4.47 nF of
+the 5% target (PRE_DETAIL_ROUTE_TCL = decap.tcl, LORCA_DECAP_TARGET_PF =
+4470, LORCA_DECAP_KEEPOUT = 5.0) and then takes out the decap near
+registers, which leaves 2.46 nF.
+
+The final database must hold at least 2.24 nF of decap, the capacitance
+that keeps the droop of one full-load cycle within 10% (120 mV), the
+margin between the nominal 1.2 V and the slow corner's 1.08 V. The decap
+check (check-decap) counts the decap cells by type with the figures above.
+Decap cells are LOCKED, so remove_fillers and every later legalization
+leave them in place. Later steps remove filler by name (FILLER_*) and keep
+decap (DECAP_*).
+
+11.3 Dynamic droop (estimate)
+-----------------------------
+
+This is a first-order estimate, not an analysis. With 2.46 nF of decap
+and 268 pC drawn in one full-load cycle, the droop is 268 pC / 2.46 nF =
+109 mV (9.1%) if the whole charge of the cycle comes from the decap. The
+clock network draws 60% of the core power (21.5 of 36.1 mW), nearly all of
+it within the first nanosecond after the edge, and that share alone gives
+65 mV (5.4%). The static drop of 3.4 mV comes on top. The intrinsic
+capacitance that was left out makes both figures pessimistic.
+
+11.4 Power window
+-----------------
+
+Sign-off averages power and IR over the window set by power.from_ns and
+power.to_ns of the [power] settings. The window is the full-load part of
+the workload run, as that run reports it ("full load from X ns to Y ns").
+Until the window is set, sign-off's figures include the quiet time and
+understate the full load.
+
+The project's shift IR check takes its activity from the dump of the scan shift
+testbench, which starts after the first load, the capture edge and one
+chain length of the second load, so the window is the last longest-chain
+length of shift cycles (80 ns each) with random data through full chains.
+
+11.5 Current density
+--------------------
+
+Every segment of the VDD and VSS grids in sign-off's IR solution is held to
+the DC limits of the SG13G2 Process Specification, section 2.15, which are
+given for 11 years at 105 C. The kit gives no figures for 125 C, so the
+limits are halved for the chip's 125 C, from Black's equation with a
+current exponent of 2 and an activation energy of 0.9 eV. The section's
+limits are listed below, before the halving.
+
+==================  ========================================
+Layer               Limit
+==================  ========================================
+Metal1              0.36 mA up to 0.36 um wide, else 1 mA/um
+Metal2 to Metal5    0.6 mA up to 0.3 um wide, else 2 mA/um
+TopMetal1           15 mA/um
+TopMetal2           16 mA/um
+Cont                0.3 mA per cut
+Via1 to Via4        0.4 mA per cut
+TopVia1             1.4 mA per cut
+TopVia2             10 mA per cut
+==================  ========================================
+
+Release 1.1's currents, averaged over its whole workload run, reach 0.24
+of the section's limit, or 0.48 of the halved one, on a Metal1 rail
+(0.106 mA on 0.44 um). The check (check-current-density) reads sign-off's
+ir folder, at the full-load window, after each sign-off run.
+
+11.6 Flow and sign-off IR
+-------------------------
+
+The flow's final report gave 13.2 mV on VDD and 6.7 mV on VSS for release
+1.1, and sign-off gave 3.4 and 2.8 mV on the same layout. Both feed each
+rail at the same five bond pads on TopMetal2, and both solve at 1.2 V. The
+steps below take the flow's solve to sign-off's one difference at a time
+(worst drop).
+
+=====================================================================  ======  ======
+Solve                                                                  VDD mV  VSS mV
+=====================================================================  ======  ======
+Flow report: slow corner, default activity, 115 mW (62 mW core)        13.2    6.7
+Same, pads' power left out                                             13.2    6.7
+Same session, sign-off's instance powers (36.1 mW)                     23.7    8.4
+Same session, the kit's resistances                                    8.6     6.9
+Sign-off's solve (no Liberty loaded), database resistances             10.5    3.8
+Sign-off's solve, the kit's resistances                                3.4     2.8
+=====================================================================  ======  ======
+
+Three things make the flow's figure differ:
+
+* Resistances. The flow's database holds the wire estimates of the
+  platform (set_layer_rc) in place of the kit's values: Metal1 1.37 ohm
+  per square against 0.135, Metal2 0.51 against 0.103, and vias a tenth of
+  the kit's (Via1 to Via4 2 ohm against 20). With sign-off's currents and
+  feed points this alone raises the worst drop from 3.4 to 10.5 mV on VDD
+  and from 2.8 to 3.8 mV on VSS.
+* Load. The flow takes power from the slow corner's Liberty with the
+  default activity (62 mW in the core) where sign-off takes the workload's
+  activity at the typical corner (36.1 mW). The pads' current enters at
+  the bond pads and does not change the drop.
+* Session. With Liberty loaded, as in the final report, the solver draws a
+  load that set_inst_power does not replace: with every instance power set
+  to zero it still showed 9.4 mV on VDD at the kit's resistances. Figures
+  from such a session are not comparable with sign-off's.
+
+Sign-off's figure is the one that the limit applies to. The flow's figure
+is kept only as a trend between runs.
+
 12. Size
 ========
 
@@ -405,3 +597,147 @@ the window stays at 64 and the planned size is corrected to about 15,000
 synthesized cells, or about 24,000 placed cells once scan, repair buffers
 and tie cells are counted. No logic was added or removed to meet a size.
 The locked cell ceiling is 60,000.
+
+13. Spare cells
+===============
+
+Spare cells allow a late logic fix in the metal and via masks alone. They
+are added after global placement and scan stitching, so they take no part
+in the chains, and they are spread in clusters over the core.
+
+The number follows from the logic. Global placement holds 19,044 standard
+cells besides the tie cells (run e1), and 1 to 2% of that is 190 to 380
+cells. A cluster of the cells below holds 14 spares, so 25 clusters give
+350 spare cells, 1.8% of the placed logic and 1.5% of the 23,738 cells
+after the clock tree.
+
+====================  =====  ==========================================
+Cell                  Count  Use
+====================  =====  ==========================================
+sg13g2_inv_2          2      Inversion and polarity
+sg13g2_nand2_2        2      Gating, any function with the inverters
+sg13g2_nor2_2         2      Gating
+sg13g2_a21oi_2        1      And-or terms
+sg13g2_o21ai_1        1      Or-and terms
+sg13g2_mux2_2         1      Selection and bypass
+sg13g2_xor2_1         1      Parity and compare bits
+sg13g2_buf_4          1      Long new wires, a new clock leaf net
+sg13g2_sdfrbpq_1      1      A new register, with reset and scan pins
+sg13g2_tiehi          1      A new constant
+sg13g2_tielo          1      A new constant
+====================  =====  ==========================================
+
+The 27 inputs of a cluster are tied low by four further tie cells, at
+most eight inputs each, since sign-off holds every net to the Liberty
+fanout limit of 8. A cluster fills three rows over 22 um, 238 um2 with
+its tie cells, and the 25 clusters take 0.006 mm2, 0.2% of the core.
+
+The clusters stand on a grid of 5 x 5 over the 1708.8 x 1708.6 um core,
+341.8 um apart in each direction. In the open core a register lies at
+most half a pitch from the grid point of its square along each axis, so
+at most 341.8 um (Manhattan) from a cluster. Six grid points fall on a
+replay SRAM or its 40 um halo, and their clusters move to the nearest
+rows that hold three rows of 22 um: the channels between the replay
+SRAMs and the strip east of them. The top row moves down by up to 22 um
+to clear the port SRAM halos. The farthest register then lies 339 um from
+a cluster after global placement and 344 um after the clock tree (run
+e1), and the limit is set at 400 um, which leaves 58 um over one pitch
+for those moves and for later placement. ``make check-floorplan`` counts
+the clusters and fails when a register lies farther than 400 um from the
+nearest one.
+
+Gates and tie cells are dont_touch, so repair, buffer removal and
+detailed placement cannot resize, remove or reconnect them. The spare
+flops are not, because the clock tree builder stops on a dont_touch
+register (ODB-0370). Their clock and reset pins are tied low, which keeps
+them off the tree and holds their output at 0 in simulation.
+
+14. Metal fill
+==============
+
+Metal fill must bring each of Metal1 to Metal5 to at least 35% of the die
+(M1.j, Mn.j), at most 60%, and to 25 to 75% in every 800 x 800 um window
+stepped by 400 um (MFil.h, MFil.k). The layout rules (SG13G2 Layout
+Rules, section 5.18) allow fill 0.42 um from a wire (MFil.c), in shapes 1
+to 5 um wide (MFil.a1, MFil.a2) at least 0.42 um apart (MFil.b). The
+kit's filler keeps its squares 0.42 um from the metal too, with gaps of
+1.5 um (Metal1, Metal2) and 2 um (Metal3 to Metal5) between squares.
+
+Fill near a wire adds capacitance that sign-off does not see, because its
+extraction reads the database and the fill is laid in the GDS. OpenRCX
+does not read fill from the database either: with the 301,540 fill shapes
+of density_fill in a copy of release 1.1's final database, the extracted
+SPEF was the same to the byte. The fill therefore stays in the GDS and is
+laid in three passes a layer. The first keeps 1.5 um (Metal2) or 2 um
+(Metal3 to Metal5) from the wires on its layer, the gaps of the kit's
+filler, and stays 0.5 um off the wires of the routing layers below and
+above. The second may cross those wires, and the third comes to 0.5 um
+of the wires on its layer. Each later pass is laid only in the windows
+that stay under 27% after the pass before (MFil.h with two points of
+margin), and, while the die is under 37% (Mn.j with two points), in the
+sparsest windows until it is not. On release 1.1 the passes give the
+figures below (density as the deck measures it, over the 5.81 mm2 die).
+
+=======  ====================  ===============  ===============  ==============
+Layer    Windows of passes     Die, release     Die, new fill    Lowest window,
+         2 and 3 (of 36)       fill             fill             new fill
+=======  ====================  ===============  ===============  ==============
+Metal1   none                  42.2%            42.3%            36.8%
+Metal2   36 and 3              44.3%            38.2%            33.1%
+Metal3   4 and 3               52.4%            54.6%            36.2%
+Metal4   4 and 1               54.0%            56.2%            37.2%
+Metal5   none                  47.8%            55.3%            30.0%
+=======  ====================  ===============  ===============  ==============
+
+Metal2 takes its second pass everywhere, because its first leaves the die
+under 37%. The fill run takes about as long as before (6 min 50 s, against
+6 min 54 s for the release's script on the same GDS).
+
+The timing with fill is bounded by scripts/fill_timing.tcl. It extracts
+the final database twice, once as sign-off does and once with every fill
+shape within 3 um of a wire drawn as VSS metal, and times each mode and
+corner with the first extraction for early paths and the second for late
+ones. The bound holds for three reasons. A grounded shape draws at least
+the charge that the same shape draws floating, so no net gets less load
+than the fill can add. Added load only slows a path, and the late paths
+of setup (launch clock and data) and hold (capture clock) are the ones
+that lose slack by it, while the early paths, where it would add slack,
+get none. And the extraction grounds coupling to other nets as sign-off
+does, so no coupling is lost. The bound is loose where a launch and a
+capture clock share most of their fill, since the launch side is given
+none.
+
+On release 1.1 the bound gives the slack below, in ns, against sign-off's
+own figures (without fill).
+
+=======  ======  =====  ========  ============  ========
+Mode     Corner  Check  Sign-off  Release fill  New fill
+=======  ======  =====  ========  ============  ========
+func     slow    setup  0.048     -0.213        -0.133
+func     slow    hold   0.293     0.239         0.272
+shift    slow    setup  0.861     0.707         0.775
+shift    slow    hold   0.293     0.286         0.289
+capture  slow    setup  0.861     0.707         0.775
+capture  slow    hold   0.150     -0.224        -0.121
+func     typ     setup  2.279     2.125         2.221
+func     typ     hold   0.169     0.165         0.167
+shift    typ     setup  3.661     3.583         3.634
+shift    typ     hold   0.169     0.165         0.167
+capture  typ     setup  3.008     2.829         2.882
+capture  typ     hold   0.122     -0.091        -0.031
+func     fast    setup  2.970     2.883         2.937
+func     fast    hold   0.103     0.059         0.088
+shift    fast    setup  3.552     3.501         3.535
+shift    fast    hold   0.103     0.091         0.092
+capture  fast    setup  3.174     3.065         3.100
+capture  fast    hold   0.102     -0.010        0.024
+=======  ======  =====  ========  ============  ========
+
+The bound adds 12.7% to the total net capacitance with the release's
+fill and 7.9% with the new fill (median net 8.7% and 5.4%). It does not
+clear release 1.1: the setup path into u_core.u_framer.wr_data[30] at the
+slow corner and the capture-mode hold check at the first stage of
+u_core.u_spi_regs.u_sync_snapshot_ack_core stay negative with either
+fill. A release with fill must therefore close with margin for it, about
+0.2 ns of setup at the slow corner and 0.3 ns of hold in capture, or show
+by a finer estimate that the floating fill costs less.
