@@ -363,10 +363,12 @@ First new block         First block after reset, window empty               Head
 6. Mutation results
 ===================
 
-The mutants check of the sign-off run full3 drew 50 mutants of the RTL,
-and eight of them passed every testbench run. Four are now killed by
-checks added to existing runs, and four cannot change what the pins show
-as the interface specification samples them. Each killed mutant was
+The mutants check of the sign-off drew 52 mutants of the release 2.0 RTL.
+It proved two of them equivalent and caught 45, and five passed every
+testbench run. One of the five is now killed by a check added to an
+existing run, and four cannot change what the pins show as the interface
+specification samples them. Four mutants that survived the earlier run
+full3 are caught by the checks added for them. Each killed mutant was
 applied by hand to a copy of the RTL and run with the RTL assertions off,
 as the sign-off reads the RTL. ``tests/cases/bench/mutants.py`` repeats
 these runs under build/mutant_tests.
@@ -393,6 +395,10 @@ Release sweep           test=window_full     Full window acked except at 10 gaps
                                              base and each gap in turn, each read back   every step read back as it happens
 Random start            test=resets_minimum  Every variable random at time 0, first      Whole run passes
                                              rst_n with test_mode high
+Fragment switch         test=xoff_limits     A block held in the quiet time, 13          The block after the held one starts
+                                             one-word fragments on port 1 behind it.     within 3 core cycles of the same time
+                                             Then in a second quiet time one fragment    in both cases (96 core cycles after
+                                             of 25 words behind it                       the held one)
 ======================  ===================  ==========================================  ==========================================
 
 The snapshot of the one-step release is timed from the ack's last nibble.
@@ -402,39 +408,61 @@ SPI write lands three core cycles after that and the copy follows it by
 three or four, so a release that takes several cycles shows a base short
 of its target.
 
+Both cases of the fragment switch check pack 26 halfwords when the held
+block starts at the end of the quiet time. CLOSE_IDLE is 64, so the block
+that takes them closes after the held one has ended, and its start moves
+with the packing time. Backlogs of one-word fragments cannot show a slow
+switch, because the framer packs a full block of them in about 50 of the
+64 core cycles even at four core cycles per fragment.
+
 6.2 Results
 -----------
 
-The outcome for each surviving mutant of run full3 is given below, with
-the failure that the mutated copy printed. The front-end clock multiplexer
-was not drawn, but its select stuck at 0 is covered by the same check as
-that of the SPI clock multiplexer.
+The table below gives the mutants that passed every testbench run in the
+mutants check of the release 2.0 RTL, numbered as in that check, and those
+of the earlier run full3, renumbered where the same mutant was drawn under
+a new number. The Run column gives the run in which the mutant survived. A
+killed mutant is given with the failure that the mutated copy printed. The
+front-end clock multiplexer was not drawn, but its select stuck at 0 is
+covered by the same check as that of the SPI clock multiplexer.
 
-====  ==============================================  ==========================================================
-No.   Mutant                                          Outcome
-====  ==============================================  ==========================================================
-0     publish_pointer of port 3 not reset             Killed by test=resets_minimum: port 3 fragment delivered
-                                                      8550 ns after its frame ended, limit 4900 ns
-12    First stage of the bridge core reset            Equivalent (6.3)
-      synchronizer not reset
-16    snapshot_toggle_seen of the front-end           Equivalent (6.3)
-      settings copy not reset
-19    Select of the SPI clock multiplexer stuck at 0  Killed by test=spi_registers: ID reads 0x0000 in test mode
-94    Release scan, pair node 4 ignores bit 9         Killed by test=window_full: WINDOW_BASE reads 0x144 after a
-                                                      release of 9, 0x13A expected
-97    Release scan, lower half of level 3 node 0      Killed by test=window_full: WINDOW_BASE reads 0x015 after
-      never zero                                      the one-step release, 0x03E expected
-102   fragment_done stuck at 1 in fragment_accept     Equivalent (6.3)
-      of port 0
-106   core_freeze stuck at 0 in start_resend          Equivalent at every link_clk sample (6.3)
---    Select of the front-end clock multiplexer       Killed by test=spi_registers: every pN_xoff high in test
-      stuck at 0                                      mode with clk_fe held
-====  ==============================================  ==========================================================
+====  =====  ==============================================  ==========================================================
+No.   Run    Mutant                                          Outcome
+====  =====  ==============================================  ==========================================================
+0     full3  publish_pointer of port 3 not reset             Killed by test=resets_minimum: port 3 fragment delivered
+                                                             8550 ns after its frame ended, limit 4900 ns
+12    2.0    First stage of the bridge core reset            Equivalent (6.3)
+             synchronizer not reset
+16    2.0    snapshot_toggle_seen of the front-end           Equivalent (6.3)
+             settings copy not reset
+19    full3  Select of the SPI clock multiplexer stuck at 0  Killed by test=spi_registers: ID reads 0x0000 in test mode
+94    full3  Release scan, pair node 4 ignores bit 9         Killed by test=window_full: WINDOW_BASE reads 0x144 after a
+                                                             release of 9, 0x13A expected
+96    2.0    Port 1 chains no header read in the cycle of a  Killed by test=xoff_limits: 13 one-word fragments on port 1
+             first rd_en (header_count != 2'd3 inverted)     pack 18.0 core cycles later than one of 25 words
+98    full3  Release scan, lower half of level 3 node 0      Killed by test=window_full: WINDOW_BASE reads 0x015 after
+             never zero (No. 97 in full3)                    the one-step release, 0x03E expected
+102   2.0    fragment_done stuck at 1 in fragment_accept     Equivalent (6.3)
+             of port 0
+107   2.0    core_freeze stuck at 0 in start_resend          Equivalent at every link_clk sample (6.3)
+             (No. 106 in full3)
+--    full3  Select of the front-end clock multiplexer       Killed by test=spi_registers: every pN_xoff high in test
+             stuck at 0                                      mode with clk_fe held
+====  =====  ==============================================  ==========================================================
+
+Every numbered row of full3 was drawn again for release 2.0 and caught
+there by the checks of 6.1.
 
 A lost reset is simulated as the sign-off draws it, with the flop still
 clocked while its reset is asserted. Without its reset, publish_pointer
 walks from its old count to zero at one step per clk_fe cycle before the
 first new word is published, 384 cycles (9.6 us) from a count of 128.
+
+Without the term, port 1 issues no header read in the cycle of a first
+rd_en when a read returns, because the port never holds three headers at
+a return. The next read waits for a cycle without a payload read, so
+fragments of one word leave the port every four core cycles instead of
+two, and frag_next_ready is low at their first rd_en.
 
 6.3 Equivalent mutants
 ----------------------
@@ -466,7 +494,7 @@ word is valid. There a CRC word makes fragment_done true, so
 fragment_done && crc_word equals crc_word in every state that the reset
 leads to. Both registers are cleared by the same reset.
 
-**No. 106.** Without the term a resend can start inside the four-cycle
+**No. 107.** Without the term a resend can start inside the four-cycle
 freeze before a core reset, which CORE_RESET always reaches because it
 stays set for at least 1 us. The block's first halfword reaches the link
 output register three core cycles after its start at the earliest, which

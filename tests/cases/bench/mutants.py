@@ -157,6 +157,12 @@ FRAGMENT_DONE = (
     "  assign fragment_accept  = fragment_done && crc_word && !frame_capture && (crc == word);\n",
     "  assign fragment_accept  = ((PORT_INDEX == 3'd0) || fragment_done) && crc_word && !frame_capture && (crc == word);\n",
 )
+
+# Port 1 only, as drawn
+CHAIN_ON_FIRST = (
+    "                          && (rd_en ? (read_idle && (header_count != 2'd3)) : !header_count[1]);\n",
+    "                          && (rd_en ? (read_idle && ((PORT_INDEX == 3'd1) ? (header_count == 2'd3) : (header_count != 2'd3))) : !header_count[1]);\n",
+)
 RESEND_FREEZE = (
     "  assign start_resend = block_start && next_valid && !next_new && resend[chosen_slot] && !core_freeze;\n",
     "  assign start_resend = block_start && next_valid && !next_new && resend[chosen_slot];\n",
@@ -189,10 +195,13 @@ MUTANTS = [
      [("lorca_retx_ctrl.sv", [RELEASE_LZD])],
      [("lorca_lzd_mutant.sv", "lorca_lzd.sv", [LZD_NAME, LZD_JOIN_3])],
      "window_full"),
+    ("chain_on_first", 96,
+     [("lorca_port_rx.sv", [CHAIN_ON_FIRST])], [],
+     "xoff_limits"),
     ("fragment_done", 102,
      [("lorca_port_rx.sv", [FRAGMENT_DONE])], [],
      None),
-    ("resend_freeze", 106,
+    ("resend_freeze", 107,
      [("lorca_retx_ctrl.sv", [RESEND_FREEZE])], [],
      None),
 ]
