@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/pinout.mk
 include scripts/results.mk
 include scripts/exceptions.mk
+include scripts/fill.mk
 
 .PHONY: help lint unit-tests bench bench-seeds signoff-quick signoff-early ci signoff signoff-record views
 

@@ -656,88 +656,180 @@ them off the tree and holds their output at 0 in simulation.
 ==============
 
 Metal fill must bring each of Metal1 to Metal5 to at least 35% of the die
-(M1.j, Mn.j), at most 60%, and to 25 to 75% in every 800 x 800 um window
-stepped by 400 um (MFil.h, MFil.k). The layout rules (SG13G2 Layout
-Rules, section 5.18) allow fill 0.42 um from a wire (MFil.c), in shapes 1
-to 5 um wide (MFil.a1, MFil.a2) at least 0.42 um apart (MFil.b). The
-kit's filler keeps its squares 0.42 um from the metal too, with gaps of
-1.5 um (Metal1, Metal2) and 2 um (Metal3 to Metal5) between squares.
+(M1.j, Mn.j) and at most 60%, and to 25 to 75% in every 800 x 800 um
+window stepped by 400 um (MFil.h, MFil.k). The layout rules (SG13G2
+Layout Rules, section 5.18) allow fill 0.42 um from a wire (MFil.c), in
+shapes 1 to 5 um wide (MFil.a1, MFil.a2) at least 0.42 um apart (MFil.b).
+TopMetal1 and TopMetal2 are filled by the kit's filler, and Activ,
+GatPoly and Metal1 to Metal5 by flow/fill_tiles.py after the GDS merge.
 
-Fill near a wire adds capacitance that sign-off does not see, because its
-extraction reads the database and the fill is laid in the GDS. OpenRCX
-does not read fill from the database either: with the 301,540 fill shapes
-of density_fill in a copy of release 1.1's final database, the extracted
-SPEF was the same to the byte. The fill therefore stays in the GDS and is
-laid in three passes a layer. The first keeps 1.5 um (Metal2) or 2 um
-(Metal3 to Metal5) from the wires on its layer, the gaps of the kit's
-filler, and stays 0.5 um off the wires of the routing layers below and
-above. The second may cross those wires, and the third comes to 0.5 um
-of the wires on its layer. Each later pass is laid only in the windows
-that stay under 27% after the pass before (MFil.h with two points of
-margin), and, while the die is under 37% (Mn.j with two points), in the
-sparsest windows until it is not. On release 1.1 the passes give the
-figures below (density as the deck measures it, over the 5.81 mm2 die).
+14.1 Fill passes
+----------------
 
-=======  ====================  ===============  ===============  ==============
-Layer    Windows of passes     Die, release     Die, new fill    Lowest window,
-         2 and 3 (of 36)       fill             fill             new fill
-=======  ====================  ===============  ===============  ==============
-Metal1   none                  42.2%            42.3%            36.8%
-Metal2   36 and 3              44.3%            38.2%            33.1%
-Metal3   4 and 3               52.4%            54.6%            36.2%
-Metal4   4 and 1               54.0%            56.2%            37.2%
-Metal5   none                  47.8%            55.3%            30.0%
-=======  ====================  ===============  ===============  ==============
+Sign-off extracts the database, and the fill is laid in the GDS, so the
+load that the fill adds is not seen by sign-off. OpenRCX does not read
+fill from the database either (with 301,540 fill shapes in a copy of
+release 1.1's final database the SPEF was the same to the byte). The fill
+therefore keeps its distance from the wires and is laid in three passes a
+layer. The first keeps 1.5 um (Metal2) or 2 um (Metal3 to Metal5) from
+the wires on its layer and 0.5 um from the routing layers below and
+above. The second may cross the wires of those layers, and the third
+comes to 0.5 um of the wires on its layer. A later pass is laid only in
+the windows still under 27% (MFil.h with two points of margin) and, while
+the die is under 37% (Mn.j with two points), in the sparsest windows
+until it is not.
 
-Metal2 takes its second pass everywhere, because its first leaves the die
-under 37%. The fill run takes about as long as before (6 min 50 s, against
-6 min 54 s for the release's script on the same GDS).
+14.2 Clock net keep-out
+-----------------------
 
-The timing with fill is bounded by scripts/fill_timing.tcl. It extracts
-the final database twice, once as sign-off does and once with every fill
-shape within 3 um of a wire drawn as VSS metal, and times each mode and
-corner with the first extraction for early paths and the second for late
-ones. The bound holds for three reasons. A grounded shape draws at least
-the charge that the same shape draws floating, so no net gets less load
-than the fill can add. Added load only slows a path, and the late paths
-of setup (launch clock and data) and hold (capture clock) are the ones
-that lose slack by it, while the early paths, where it would add slack,
-get none. And the extraction grounds coupling to other nets as sign-off
-does, so no coupling is lost. The bound is loose where a launch and a
-capture clock share most of their fill, since the launch side is given
-none.
+No fill is placed within 3.5 um of a clock wire on the same layer, or
+within 0.5 um of a clock wire on any other metal. The same-layer distance
+is 0.5 um over the 3 um reach of the timing check in section 14.3. The
+keep-out spans the whole stack and not only the adjacent layers, because
+OpenRCX charges a wire with fill two layers away when the layer between
+is empty. This was measured on release 1.1 with the fill laid before the
+keep-out, less the shapes that touch each trial keep-out. With 0.5 um on
+the adjacent layers alone and 4 um on the same layer, the clock nets
+still took 1.3% more capacitance. With 0.5 um on every layer and 3 um on
+the same layer they took 0.5% more.
 
-On release 1.1 the bound gives the slack below, in ns, against sign-off's
-own figures (without fill).
+The clock wires are read from the final database beside the GDS by
+flow/clock_shapes.tcl. Every net of signal type CLOCK is taken, which
+includes the pad-to-root nets (core_clk_core, core_clk_fe) and the SRAM
+clock nets (A_CLK, B_CLK). The wire segments and via pads are written to
+6_final_clock.txt beside the GDS. On release 1.1 these are 1,014 nets and
+40,556 shapes. The four bond pad nets connect by abutment and have no
+wire. The forwarded link clock (core_link_clk) is of signal type SIGNAL
+and is therefore not kept clear.
 
-=======  ======  =====  ========  ============  ========
-Mode     Corner  Check  Sign-off  Release fill  New fill
-=======  ======  =====  ========  ============  ========
-func     slow    setup  0.048     -0.213        -0.133
-func     slow    hold   0.293     0.239         0.272
-shift    slow    setup  0.861     0.707         0.775
-shift    slow    hold   0.293     0.286         0.289
-capture  slow    setup  0.861     0.707         0.775
-capture  slow    hold   0.150     -0.224        -0.121
-func     typ     setup  2.279     2.125         2.221
-func     typ     hold   0.169     0.165         0.167
-shift    typ     setup  3.661     3.583         3.634
-shift    typ     hold   0.169     0.165         0.167
-capture  typ     setup  3.008     2.829         2.882
-capture  typ     hold   0.122     -0.091        -0.031
-func     fast    setup  2.970     2.883         2.937
-func     fast    hold   0.103     0.059         0.088
-shift    fast    setup  3.552     3.501         3.535
-shift    fast    hold   0.103     0.091         0.092
-capture  fast    setup  3.174     3.065         3.100
-capture  fast    hold   0.102     -0.010        0.024
-=======  ======  =====  ========  ============  ========
+The keep-out does not remove the load completely. Under the bound, the
+clock nets of release 1.1 take 22.54 pF against 22.11 pF without fill
+(+1.96%), against +11.5% before the keep-out. Most of the remainder
+comes from fill 3.5 to 6 um from a clock wire on the same layer, which
+OpenRCX still couples to it. With that fill removed as well, the clock
+nets took 0.2% more. A crossing distance of 1 um took the remainder only
+to +1.91% and left the lowest Metal2 window at 25.5%, and 4 um on the
+same layer with 2 um across left that window at 24.1%, under MFil.h. The
+keep-out therefore stays at 3.5 and 0.5 um.
+The remainder costs 0.008 ns of capture hold slack at the slow corner,
+and 0.001 ns of func setup slack (timed with the clock nets given their
+plain parasitics).
 
-The bound adds 12.7% to the total net capacitance with the release's
-fill and 7.9% with the new fill (median net 8.7% and 5.4%). It does not
-clear release 1.1: the setup path into u_core.u_framer.wr_data[30] at the
-slow corner and the capture-mode hold check at the first stage of
-u_core.u_spi_regs.u_sync_snapshot_ack_core stay negative with either
-fill. A release with fill must therefore close with margin for it, about
-0.2 ns of setup at the slow corner and 0.3 ns of hold in capture, or show
-by a finer estimate that the floating fill costs less.
+14.3 Timing bound
+-----------------
+
+``make check-fill-timing`` (scripts/fill_timing.tcl) extracts the final
+database twice, once as sign-off does and once with every fill shape
+within 3 um of a wire on the same or an adjacent layer drawn as VSS
+metal. Each mode and corner is then timed with the first extraction for
+early paths and the second for late paths. The check fails when any
+setup or hold slack is negative. It is a bound for three reasons:
+
+* A grounded shape draws at least the charge that the same shape draws
+  when floating, so no net gets less load than the fill can add.
+* Added load only slows a path. The late paths of setup (launch clock
+  and data) and of hold (capture clock) lose slack by it, and the early
+  paths, where it would add slack, are given none.
+* The extraction grounds the coupling to other nets as sign-off does, so
+  no coupling is lost.
+
+The bound is loose where a launch and a capture clock share most of
+their fill, because the launch side is given none. It must not be
+relaxed to make a release pass.
+
+14.4 Results on release 1.1
+---------------------------
+
+The fill of release 1.1's merged GDS gives the densities below. The die
+figures are those of the kit's density deck, which reports no violation.
+The lowest window is the fill script's own figure over the deck's
+windows.
+
+=======  ====================  =========  ==============  ==============
+Layer    Fill shapes in        Die        Lowest window   Lowest window
+         passes 1, 2 and 3                                before keep-out
+=======  ====================  =========  ==============  ==============
+Metal1   78,100                41.9%      35.7%           36.8%
+Metal2   56,632, 4,713, 13,956 37.1%      26.0%           33.1%
+Metal3   53,775, 3,120, 13,179 53.2%      29.4%           36.2%
+Metal4   63,324, 8,048, 10,262 54.9%      32.8%           37.2%
+Metal5   75,957                54.4%      27.8%           30.0%
+=======  ====================  =========  ==============  ==============
+
+The deck reports 35.1% for Activ, 16.1% for GatPoly, 49.5% for TopMetal1
+and 43.9% for TopMetal2. The second Metal2 pass covers all 36 windows and
+the third 6 of them. The fill run takes 6 min 21 s, against 5 min 51 s
+to 6 min 50 s before the keep-out on the same GDS, and the clock wire
+listing takes 2 s. The timing check takes 5 min 37 s with two
+threads, and the deck run 14 min 32 s on one thread.
+
+The table below gives the slack of release 1.1 in ns under the bound,
+with the kit's cell library (revision 0.1.4, which the flow reads) and
+with the flow platform's older copy (0.1.3), which sign-off reads and
+``make check-fill-timing`` therefore reads too, and with the fill before
+the keep-out.
+
+=======  ======  =====  ========  =========  ========  =========  ==========
+Mode     Corner  Check  0.1.4     0.1.4      0.1.3     0.1.3      0.1.3,
+                        without   with fill  without   with fill  fill before
+                        fill                 fill                 keep-out
+=======  ======  =====  ========  =========  ========  =========  ==========
+func     slow    setup  -0.028    -0.207     0.048     -0.070     -0.133
+func     slow    hold   0.267     0.266      0.293     0.292      0.272
+shift    slow    setup  0.830     0.799      0.861     0.830      0.775
+shift    slow    hold   0.267     0.266      0.293     0.292      0.289
+capture  slow    setup  0.830     0.799      0.861     0.830      0.775
+capture  slow    hold   0.093     0.085      0.150     0.143      -0.121
+func     typ     setup  2.253     2.237      2.279     2.264      2.221
+func     typ     hold   0.151     0.150      0.169     0.169      0.167
+shift    typ     setup  3.649     3.623      3.661     3.635      3.634
+shift    typ     hold   0.151     0.150      0.169     0.169      0.167
+capture  typ     setup  2.967     2.875      3.008     2.916      2.882
+capture  typ     hold   0.077     0.072      0.122     0.118      -0.031
+func     fast    setup  2.948     2.939      2.970     2.961      2.937
+func     fast    hold   0.040     0.034      0.103     0.101      0.088
+shift    fast    setup  3.543     3.526      3.552     3.536      3.535
+shift    fast    hold   0.073     0.069      0.103     0.102      0.092
+capture  fast    setup  3.142     3.088      3.174     3.119      3.100
+capture  fast    hold   0.060     0.056      0.102     0.097      0.024
+=======  ======  =====  ========  =========  ========  =========  ==========
+
+Every hold check now passes with fill, and the largest hold loss is
+0.008 ns. The only failure left is setup in func at the slow corner, at
+u_core.u_framer.wr_data[30], which has 0.148 ns without fill and
+-0.070 ns with it (0.1.3 libraries). Note that release 1.1 already
+misses setup by 0.028 ns with the kit's 0.1.4 libraries before any fill
+is counted.
+
+14.5 Setup margin for fill
+--------------------------
+
+The setup loss under the bound is carried by the data nets. With the
+clock nets given their plain parasitics, func setup at the slow corner
+is -0.0696 ns against -0.0703 ns. The loss is largest on long nets driven
+by small buffers (the fanout of u_core.u_framer.wr_word[0] is driven by a
+sg13g2_buf_1 into 0.24 pF). The losses at the slow corner in func are
+given below, over the endpoints grouped by their slack without fill.
+
+======================  =============  ==============  ==============
+Slack without fill      Endpoints,     Largest loss,   Largest loss,
+                        0.1.4          0.1.4 (ns)      0.1.3 (ns)
+======================  =============  ==============  ==============
+under 0.1 ns            15             0.219           0.053
+under 0.2 ns            36             0.274           0.219
+under 0.5 ns            167            0.287           0.277
+under 1.0 ns            563            0.444           0.441
+======================  =============  ==============  ==============
+
+With fill, 40 endpoints fail with the 0.1.4 libraries and 3 with 0.1.3.
+An endpoint passes the bound when its slack without fill is at least its
+loss. The ECO setup repair margin must therefore be at least the largest
+loss among the endpoints that the repair leaves near the margin, 0.29 ns
+for every endpoint under 0.5 ns. The repair also fell short of its
+target on release 1.1 (0.048 ns at sign-off against a margin of 0.1 ns),
+and this shortfall of 0.05 ns must be added. The margin must therefore
+be raised from 0.1 ns to about 0.35 ns at sign-off's libraries, or the
+repair must time with the filled extraction of section 14.3. The last
+setup repair of the flow runs with 0.2 ns at the kit's 0.1.4 library,
+which on release 1.1 read 0.08 ns less setup slack than sign-off's, so
+about 0.28 ns at sign-off's.

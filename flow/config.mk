@@ -30,9 +30,11 @@ export LORCA_CONSTRAINTS ?= $(LORCA_ROOT)/constraints
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
 export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
 
-# The kit's own Liberty, as sign-off reads it. The flow platform's copies
-# are an older revision whose delays differ (0.24 ns on one clk_core path
-# after the tree).
+# The kit's own Liberty (revision 0.1.4) for cells and pads. Sign-off reads
+# the flow platform's older copy of the cell library (0.1.3), which on
+# release 1.1's final database gave 0.08 ns more setup slack at the slow
+# corner and 0.06 ns more hold slack at the fast one, so the flow repairs
+# against the more pessimistic views.
 KIT_STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 KIT_IO_LIB      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 

@@ -5,10 +5,14 @@
 # The kit's Activ and GatPoly filler flattens the whole chip and does not
 # finish on this die, so the same kind of fill is laid here on a fixed
 # grid. Every instance outline is kept clear, which leaves the cells' own
-# devices untouched and fills the halos, channels and pad ring gaps. The
-# kit's metal fill keeps 1.5 to 2 um from every wire and leaves the
-# sparsely routed core under the local density limit, so Metal1 to Metal4
-# get a second, closer fill here.
+# devices untouched and fills the halos, channels and pad ring gaps.
+#
+# Metal1 to Metal5 are filled here too, and the kit's filler lays only the
+# top metals. Fill near a wire loads it, and the sign-off extraction reads
+# the database, where the fill is not. The metal fill therefore keeps away
+# from the wires on its own layer and on the layers below and above, and
+# comes closer only in the density windows that need it. The clock wires,
+# read from the final database, are kept clear in every pass.
 
 import sys
 
@@ -19,8 +23,11 @@ ACTIV_NOFILL = (1, 23)
 GATPOLY_FILL = (5, 22)
 GATPOLY_NOFILL = (5, 23)
 EDGE_SEAL = (39, 0)
+PR_BOUNDARY = (189, 0)
+NO_METAL_FILL = (160, 0)
 DEVICE_LAYERS = ((1, 0), (5, 0), (6, 0), (31, 0))
-METALS = (8, 10, 30, 50)
+METALS = (8, 10, 30, 50, 67)
+METAL_NAMES = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1"}
 
 # Activ squares of 4 um on a 5 um pitch, alternating by column with pairs
 # of GatPoly bars of 1.6 x 4.2 um. Fill of one kind keeps 1 um from its
@@ -31,31 +38,106 @@ POLY_WIDTH = 1.6
 POLY_LENGTH = 4.2
 POLY_GAP = 1.0
 
-# Metal1 squares of 2 um on a 3 um pitch, at least 0.6 um clear of any
-# metal on the same layer (MFil.c asks for 0.42), then of 1.2 um on a
-# 1.7 um pitch, 0.5 um clear (MnFil.a1 asks for 1 um, MnFil.b for 0.42)
-METAL_PASSES = ((2.0, 3.0, 0.6), (1.2, 1.7, 0.5))
+# Metal clearance from macros and pads, and Metal1 clearance from the
+# logic cells
 METAL_CLEARANCE = 0.6
-TRANS_CLEARANCE = 1.0
+CELL_CLEARANCE = 1.0
 
-# Metal2 to Metal4: the free space in tiles
+# Metal fill: the free space in tiles of at most 4.8 um (MFil.a2 allows 5)
+# on a 6 um pitch, at least 1 um wide (MFil.a1) and 0.42 um apart
+# (MFil.b). The first pass keeps 1.5 um (Metal2) or 2 um (Metal3 to
+# Metal5) from the wires on the layer, the gaps that the kit's filler
+# leaves between its squares, and stays off the wires of the routing
+# layers below and above, where fill adds the most load. The second pass
+# may cross those wires, and the third comes to 0.5 um of the wires
+# (MFil.c asks for 0.42); each is laid only in the windows that are short
+# after the pass before. Metal1 carries no signal wire and keeps 0.5 um.
 SHAPE_TILE = 4.8
 SHAPE_PITCH = 6.0
-SHAPE_CLEARANCE = 0.5
 SHAPE_WIDTH = 1.0
 SHAPE_SPACE = 0.42
+WIDE_CLEARANCE = {8: 0.5, 10: 1.5, 30: 2.0, 50: 2.0, 67: 2.0}
+CLOSE_CLEARANCE = {8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 0.5}
+PASSES = ((WIDE_CLEARANCE, False), (WIDE_CLEARANCE, True), (CLOSE_CLEARANCE, True))
+NEIGHBOURS = {8: (10,), 10: (30,), 30: (10, 50), 50: (30, 67), 67: (50,)}
+CROSSING_CLEARANCE = 0.5
+
+# Clock nets: no fill within 3.5 um of a clock wire on its layer (the
+# timing check lists fill within 3 um), nor within 0.5 um of one on any
+# other metal. OpenRCX adds the fill's load to a wire two layers away when
+# the layer between is empty, so the keep-out spans the whole stack.
+CLOCK_CLEARANCE = 3.5
+CLOCK_CROSSING_CLEARANCE = 0.5
+CLOCK_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+
+# Density windows of the kit's deck (800 um, stepped by 400 um, the last
+# row and column flush with the die edge), and the targets with two points
+# over MFil.h (25%) and Mn.j (35%)
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+WINDOW_TARGET = 0.27
+GLOBAL_TARGET = 0.37
+
+# Fill shapes listed for the timing check: Metal1 to TopMetal1 within this
+# distance of a wire on the same layer or the one below or above
+LISTED_REACH = 3.0
 
 # Clearance from instance outlines: AFil.i (1.5 um to PWell:block) is the
 # largest of the Activ and GatPoly fill rules
 OUTLINE_MARGIN = 1.5
 
-# Macros and pads are kept clear whole, and their insides are not read
+# Macros and pads are kept clear whole, and their insides are not read.
+# The SRAMs hold no Metal5, so there the pads alone are kept clear.
 SKIPPED_CELLS = ("RM_IHPSG13*", "sg13g2_IOPad*", "bondpad*", "sg13g2_Filler*", "sg13g2_Corner*")
+
+PAD_CELLS = ("sg13g2_IOPad*", "bondpad*", "sg13g2_Filler*", "sg13g2_Corner*")
 
 # Core filler cells, which hold only their supply rails, and the logic
 # cells, whose insides are not read
 FILLER_CELLS = ("sg13g2_fill_",)
 LOGIC_CELLS = ("sg13g2_",)
+
+
+def window_starts(low, high, size, step):
+    starts = list(range(low, max(high - size, low) + 1, step))
+    if starts[-1] + size < high:
+        starts.append(high - size)
+    return starts
+
+
+def list_fill(layout, top, path, wires=None):
+    """Writes the metal fill near the wires, the kit's top metal fill included."""
+    reach = int(round(LISTED_REACH / layout.dbu))
+    order = [metal for metal in METAL_NAMES if layout.find_layer(metal, 22) is not None]
+    wires = wires or {}
+    near = {metal: (wires[metal] if metal in wires else region_of(layout, top, (metal, 0), SKIPPED_CELLS)).sized(reach)
+            for metal in order}
+    count = 0
+    with open(path, "w") as stream:
+        stream.write("# layer x0 y0 x1 y1 in database units\n")
+        for position, metal in enumerate(order):
+            reached = db.Region()
+            for other in order[max(position - 1, 0):position + 2]:
+                reached += near[other]
+            for polygon in region_of(layout, top, (metal, 22)).interacting(reached).each():
+                for piece in [polygon] if polygon.is_box() else polygon.decompose_trapezoids():
+                    bbox = piece.bbox()
+                    stream.write(f"{METAL_NAMES[metal]} {bbox.left} {bbox.bottom} {bbox.right} {bbox.top}\n")
+                    count += 1
+    print(f"{count} fill shapes near wires listed in {path}")
+
+
+def read_clock_wires(path):
+    wires = {metal: db.Region() for metal in METALS}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) != 5 or line.startswith("#"):
+                continue
+            if fields[0] not in CLOCK_LAYERS:
+                continue
+            wires[CLOCK_LAYERS[fields[0]]].insert(db.Box(*map(int, fields[1:])))
+    return {metal: region.merged() for metal, region in wires.items()}
 
 
 def region_of(layout, cell, layer, skip=()):
@@ -68,7 +150,7 @@ def region_of(layout, cell, layer, skip=()):
     return db.Region(shapes)
 
 
-def main(input_path, output_path):
+def main(input_path, output_path, shapes_path, clock_path=None):
     layout = db.Layout()
     layout.read(input_path)
     tops = layout.top_cells()
@@ -145,19 +227,8 @@ def main(input_path, output_path):
     print(f"Activ fill {activ_fill.count()} squares, {mm2(activ_fill):.3f} mm2")
     print(f"GatPoly fill {poly_fill.count()} bars, {mm2(poly_fill):.3f} mm2")
 
-    # Metal, around the wires and the kit's fill. Squares on a fixed grid
-    # left Metal2 at 15% in the routed core, under the 25% that MnFil.h asks
-    # of every 800 um window (run full1), since the free space there is cut
-    # up by short wires and via pads. Metal2 to Metal4 are therefore filled
-    # with the free space itself: what lies 0.5 um clear of the metal, cut
-    # into tiles of at most 4.8 um (MFil.a2 allows 5) on a 6 um pitch, which
-    # keeps an empty window under 64% (MFil.k allows 75), opened by 0.5 um so
-    # that no part is narrower than 1 um (MFil.a1), and without the pieces
-    # that come closer than 0.42 um to each other (MFil.b).
-    #
     # Metal1 keeps clear of every cell but the filler cells, whose rails
-    # are read, and of the other cells' transistors by 1 um (MnFil.d); it is
-    # filled with squares, placed as instances of one fill cell a size.
+    # are read, and of the other cells by 1 um. No signal is routed on it.
     filler_outlines = db.Region()
     for instance in top.each_inst():
         if instance.cell.name.startswith(FILLER_CELLS):
@@ -165,6 +236,12 @@ def main(input_path, output_path):
     filler_outlines.merge()
     logic_outlines = (outlines - filler_outlines).merged()
 
+    # Every metal is filled with the free space itself, cut into tiles,
+    # since squares on a fixed grid left Metal2 at 15% in the routed core
+    # (run full1), where short wires and via pads cut the space up.
+    # The tiles keep an empty window under 64% (MFil.k allows 75), are
+    # opened so that no part is narrower than MFil.a1, and lose the pieces
+    # that come closer to each other than MFil.b.
     tiles = db.Region()
     step = um(SHAPE_PITCH)
     x = box.left
@@ -175,38 +252,110 @@ def main(input_path, output_path):
             y += step
         x += step
 
+    def fill_shapes(free):
+        shapes = (free.merged() & tiles).sized(-um(SHAPE_WIDTH / 2)).sized(um(SHAPE_WIDTH / 2)).merged()
+        close = shapes.space_check(um(SHAPE_SPACE)).polygons()
+        narrow = shapes.width_check(um(SHAPE_WIDTH)).polygons()
+        return shapes - shapes.interacting(close + narrow)
+
+    # The deck measures density over the die's boundary, or its extent
+    # where none is drawn
+    boundary = region_of(layout, top, PR_BOUNDARY)
+    die = boundary.bbox() if not boundary.is_empty() else top.bbox()
+    windows = []
+    size = um(WINDOW)
+    for left in window_starts(die.left, die.right, size, um(WINDOW_STEP)):
+        for bottom in window_starts(die.bottom, die.top, size, um(WINDOW_STEP)):
+            windows.append(db.Box(left, bottom, left + size, bottom + size))
+
+    pads = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(tuple(pattern.rstrip("*") for pattern in PAD_CELLS)):
+            pads.insert(instance.bbox())
+    pads.merge()
+    nofill = region_of(layout, top, NO_METAL_FILL)
+
+    wires = {metal: region_of(layout, top, (metal, 0), SKIPPED_CELLS) for metal in METALS[1:]}
+    # Metal1 rails of the filler cells and of the top level
+    logic = tuple(f"{name}*" for name in LOGIC_CELLS)
+    wires[METALS[0]] = region_of(layout, top, (METALS[0], 0), SKIPPED_CELLS + logic)
+    wires[METALS[0]] += region_of(layout, top, (METALS[0], 0), SKIPPED_CELLS) & filler_outlines
+    # Clock wires from the database
+    clock_keepout = {metal: db.Region() for metal in METALS}
+    if clock_path:
+        clock = read_clock_wires(clock_path)
+        for metal in METALS:
+            clock_keepout[metal] += clock[metal].sized(um(CLOCK_CLEARANCE))
+            for other in METALS:
+                if other != metal:
+                    clock_keepout[metal] += clock[other].sized(um(CLOCK_CROSSING_CLEARANCE))
+        shapes_read = sum(region.count() for region in clock.values())
+        print(f"Clock keep-out from {shapes_read} clock wire shapes of {clock_path}")
+
     for metal in METALS:
-        first = metal == METALS[0]
-        skip = SKIPPED_CELLS + (tuple(f"{name}*" for name in LOGIC_CELLS) if first else ())
-        wires = region_of(layout, top, (metal, 0), skip)
-        if first:
-            wires += region_of(layout, top, (metal, 0), SKIPPED_CELLS) & filler_outlines
-        if not first:
-            fill = region_of(layout, top, (metal, 22), skip)
-            blocked = (wires + fill).sized(um(SHAPE_CLEARANCE)) + macros.sized(um(METAL_CLEARANCE))
-            free = (inside - blocked).merged()
-            shapes = (free & tiles).sized(-um(SHAPE_WIDTH / 2)).sized(um(SHAPE_WIDTH / 2)).merged()
-            close = shapes.space_check(um(SHAPE_SPACE)).polygons()
-            narrow = shapes.width_check(um(SHAPE_WIDTH)).polygons()
-            shapes -= shapes.interacting(close + narrow)
-            top.shapes(layout.layer(metal, 22)).insert(shapes)
-            print(f"Metal {metal} fill: {shapes.count()} shapes, {mm2(shapes):.3f} mm2")
-            continue
-        for size, pitch, clearance in METAL_PASSES:
-            # The kit's fill and the squares of the passes before
-            fill = region_of(layout, top, (metal, 22), skip)
-            blocked = (wires + fill).sized(um(clearance)) + macros.sized(um(METAL_CLEARANCE))
-            blocked += logic_outlines.sized(um(TRANS_CLEARANCE))
-            metal_free = (inside - blocked).merged()
-            cell = layout.create_cell(f"lorca_metal{metal}_fill_{int(size * 10)}")
-            cell.shapes(layout.layer(metal, 22)).insert(db.Box(0, 0, um(size), um(size)))
-            before = top.child_instances()
-            top.fill_region(metal_free, cell.cell_index(), db.Box(0, 0, um(pitch), um(pitch)),
-                            db.Point(box.left, box.bottom))
-            placed = top.child_instances() - before
-            print(f"Metal {metal} fill of {size} um: {placed} instances or arrays")
-            if placed == 0:
-                layout.delete_cell(cell.cell_index())
+        keepout = (pads if metal == METALS[-1] else macros).sized(um(METAL_CLEARANCE))
+        keepout += clock_keepout[metal]
+        keepout += nofill + region_of(layout, top, (metal, 23))
+        if metal == METALS[0]:
+            keepout += logic_outlines.sized(um(CELL_CLEARANCE))
+        crossing = db.Region()
+        for other in NEIGHBOURS[metal]:
+            crossing += wires[other]
+        crossing = crossing.sized(um(CROSSING_CLEARANCE))
+        clear = {}
+
+        # Density as the deck reads it, with every cell's metal. Fill keeps
+        # clear of that metal, so the two areas add.
+        drawn = region_of(layout, top, (metal, 0))
+        drawn_area = [drawn.area(window) for window in windows]
+        drawn_total = drawn.area()
+        shapes = db.Region()
+        report = []
+        # The first pass everywhere, each later one in the windows that are
+        # short and, while the die is short, in the sparsest windows until
+        # it is not
+        short = windows
+        for number, (clearance, over_wires) in enumerate(PASSES):
+            distance = clearance[metal]
+            if distance not in clear:
+                clear[distance] = wires[metal].sized(um(distance))
+            if number == 0:
+                area = inside
+            else:
+                density = [(drawn_in + shapes.area(window)) / window.area()
+                           for drawn_in, window in zip(drawn_area, windows)]
+                short = [window for window, value in zip(windows, density) if value < WINDOW_TARGET]
+                sparse = (drawn_total + shapes.area()) / die.area() < GLOBAL_TARGET
+                if not short and not sparse:
+                    break
+                area = inside if sparse else inside & db.Region(short).merged()
+            free = area - clear[distance] - shapes.sized(um(SHAPE_SPACE)) - keepout
+            if not over_wires:
+                free -= crossing
+            added = fill_shapes(free)
+            if number > 0:
+                ranked = sorted(zip(density, range(len(windows))))
+                chosen = list(short)
+                kept = added.inside(db.Region(chosen).merged()) if chosen else db.Region()
+                for _, index in ranked:
+                    if not sparse or (drawn_total + shapes.area() + kept.area()) / die.area() >= GLOBAL_TARGET:
+                        break
+                    if windows[index] not in chosen:
+                        chosen.append(windows[index])
+                        kept = added.inside(db.Region(chosen).merged())
+                added = kept
+                short = chosen
+            shapes += added
+            report.append(f"{added.count()} in {len(short)} windows")
+
+        top.shapes(layout.layer(metal, 22)).insert(shapes)
+        density = [(drawn_in + shapes.area(window)) / window.area() for drawn_in, window in zip(drawn_area, windows)]
+        print(f"{METAL_NAMES[metal]} fill: {', '.join(report)}; {mm2(shapes):.3f} mm2, density "
+              f"{100 * (drawn_total + shapes.area()) / die.area():.1f}% of the die, lowest window "
+              f"{100 * min(density):.1f}%")
+
+    if shapes_path:
+        list_fill(layout, top, shapes_path, wires)
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
@@ -214,6 +363,12 @@ def main(input_path, output_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: fill_tiles.py INPUT.gds OUTPUT.gds")
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) == 4 and sys.argv[1] == "--list":
+        listed = db.Layout()
+        listed.read(sys.argv[2])
+        list_fill(listed, listed.top_cells()[0], sys.argv[3])
+    elif len(sys.argv) in (3, 4, 5):
+        main(*sys.argv[1:])
+    else:
+        sys.exit("usage: fill_tiles.py INPUT.gds OUTPUT.gds [FILL_SHAPES.txt [CLOCK_SHAPES.txt]]\n"
+                 "       fill_tiles.py --list FILLED.gds FILL_SHAPES.txt")

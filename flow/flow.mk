@@ -135,7 +135,7 @@ FLOW_GRT_HOOKS   = $(addprefix $(FLOW_DIR)/,fastroute.tcl grt_prepare.tcl antenn
 FLOW_ROUTE_HOOKS = $(addprefix $(FLOW_DIR)/,decap.tcl hold_eco.tcl hold_paths.tcl eco_common.tcl eco_extract.tcl \
   extract_apart.tcl fastroute.tcl)
 FLOW_FINAL_SCRIPTS =
-FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_tiles.py)
+FLOW_GDS_SCRIPTS = $(addprefix $(FLOW_DIR)/,seal_ring.sh fill.sh fill_tiles.py clock_shapes.tcl)
 FLOW_REPORTS     = $(FLOW_BUILD)/reports/ihp-sg13g2/lorca_llr/$(FLOW_VARIANT)
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/place.checked flow-force

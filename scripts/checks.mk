@@ -32,7 +32,7 @@ CHECKS_PASSED = tail -n 1 $$log | grep -q '^$(1) PASS$$'
 checks:
 	@failed=""; \
 	for check in scan-shift reset-x fe-insertion shift-groups clock-slew shift-ir scan-en top-layer \
-	  pinout exceptions decap; do \
+	  pinout exceptions decap fill-timing; do \
 	  start=$$(date +%s); \
 	  echo "== check-$$check on $(CHECKS_DB)"; \
 	  $(CHECKS_MAKE) check-$$check || failed="$$failed check-$$check"; \
