@@ -1,0 +1,112 @@
+..
+   ----------------------------------------------------------------------------
+   dev20.rst    Release 2.0 development runs
+   ----------------------------------------------------------------------------
+
+==========================================
+Runs e1 to e4 and dev20: release 2.0
+==========================================
+
+Release 2.0 is a full rebuild of the chip from its own sources, with the
+findings of the hand-off review of release 1.1 corrected at their cause
+(design review, section 3). Release 1.1's patch is folded into rtl/, tb/,
+model/ and constraints/. The die, pad ring, pinout and macro sides are
+release 1.0's.
+
+1. Placement trials
+===================
+
+Runs e1 and e2 took release 1.1's sources with the new floorplan (the
+north SRAM row ends a halo and a flop band short of the east edge, and
+the supply feeds are drawn at 28 um) through global routing, at 4
+threads each, side by side. They differ only in GPL_TIMING_DRIVEN. The
+timing-driven placer, which had stopped in its rebuffering pass on an
+earlier OpenROAD, ran through. The placed databases were timed at the
+slow corner with ideal clocks and placement parasitics.
+
+=================  ===========  ===========  =============
+Run                Placer       Worst slack  Total negative
+=================  ===========  ===========  =============
+e1                 wirelength   -3.43 ns     -796.4 ns
+e2                 timing       -1.93 ns     -19.4 ns
+=================  ===========  ===========  =============
+
+Both stopped at the clock tree stage on a tree script that was being
+rewritten at the time, and e2 also on a placement buffer that the
+timing-driven repair put between port 5's XOFF inverter and its pad
+(FLW-0961). The tree script now walks back through such buffers.
+
+Run e4 took the release 2.0 RTL without spare cells, the kit's own
+Liberty, timing-driven placement and the new tree and repair scripts
+through global routing (8 threads). Global routing had no overflow
+(Metal2 25.6%, Metal3 18.6% of the resources). The tree stage gave the
+figures below, one corner a session with placement parasitics.
+
+=======================  =======================
+Figure                   Run e4, tree stage
+=======================  =======================
+Setup, slow              +0.100 ns
+Hold, slow / fast        +0.134 / +0.098 ns
+clk_fe insertion, slow   2.414 ns (limit 3.5)
+XOFF tap, slow           2.244 ns (limit 2.4)
+=======================  =======================
+
+2. Run dev20
+============
+
+Run dev20 is ``make gds`` from a clean clone of commit f16d07f, with the
+later commits that touch only the ECO stage's setup margin (e77a2e3), the
+bench and documents, and the fill scripts (8b683d0) pulled into the clone
+before the stages that read them, into an empty build folder at 8 threads.
+Its stages are given below as they ran.
+
+2.1 Placement and tree
+----------------------
+
+Synthesis, floorplan and global placement with scan stitching and the
+spare cells took 6 minutes. The placer put 350 spare cells in 25
+clusters, 25 of them flops, with 100 tie cells. The tree stage gave the
+figures below, one corner a session with placement parasitics (FLW-0986
+and the clock reports).
+
+=======================  =======================
+Figure                   Run dev20, tree stage
+=======================  =======================
+Setup, slow              +0.100 ns
+Hold, slow / fast        +0.101 / +0.100 ns
+clk_fe insertion, slow   2.414 ns (limit 3.5)
+XOFF tap, slow           2.244 ns (limit 2.4)
+=======================  =======================
+
+2.2 Routing
+-----------
+
+Decap went in ahead of the router: 65,580 cells of 2,303.6 pF on
+0.825 mm2, after 22,622 cells within 5 um of a register were taken out
+again (68 s). Detailed routing ended with no violation in 13 minutes,
+and the antenna repair added 13 diodes.
+
+The hold repair on the routed database, one corner and mode a session at
+sign-off's parasitics, began from the figures below.
+
+.. code-block:: text
+
+   [INFO FLW-0986] slow corner, func: setup -3.156 ns (tns -20.255), hold 0.049 ns
+   [INFO FLW-0986] slow corner, shift: setup -0.273 ns (tns -0.273), hold -0.565 ns
+   [INFO FLW-0986] slow corner, capture: setup -0.273 ns (tns -0.273), hold -0.767 ns
+   [INFO FLW-0990] Round 1: 351 endpoints miss hold by the margin of 0.1 ns.
+   [INFO FLW-0994] Round 1: a delay cell gives 0.233 ns of hold at the fast corner and 0.538 at the slow, and costs 0.950 ns of setup at the slow corner.
+   [INFO FLW-0992] Round 1: 459 delay cells inserted at 351 pins.
+   [INFO FLW-0993] Round 1: 2396 nets routed again.
+
+Every func setup miss ends at a link_data register (clk_link). The worst
+path runs from the core's send_high flop through a delay cell that the
+tree stage's fast-corner hold repair put there, which drives 0.22 pF, a
+buf_1 on 0.27 pF and a nand3_1 on 0.26 pF of routed wire (3.49 ns of
+slew, over the 2.5 ns limit). The tree stage read +0.100 ns on the same
+paths with placement parasitics, and global routing -1.53 ns. The
+delay cells come from the hold repair of the fast corner's session,
+which cannot see setup at the slow corner; the later slow session could
+not take them out. The internal clk_core paths stay within 0.02 ns of
+zero. The ECO stage repairs slew and setup after this stage with a 0.2 ns
+margin.

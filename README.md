@@ -15,55 +15,67 @@ eight chains with four-phase staggered shift.
 
 ## Releases
 
-The releases are given in the table below. Each is built and signed off by
-one `make` target from a clean clone of its commit.
+The releases are given in the table below. Releases 1.0 and 1.1 are each
+built and signed off by one `make` target from a clean clone of their own
+commits. Main builds release 2.0 with `make signoff`.
 
 | Release | Commit | Target | Run | Verdict | Change |
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
+| 2.0 | not released | `make signoff` | development run dev20 only; no release run yet | none yet | Full rebuild with the hand-off review's corrections (design review, section 3) |
 
-Release 1.0's RTL, bench, constraints and flow scripts are unchanged in
-later commits, so `make signoff` still rebuilds and signs off release 1.0
-(`runs/rel1.rst`). Release 1.1 keeps them too. Its RTL, bench and capture
-constraint changes are the patch `eco/release_1_1.patch`, which `make
-rel11-source` applies to a copy in build/rel11/src. `flow/release_1_1.tcl`
-makes the change in release 1.0's final database: 18 cells added beside
-the registers that they serve, no start cell moved, resized or removed,
-and 41 nets routed again. `signoff/lorca_llr_rel11.toml` signs it off
-against the same locked limits, with a frozen table against release 1.0's
-final database (ports, pins, pin order, outline, placement and the
-TopMetal layers) and the patch's counts as goals. `make signoff-rel11`
-rebuilds release 1.0 from its own files, patches it, and runs the
-project's checks, the whole sign-off and the views of release 1.1
-(`runs/rel11.rst`).
+Release 2.0 rebuilds the chip from one set of sources on the same die,
+pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
+and constraints/, and its patch stage and configuration are gone from
+main. The changes, each at its cause, are:
 
-In release 1.0 the ack receiver counted nibbles from the first cycle after
-CORE_RESET, FE_RESET or rst_n ended, so a run of back-to-back ack words
-across such a reset was framed wrongly, and a port that left reset with its
-frame high counted a discarded fragment. Release 1.1 keeps the nibble
-phase through CORE_RESET and FE_RESET, waits for ack_frame to fall after
-rst_n and ignores a frame in progress at a port's release (interface
-specification, sections 2.2, 4.1, 4.3 and 5). `make rel11-bench-faults`
-shows the release 1.1 bench failing on release 1.0's RTL in the three runs
-that hold those cases.
+- The port receiver keeps up to three fragment headers and announces the
+  next fragment, so the framer switches between fragments of any length
+  without a lost cycle (R1).
+- The north SRAM row leaves a flop band under port 5's XOFF pad (H6), and
+  the supply feeds are drawn at their final 28 um width (H5).
+- A 0.6 ns clock-path slew limit, a tree built to it with compact split
+  groups, SRAM clocks on early taps with a stated lead, and every repair
+  one corner a session with 0.1 ns margins and no cut path (H4, H5).
+- Decap placed before detailed routing, sign-off's power window at the
+  workload's full load, and own checks of decap and current density (H2,
+  H3).
+- Metal fill kept clear of clock wires, with an own check that bounds
+  every mode and corner with the fill in (H1).
+- 350 spare cells in 25 clusters for metal-only changes (plan, section
+  13; integration notes, section 8).
+- Tool and kit versions written by `make signoff`, and stage digests that
+  hold every file and setting a stage reads (H7).
+- Seven points of the specification settled (S1 to S7), each with a
+  bench check, a bench fault fixed (B1) and `make bench-seeds`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run of release 1.1
-(run rel11) ends in `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30
-passed; open: routing`, as release 1.0's did. The one open item, in
-`signoff/pending` under both configurations, starts with 'tool:'. The
-routing check's top-layer item counts the 68 signal ports, whose pins are
-their bond pads on TopMetal2, as routing above Metal5. No signal wire is
-above Metal5, and `make check-top-layer` stands in for that item and
-passes. Every other sign-off check passes, the frozen table and the goals
-of the patch among them. The project's own checks on the release 1.1
-database all pass, and so does `make rel11-views`.
+The design is **not signed off**, and release 2.0 has no release run yet.
+The last whole sign-off is release 1.1's (run rel11), which ends in
+`SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
+routing`. The state of release 2.0 is given in `runs/dev20.rst`.
 
 Open and known:
 
-- The routing top-layer item ('tool:' row), as above.
+- Release 2.0's release run: one `make signoff` from a clean clone of the
+  release commit into an empty build folder, after `make
+  signoff-record` has renewed `runs/signoff.csv` from a development run.
+  `runs/signoff.csv` still holds release 1.0's figures, so `make
+  signoff` on main fails its record check until then.
+- The routing top-layer item ('tool:' row in `signoff/pending`). It
+  counts the 68 signal ports, whose pins are their bond pads on
+  TopMetal2, as routing above Metal5. `make check-top-layer` stands in
+  for it.
+- The flow times with the kit's cell library (revision 0.1.4), while
+  sign-off reads the flow platform's older copy (0.1.3). On release 1.1
+  the kit's library was the more pessimistic, by 0.08 ns of setup and
+  0.06 ns of hold, but the two were not compared path by path.
+- The fill timing bound failed release 1.1 by 0.07 ns of setup at the
+  slow corner (plan, section 14). Release 2.0's last setup repair keeps
+  0.2 ns at the kit's library for it, about 0.28 ns at sign-off's, just
+  under the 0.29 ns that the bound found on release 1.1.
 - The CRC-3 of the ack word misses about one random multi-bit error in
   eight, and a corrupted ack can release a block that the receiver never
   got. This is a known limitation of the ack format (interface
@@ -71,37 +83,23 @@ Open and known:
 - After rst_n the ack receiver takes no word until the DAQ side has held
   ack_frame low for one clk_fe cycle, which the receiver rules require
   within the quiet time. A DAQ side that breaks the rule loses every ack.
-- Four sampled mutants survive in both releases; each is argued
-  equivalent in the protocol models document, section 6. `resets_minimum`
-  starts from a random state, but Verilator gives every word of one SRAM
-  array the same random value, and the bench's own two-state variables
-  start at 0.
-- The release 1.1 bench checks the ack words that end within 250 ns of a
-  reset write only by a count range, as the specification allows either
-  outcome there, and its rst_n case covers two release phases. Its
-  `resets_mid_traffic` run (like release 1.0's) fails for some seeds other
-  than the signed-off one, on a bench fault: a forced ack for base after a
-  nack that the front-end reset dropped.
-- With rst_n timed in capture, four registers on the test clock root and
-  the link tree lie over 0.6 ns from the mean clock arrival of rst_n's
-  registers; they are listed under [[timing.offset]] with their reason.
+- Four sampled mutants survive and are argued equivalent in the protocol
+  models document, section 6. The check that kills mutant 96 covers port
+  1 only, the port that the sign-off drew.
+- The CLOSE_IDLE check reads the pins to about 3 core cycles, so an
+  off-by-one in CLOSE_IDLE is not seen by the bench.
 - The Liberty views give no arcs for link_data, link_frame and link_clk,
   whose clocks are generated inside the chip, so their timing is given in
   the results instead (integration notes, section 1).
-- The XOFF flops' clk_fe insertion is 2.352 ns at the slow corner against
-  2.4 ns, the closest own-check margin.
-- The clock tree stage's timing repair still runs with both corners in one
-  session, where the forwarded clock's latency mixes them; the route
-  stage's hold repair and the ECO stages time one corner a session at
-  sign-off's parasitics and agree with sign-off (`runs/eco.rst`, section 7).
-- The patch script repeats the set-up lines of release 1.0's ECO script,
-  which stays unchanged, and the bad-input scripts of the checks under
-  `tests/cases/` repeat a small `expect_fail` helper each (`duplicates`).
+- The bad-input scripts of the checks under `tests/cases/` repeat a small
+  `expect_fail` helper each (`duplicates`).
 
 ## Targets
 
-The targets against the measured figures of release 1.1 are given below.
-Every figure comes from its release run, rel11, on commit d75ba9d.
+The targets against the measured figures of release 1.1, the last
+release run, are given below. Every figure comes from run rel11 on commit
+d75ba9d. Release 2.0 has no release run yet; its development figures are
+in `runs/dev20.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -111,7 +109,7 @@ Every figure comes from its release run, rel11, on commit d75ba9d.
 | Link data window, slow | 6.4 ns setup, 1 ns hold at link_clk | setup +1.020 ns, hold +2.531 ns of slack | `make timing-summary` |
 | Throughput | <= 64 core cycles per block | 64.00 | sign-off bench |
 | Testbench | every run passes | pass, 17 of 17 items | sign-off bench |
-| Faults F1 and F2 | the release 1.1 bench fails on release 1.0 | 3 runs fail on 1.0, all pass on 1.1 | `make rel11-bench-faults` |
+| Faults F1 and F2 | the release 1.1 bench fails on release 1.0 | 3 runs fail on 1.0, all pass on 1.1 | `make rel11-bench-faults` at d75ba9d |
 | Mutants | 26 of 30 and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | sign-off mutants |
 | Coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | sign-off coverage |
 | Gate-level simulation | every run on both netlists | pass, 24 of 24 items | sign-off gatesim |
@@ -153,6 +151,7 @@ The measured results are given in full in the results document
 | Unit interfaces | doc/units.rst |
 | Protocol models and mutation results | doc/protocol_models.rst |
 | Design review findings | doc/design_review.rst |
+| Spare cell map | doc/spares.rst |
 | Run records | runs/ |
 
 ## Layout of the repository
@@ -163,13 +162,12 @@ The measured results are given in full in the results document
 | tb/, model/ | Top-level testbench and its reference model |
 | model/murphi/ | Murphi models of the retransmission protocol |
 | constraints/ | SDC by mode: func, shift, capture, and the flow's wrapper |
-| flow/ | OpenROAD-flow-scripts settings, the project's Tcl hooks, the ECO stage, the release 1.1 patch stage and the views |
+| flow/ | OpenROAD-flow-scripts settings, the project's Tcl hooks, the ECO stage, the fill and the views |
 | scripts/ | The project's own checks and the generators of the pinout and results |
-| signoff/ | Sign-off configurations of both releases, their shared chip settings, the locked limits and the pending list |
+| signoff/ | Sign-off configuration, its chip settings, the locked limits and the pending list |
 | doc/ | Specification, plan, pinout, results, integration notes and reviews |
 | runs/ | Run table and run records |
 | tests/cases/ | Unit testbenches and the bad inputs of the project's checks |
-| eco/ | Release 1.1: the patch to release 1.0's sources, its make stages and the chain order update |
 
 ## Tools
 
@@ -182,19 +180,18 @@ sign-off. `make model` also needs Debian's `rumur` package.
 
     make ci
 
-This runs `signoff run --only lock,design,bench,coverage,mutants` on both
-releases (`signoff/lorca_llr.toml` and, with the patch applied,
-`signoff/lorca_llr_rel11.toml`), the flow through global placement with
-its checks, the floorplan and scan check, and `signoff run --early` on the
-placed database. `make bench`, `make unit-tests`, `make lint` and `make
-model` run the other tests of release 1.0's sources.
+This runs `signoff run --only lock,design,bench,coverage,mutants`, the
+flow through global placement with its checks, the floorplan, scan and
+spare check, and `signoff run --early` on the placed database. `make
+bench`, `make unit-tests`, `make lint`, `make bench-seeds` and `make
+model` run the other tests of the sources.
 
-`make signoff` rebuilds release 1.0 to GDS (through its ECO stage) and runs
-the project's own checks (`make checks`), the whole sign-off and `make
-views`. `make signoff-rel11` does the same for release 1.1 on top of it.
-Both sign-off runs compare their figures with `runs/signoff.csv` and fail
-on a drift; `make signoff-record` and `make signoff-rel11-record` renew the
-record after a change that is meant to move it. `make results
-RESULTS_RUN=NAME` writes the results document from a run. Release 1.0's
-database is the ECO variant's (`build/flow/results/.../eco/`), release
-1.1's the rel11 variant's.
+`make signoff` builds the chip to GDS (through its ECO stage), writes the
+tool and kit versions, and runs the project's own checks (`make checks`)
+beside the whole sign-off, the current density check on the sign-off
+run's IR solution, and `make views`. The sign-off run compares its
+figures with `runs/signoff.csv` and fails on a drift; `make
+signoff-record` renews the record after a change that is meant to move
+it. `make results RESULTS_RUN=NAME` writes the results document from a
+run. The chip's database is the ECO variant's
+(`build/flow/results/.../eco/`).
