@@ -205,8 +205,10 @@ Every timing repair runs with one corner loaded, since with several
 corners in one session the divided link clock takes the slow latency up
 to its divider at the fast corner too. Setup is repaired at the slow
 corner with a margin of 0.1 ns, and 0.2 ns in the last repair on the
-routed database (section 14), and hold at each corner with a margin of
-0.1 ns. No path is cut for the flow's sake. Hold cells are sized from
+routed database (section 14), and hold with a margin of 0.1 ns. Hold at
+the fast corner is repaired only on the routed database, where each delay
+cell goes where the slow corner has the setup room for it. No path is cut
+for the flow's sake. Hold cells are sized from
 the delays that the timer gives the delay cells already in the design, at
 sign-off's parasitics, in up to two rounds.
 

@@ -251,10 +251,16 @@ check_placement -verbose
 # With both corners loaded, the generated clocks take latencies from both
 # (the link outputs read 6 ns worse, core-to-link hold 2 ns worse), so the
 # repair runs in sessions of one corner: setup and hold at the slow
-# corner, hold at the fast corner, and both again at the slow corner with
-# buffer removal off, so that the hold cells stay. Each session writes the
+# corner, then both again with buffer removal off. Each session writes the
 # database that the next reads. The last writes the stage's results, which
 # are then timed afresh at both corners.
+#
+# Hold at the fast corner is left to the repair on the routed database,
+# which puts each delay cell only where the slow corner has setup room. A
+# session of the fast corner alone cannot see that room: in run dev20 its
+# delay cells on core-to-link paths, on long routed wires, took link_data
+# setup to -3.2 ns, and without them the same paths read +0.07 ns at
+# global routing (run e5).
 set here [file dirname [file normalize [info script]]]
 set session_script $here/hold_paths.tcl
 set stem $::env(RESULTS_DIR)/4_1_cts
@@ -278,12 +284,11 @@ proc corner_repair { script corner task input output { sdc "" } } {
 set ::env(SESSION_MARGIN_SETUP) 0.1
 set ::env(SESSION_MARGIN_HOLD) $::env(HOLD_SLACK_MARGIN)
 corner_repair $session_script slow setup ${stem}_tree.odb ${stem}_slow.odb
-corner_repair $session_script fast hold ${stem}_slow.odb ${stem}_fast.odb
-corner_repair $session_script slow setup_keep ${stem}_fast.odb $::env(RESULTS_DIR)/4_1_cts.odb \
+corner_repair $session_script slow setup_keep ${stem}_slow.odb $::env(RESULTS_DIR)/4_1_cts.odb \
   $::env(RESULTS_DIR)/4_cts.sdc
 corner_repair $session_script slow report $::env(RESULTS_DIR)/4_1_cts.odb ${stem}_slow_report.txt
 corner_repair $session_script fast report $::env(RESULTS_DIR)/4_1_cts.odb ${stem}_fast_report.txt
-file delete ${stem}_tree.odb ${stem}_slow.odb ${stem}_fast.odb ${stem}_slow_report.txt ${stem}_fast_report.txt
+file delete ${stem}_tree.odb ${stem}_slow.odb ${stem}_slow_report.txt ${stem}_fast_report.txt
 
 # This session still holds the tree before repair, so it ends here, and
 # the stage's database and constraints are the last session's. The ORFS

@@ -110,3 +110,27 @@ which cannot see setup at the slow corner; the later slow session could
 not take them out. The internal clk_core paths stay within 0.02 ns of
 zero. The ECO stage repairs slew and setup after this stage with a 0.2 ns
 margin.
+
+3. Run e5: no fast-corner hold repair at the tree stage
+=======================================================
+
+Run e5 took run dev20's placed database (its synthesis, floorplan and
+placement results copied with their stamps) through the tree stage and
+global routing at 4 threads, with the tree stage's fast-corner hold
+session left out, so that hold at the fast corner waits for the routed
+database's repair, which weighs the slow corner's setup room. At global
+routing (placement of e5, slow corner, global-route parasitics):
+
+==========================  ==============  ==============
+Figure                      dev20           e5
+==========================  ==============  ==============
+Worst link_data setup       -1.53 ns        +0.07 ns
+Worst setup, slow           -1.53 ns        -0.78 ns
+Hold, slow / fast           +0.06 / -0.15   -0.68 / -0.81
+==========================  ==============  ==============
+
+The remaining setup miss of e5 at global routing is the clk_core path
+into u_retx.base_seq, which read the same in dev20 and closed there after
+routing (-0.02 ns before the ECO stage). The hold misses of e5 are left
+for the routed database's repair. Main's tree stage follows e5 from commit
+after this record on; run dev20 was built before it.
