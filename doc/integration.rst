@@ -134,6 +134,86 @@ electrical limits, clocks, DRC with the density rules, LVS, antennas,
 static IR in func, power in func, equivalence, gate-level simulation,
 coverage and mutants through the sign-off command, and the project's own
 checks (scan shift, four-state reset, clk_fe insertion, shift groups,
-clock slew, static IR in shift, scan_en timing, signal layers, pinout and
-timing exceptions). Not run: dynamic IR drop, electromigration, crosstalk,
-and fault simulation or test pattern generation for the scan chains.
+clock slew against the 0.6 ns clock-path limit, static IR in shift,
+scan_en timing, signal layers, pinout, timing exceptions, decap, timing
+with the metal fill, and current density on the supply grid). Not run:
+dynamic IR drop (only a first-order estimate, plan section 11.3),
+electromigration of signal wires, crosstalk, and fault simulation or test
+pattern generation for the scan chains.
+
+8. Metal-only changes
+=====================
+
+The chip carries spare cells so that a late logic fix can be made in the
+metal and via masks alone, with the base layers of the release unchanged.
+The spare cells and their places are listed in the spare cell map
+(Lorca-LLR spare cells, section 2). Every register lies within 400 um
+(Manhattan) of a cluster. Each cluster holds two inverters, two NAND2, two
+NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a four-times buffer, a scan
+flop with reset and a tie cell of each value. Their inputs are tied low by
+further tie cells of the cluster, and their outputs are open.
+
+8.1 Procedure
+-------------
+
+A change is made on a copy of the release's final database under a new
+FLOW_VARIANT, so that the release's own results stay untouched. The steps
+are given below.
+
+1. The fix is written in the RTL and synthesized, and the gates that it
+   needs are matched to spare cells of the clusters nearest to the logic
+   that changes. A register of the fix takes the cluster's spare flop,
+   and a new clock leaf net takes the spare buffer, because a clock net
+   may drive at most eight pins.
+2. In one OpenROAD session 6_final.odb is read with the slow and fast
+   Liberty files and the functional constraints, and
+   ``global_route -start_incremental`` is run. No cell is placed, moved or
+   resized.
+3. For each spare cell used, dont_touch is cleared on the cell and on its
+   tie net (``$inst setDoNotTouch 0``, ``$net setDoNotTouch 0``), because
+   the database refuses to connect a pin of a dont_touch cell (ODB-0369)
+   and to connect a pin to or disconnect it from a dont_touch net
+   (ODB-0373, ODB-0372). The inputs are moved from the tie net to their
+   new nets and the output is connected. A tie cell left without loads
+   stays where it is. A spare flop keeps SCE and SCD tied low and stays
+   out of the scan chains.
+4. The wires of every net that gained or lost a pin are removed
+   (``eco_unroute`` in flow/eco_common.tcl), and
+   ``global_route -end_incremental`` and ``detailed_route`` with the route
+   stage's settings route them again. check_antennas must then find
+   nothing. A violation is cleared by routing, because a diode from
+   repair_antennas is a new cell.
+5. The database is written as 6_1_fill.odb, with the release's
+   6_1_fill.sdc, into the new variant's results folder. The ORFS steps
+   do-6_final.sdc and do-6_report then write the final database, netlist
+   and SPEF, and the GDS is written as the gds target writes it (seal
+   ring, KLayout merge and flow/fill.sh).
+6. The sign-off run is made on the new variant with files.synth set to the
+   netlist of the fix, so that the equivalence check compares the changed
+   RTL with the changed layout.
+
+The detailed router may also move wires of neighbouring nets and of the
+clock trunks, and neither a FIXED wire type nor dont_touch prevents that.
+Every metal and via mask can therefore change, but no mask below Metal1.
+
+8.2 Checks
+----------
+
+A change is accepted only when the checks below pass.
+
+=====================  ===============================================================
+Check                  Pass condition
+=====================  ===============================================================
+Cells unchanged        Every instance of the release has its master, place and
+                       orientation, and no instance was added or removed
+Base layers unchanged  XOR of the new and the released GDS is empty on Activ,
+                       GatPoly, the implants, NWell and Cont, their fill included
+Spare use              Connections changed only on u_spare_ cells and on the pins
+                       that they now drive or read
+Sign-off               make signoff on the new variant passes, equivalence against
+                       the fixed RTL included
+=====================  ===============================================================
+
+The Activ and GatPoly fill follows the instance outlines alone, so it
+comes out the same when the GDS is written again. The metal fill is laid
+afresh around the new wires.
