@@ -134,3 +134,31 @@ into u_retx.base_seq, which read the same in dev20 and closed there after
 routing (-0.02 ns before the ECO stage). The hold misses of e5 are left
 for the routed database's repair. Main's tree stage follows e5 from commit
 after this record on; run dev20 was built before it.
+
+2.3 Final stage
+---------------
+
+The routed database's hold repair ended in three rounds (459 and then 4
+delay cells, then no endpoint under the 0.1 ns margin), with slow-corner
+setup at -3.416 ns in func and -0.233 ns in shift and capture. The final
+stage's clock check on the extracted parasitics then failed, and ``make
+gds`` stopped there:
+
+.. code-block:: text
+
+   tap u_core.u_port5.xoff$_DFF_PN1_                  2.593
+   XOFF tap insertion                 FAIL 2.593 ns, limit 2.4
+   clk_fe insertion                   pass 2.775 ns at 1360 sinks, limit 3.5
+
+Port 5's XOFF flop now sits under its pad in the north-east corner, the
+farthest point of the core from the clk_fe pad. Its tap leaves the port's
+front-end gate (GCLK at 1.905 ns) and needs four buf_16 repeaters to the
+corner (0.69 ns). At the pins p5_xoff keeps 0.418 ns of its 8.0 ns budget
+at the slow corner, with the flop driving the pad through one inverter
+(0.10 ns), so the output meets its budget, but the tree misses the plan's
+2.4 ns allocation. The other XOFF taps read 2.257 to 2.417 ns (port 2
+over by 0.017 ns).
+
+The run was continued by hand past the failed check (the stage's stamp
+touched), to see what the ECO stage makes of the setup misses. Nothing
+after this point is a result of ``make gds`` as committed.
