@@ -162,3 +162,13 @@ over by 0.017 ns).
 The run was continued by hand past the failed check (the stage's stamp
 touched), to see what the ECO stage makes of the setup misses. Nothing
 after this point is a result of ``make gds`` as committed.
+
+The flop stands at (2039.5, 2056.3) um and its front-end gate at
+(1478.9, 1496.9) um, the centre of the gate's loads. The tap's repeaters
+follow the straight line from the gate to the flop, which crosses port
+5's SRAM, so the last repeater was legalized below the SRAM's halo at
+(1763.0, 1874.9) um and drives the last 460 um round it alone. Two fixes
+are open for the next run, to be judged on the final stage's clock
+report: repeaters along the flop band east of the SRAM, and the gate moved
+toward the flop within the 0.7 ns that clk_fe insertion still has under
+its 3.5 ns limit.
