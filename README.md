@@ -92,7 +92,9 @@ Open and known:
   whose clocks are generated inside the chip, so their timing is given in
   the results instead (integration notes, section 1).
 - The bad-input scripts of the checks under `tests/cases/` repeat a small
-  `expect_fail` helper each (`duplicates`).
+  `expect_fail` helper each, and the framer_ports bench repeats parts of
+  the framer and port receiver benches' checkers and port lists
+  (`duplicates`).
 
 ## Targets
 
