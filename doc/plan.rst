@@ -345,6 +345,15 @@ SPI in                       40 ns                               60 ns left
 SPI MISO out                 40 ns                               Falling-edge launch leaves 10 ns
 ===========================  ==================================  =============================================
 
+The XOFF margin follows from the first row. With the plan's figures the
+tree may take 8.0 / 1.05 - 0.41 - 0.1 - 4.35 = 2.76 ns, and the 2.4 ns
+allocation of the tree leaves 0.36 ns of margin at the pins. In run dev20
+port 5's XOFF flop stands under its pad and drives it through one
+inverter (0.10 ns, in place of the planned 0.1 ns of route), and the pad
+takes 4.49 ns into 10 pF. Its tap took 2.59 ns, over the allocation by
+0.19 ns, and p5_xoff kept 0.42 ns of its 8.0 ns at the slow corner. The
+allocation stays at 2.4 ns, and the tap is open (run record dev20).
+
 These budgets bind in func. In shift and capture every port is timed
 against clk_test with the tester budgets of the constraints.
 
