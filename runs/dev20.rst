@@ -172,3 +172,58 @@ are open for the next run, to be judged on the final stage's clock
 report: repeaters along the flop band east of the SRAM, and the gate moved
 toward the flop within the 0.7 ns that clk_fe insertion still has under
 its 3.5 ns limit.
+
+2.4 ECO stage (continued by hand)
+---------------------------------
+
+The ECO stage read the final database with the slow corner only and
+sign-off's parasitics. Its repairs took the link_data misses out: the
+first repair (slew, capacitance and setup with a 0.2 ns margin) and the
+routing of 400 nets gave +0.011 ns, short of the 0.2 ns margin by the
+wires that the repair could only estimate.
+
+.. code-block:: text
+
+   [INFO FLW-0971] Before the ECO: setup -3.416 ns, hold 0.255 ns, 142 electrical violations
+   [INFO FLW-0971] After the repairs, before routing: setup 0.210 ns, hold 0.093 ns, 122 electrical violations
+   [INFO FLW-0971] Routed, before the second repair: setup 0.011 ns, hold 0.172 ns, 131 electrical violations
+   [INFO FLW-0977] 665 nets routed again after the second repair.
+   [INFO FLW-0986] slow corner, func: setup 0.011 ns (tns 0.000), hold 0.172 ns
+   [INFO FLW-0986] slow corner, shift: setup 0.846 ns (tns 0.000), hold 0.172 ns
+   [INFO FLW-0986] fast corner, capture: setup 3.212 ns (tns 0.000), hold 0.041 ns
+   [INFO FLW-0990] Round 1: 6 endpoints miss hold by the margin of 0.1 ns.
+   [INFO FLW-0992] Round 1: 6 delay cells inserted at 6 pins.
+
+The session ended here, with the stage's hold rounds still routing, so no
+final database, GDS, sign-off run, project check or view of release 2.0
+exists. The setup of +0.011 ns at the kit's library leaves far less than
+the 0.29 ns that the fill bound asked on release 1.1 (plan, section 14),
+so ``make check-fill-timing`` is expected to fail on this layout.
+
+4. Run e5 routed
+================
+
+Run e5 went on through detailed routing. At the routed database's hold
+repair it read the figures below, against run dev20's at the same point.
+
+==========================  ==============  ==============
+Figure (slow, sign-off      dev20           e5
+parasitics)
+==========================  ==============  ==============
+Setup, func                 -3.156 ns       -1.112 ns
+Setup, shift and capture    -0.273 ns       -0.284 ns
+Hold endpoints under 0.1    351             561
+Delay cells, round 1        459             770
+==========================  ==============  ==============
+
+Its later rounds, final stage and ECO stage were not run.
+
+5. Not run, and open
+====================
+
+* The whole sign-off, the project's checks and the views of release 2.0.
+* The final stage's clock check of port 5's XOFF tap (section 2.3).
+* The ECO stage's setup margin after routing: the repair reached its
+  0.2 ns margin on estimated wires and kept +0.011 ns on routed ones.
+* A clean release run, after ``make signoff-record`` from a development
+  run that passes.

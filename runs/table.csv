@@ -30,3 +30,8 @@ clean1-eco3,ECO on clean1 at 33f6024 (no buffer behind SRAM outputs),6_final,+0.
 rel1,make signoff at 33f6024 on clean1's build (release 1.0),6_final,+0.051,0.00,+0.093,0,DRC clean; SIGNOFF OPEN (routing top layer only),2919587,42
 dev11,release 1.1 patch on clean1's release 1.0 database at e8af784 (development),6_final (rel11),+0.048,0.00,+0.102,0,DRC clean; SIGNOFF FAIL (frozen: unmatched filler exception; clocks: capture port skew of rst_n registers),2919587,42
 rel11,make signoff-rel11 at d75ba9d on release 1.0 rebuilt from ae79843 in an empty folder (release 1.1),6_final (rel11),+0.048,0.00,+0.102,0,DRC clean; SIGNOFF OPEN (routing top layer only); record 16 of 16,2919587,42
+e1,release 1.1 sources with the release 2.0 floorplan (working tree at 2ac8e9a),3_place,-3.43 (ideal clocks),-796.4,not read,,not routed,,
+e2,as e1 with timing-driven global placement,3_place,-1.93 (ideal clocks),-19.4,not read,,not routed,,
+e4,release 2.0 RTL without spares (working tree at d462804),5_1_grt,-1.14 (global-route parasitics),-14.2,-0.17 (slow),0,not routed,,
+dev20,make gds from a clean clone of f16d07f with later flow commits pulled in (development),5_route (base) then ECO by hand past the failed XOFF clock check,-3.416 before the ECO (link_data),-23.2,+0.255 (slow),0,0 router markers,,
+e5,dev20's placement with no fast-corner hold repair at the tree stage (cd97db1),5_1_grt,-0.78 (global-route parasitics; link_data +0.07),-17.3,-0.81 (fast),0,not routed,,
