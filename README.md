@@ -55,10 +55,25 @@ main. The changes, each at its cause, are:
 The design is **not signed off**, and release 2.0 has no release run yet.
 The last whole sign-off is release 1.1's (run rel11), which ends in
 `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
-routing`. The state of release 2.0 is given in `runs/dev20.rst`.
+routing`. The state of release 2.0 is given in `runs/dev20.rst`. Its
+function checks pass: `make signoff-quick` passes lock, design, bench,
+coverage and mutants (93.3% and 85% in control), `make bench-seeds`
+passes 240 of 240 runs, and CI passes on commit cd97db1. Its development
+run dev20 routed with no router marker, but its final stage failed the
+XOFF clock check (port 5's tap 2.593 ns against 2.4 ns), and its ECO
+stage, run by hand past that check, kept +0.011 ns of setup at the slow
+corner after routing. No final database, GDS or sign-off run of release
+2.0 exists yet. Main's tree stage changed after dev20 (commit cd97db1,
+no fast-corner hold repair before routing, run e5).
 
 Open and known:
 
+- Port 5's XOFF tap misses the plan's 2.4 ns by 0.19 ns now that the
+  flop stands under its pad (p5_xoff keeps 0.42 ns at the pins). Two
+  fixes wait for the next run (run record dev20, section 2.3).
+- The ECO stage's setup repair reaches its 0.2 ns margin on estimated
+  wires only (+0.011 ns after routing in dev20), less than the fill bound
+  asks (plan, section 14).
 - Release 2.0's release run: one `make signoff` from a clean clone of the
   release commit into an empty build folder, after `make
   signoff-record` has renewed `runs/signoff.csv` from a development run.
