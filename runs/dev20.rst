@@ -193,10 +193,16 @@ wires that the repair could only estimate.
    [INFO FLW-0986] fast corner, capture: setup 3.212 ns (tns 0.000), hold 0.041 ns
    [INFO FLW-0990] Round 1: 6 endpoints miss hold by the margin of 0.1 ns.
    [INFO FLW-0992] Round 1: 6 delay cells inserted at 6 pins.
+   [INFO FLW-0990] Round 2: 0 endpoints miss hold by the margin of 0.1 ns.
+   [INFO FLW-0971] After the hold repair: setup 0.011 ns, hold 0.251 ns, 92 electrical violations
+   [INFO FLW-0976] ECO finished.
 
-The session ended here, with the stage's hold rounds still routing, so no
-final database, GDS, sign-off run, project check or view of release 2.0
-exists. The setup of +0.011 ns at the kit's library leaves far less than
+The ECO stage finished. Its finishing steps, the final clock check (which
+fails on the XOFF tap as in section 2.3), the GDS, sign-off, the project's
+checks and the views were not run in this session, so no final database,
+GDS or sign-off result of release 2.0 exists. The 92 electrical
+violations are the ECO's own count at 80% of the slew and capacitance
+limits, not sign-off's. The setup of +0.011 ns at the kit's library leaves far less than
 the 0.29 ns that the fill bound asked on release 1.1 (plan, section 14),
 so ``make check-fill-timing`` is expected to fail on this layout.
 
