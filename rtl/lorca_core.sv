@@ -42,6 +42,7 @@ module lorca_core #(
 
   // Gated clocks
   logic [5:0]  clk_port_fe;
+  logic [5:0]  clk_port_xoff;
   logic [5:0]  clk_port_core;
   logic        clk_framer;
   logic        clk_retx;
@@ -166,6 +167,15 @@ module lorca_core #(
     .clk_out (clk_port_fe[0])
   );
 
+  // The XOFF flop's own gate, placed under its pad with the flop, so
+  // that the flop takes its clock from the clk_fe trunk ahead of the
+  // port's tree (plan, section 7)
+  lorca_clock_gate u_cg_port0_xoff_g0 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[0]),
+    .clk_out (clk_port_xoff[0])
+  );
+
   lorca_clock_gate u_cg_port0_core_g1 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[1]),
@@ -176,6 +186,7 @@ module lorca_core #(
     .PORT_INDEX (3'd0)
   ) u_port0 (
     .clk_fe            (clk_port_fe[0]),
+    .clk_xoff          (clk_port_xoff[0]),
     .clk_core          (clk_port_core[0]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -204,6 +215,12 @@ module lorca_core #(
     .clk_out (clk_port_fe[1])
   );
 
+  lorca_clock_gate u_cg_port1_xoff_g0 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[0]),
+    .clk_out (clk_port_xoff[1])
+  );
+
   lorca_clock_gate u_cg_port1_core_g1 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[1]),
@@ -214,6 +231,7 @@ module lorca_core #(
     .PORT_INDEX (3'd1)
   ) u_port1 (
     .clk_fe            (clk_port_fe[1]),
+    .clk_xoff          (clk_port_xoff[1]),
     .clk_core          (clk_port_core[1]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -242,6 +260,12 @@ module lorca_core #(
     .clk_out (clk_port_fe[2])
   );
 
+  lorca_clock_gate u_cg_port2_xoff_g0 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[0]),
+    .clk_out (clk_port_xoff[2])
+  );
+
   lorca_clock_gate u_cg_port2_core_g1 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[1]),
@@ -252,6 +276,7 @@ module lorca_core #(
     .PORT_INDEX (3'd2)
   ) u_port2 (
     .clk_fe            (clk_port_fe[2]),
+    .clk_xoff          (clk_port_xoff[2]),
     .clk_core          (clk_port_core[2]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -280,6 +305,12 @@ module lorca_core #(
     .clk_out (clk_port_fe[3])
   );
 
+  lorca_clock_gate u_cg_port3_xoff_g0 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[0]),
+    .clk_out (clk_port_xoff[3])
+  );
+
   lorca_clock_gate u_cg_port3_core_g2 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[2]),
@@ -290,6 +321,7 @@ module lorca_core #(
     .PORT_INDEX (3'd3)
   ) u_port3 (
     .clk_fe            (clk_port_fe[3]),
+    .clk_xoff          (clk_port_xoff[3]),
     .clk_core          (clk_port_core[3]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -318,6 +350,12 @@ module lorca_core #(
     .clk_out (clk_port_fe[4])
   );
 
+  lorca_clock_gate u_cg_port4_xoff_g3 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[3]),
+    .clk_out (clk_port_xoff[4])
+  );
+
   lorca_clock_gate u_cg_port4_core_g2 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[2]),
@@ -328,6 +366,7 @@ module lorca_core #(
     .PORT_INDEX (3'd4)
   ) u_port4 (
     .clk_fe            (clk_port_fe[4]),
+    .clk_xoff          (clk_port_xoff[4]),
     .clk_core          (clk_port_core[4]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -356,6 +395,12 @@ module lorca_core #(
     .clk_out (clk_port_fe[5])
   );
 
+  lorca_clock_gate u_cg_port5_xoff_g3 (
+    .clk_in  (clk_fe_root),
+    .enable  (group_enable[3]),
+    .clk_out (clk_port_xoff[5])
+  );
+
   lorca_clock_gate u_cg_port5_core_g2 (
     .clk_in  (clk_core_root),
     .enable  (group_enable[2]),
@@ -366,6 +411,7 @@ module lorca_core #(
     .PORT_INDEX (3'd5)
   ) u_port5 (
     .clk_fe            (clk_port_fe[5]),
+    .clk_xoff          (clk_port_xoff[5]),
     .clk_core          (clk_port_core[5]),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),

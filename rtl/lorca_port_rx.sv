@@ -6,6 +6,7 @@ module lorca_port_rx #(
   parameter logic [2:0] PORT_INDEX = 3'd0
 ) (
   input  logic        clk_fe,
+  input  logic        clk_xoff,
   input  logic        clk_core,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,
@@ -278,10 +279,12 @@ module lorca_port_rx #(
   // Fill level and XOFF
   // ---------------------------------------------------------------------------
 
-  // fill reaches 256 when the buffer is full, so bit 8 alone marks no room
+  // fill reaches 256 when the buffer is full, so bit 8 alone marks no room.
+  // The XOFF flop is on clk_xoff, the same clk_fe behind a gate of its own
+  // with the same enable as clk_fe's gate.
   assign fill = write_pointer - release_pointer_fe;
 
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+  always_ff @(posedge clk_xoff or negedge rst_bridge_fe_n) begin
     if (!rst_bridge_fe_n) begin
       xoff <= 1'b1;
     end else begin

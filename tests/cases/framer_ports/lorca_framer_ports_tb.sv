@@ -114,6 +114,7 @@ module lorca_framer_ports_tb;
       .PORT_INDEX (3'(port))
     ) u_port (
       .clk_fe            (clk_fe),
+      .clk_xoff          (clk_fe),
       .clk_core          (clk_core),
       .rst_fe_n          (rst_fe_n),
       .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -518,6 +519,7 @@ module port_rx_shell #(
   parameter logic [2:0] PORT_INDEX = 3'd0
 ) (
   input  logic        clk_fe,
+  input  logic        clk_xoff,
   input  logic        clk_core,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,

@@ -91,6 +91,7 @@ module lorca_port_rx_tb;
     .PORT_INDEX (PORT_INDEX)
   ) dut (
     .clk_fe            (clk_fe),
+    .clk_xoff          (clk_fe),
     .clk_core          (clk_core),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
