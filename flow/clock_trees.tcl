@@ -86,31 +86,122 @@ proc add_buffer { prefix input_net x y } {
   return $output_net
 }
 
-# Point at a given distance along the path that runs vertically first
-proc along { from to distance } {
+# ----------------------------------------------------------------------------
+# Trunk paths
+# ----------------------------------------------------------------------------
+
+# Macros with their placement halo. A repeater that falls inside one is
+# legalized off its line, and the wire then runs round or over the macro:
+# in run dev20 port 5's XOFF tap crossed its SRAM, its last repeater went
+# 180 um south and drove 460 um of wire.
+set ::macro_boxes {}
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+
+# Length of a path (a list of corner points) and the part of it that lies
+# inside a macro box
+proc path_length { points } {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+proc path_blocked { points } {
+  set blocked 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    foreach box $::macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if { $ay == $by && $ay > $y0 && $ay < $y1 } {
+        set low [expr {max(min($ax, $bx), $x0)}]
+        set high [expr {min(max($ax, $bx), $x1)}]
+      } elseif { $ax == $bx && $ax > $x0 && $ax < $x1 } {
+        set low [expr {max(min($ay, $by), $y0)}]
+        set high [expr {min(max($ay, $by), $y1)}]
+      } else {
+        continue
+      }
+      set blocked [expr {$blocked + max(0, $high - $low)}]
+    }
+  }
+  return $blocked
+}
+
+# The path from one point to another: vertical first where that crosses
+# no macro; otherwise the path of two or three straight runs, turning just
+# outside a macro box, with the least length, each unit inside a macro
+# counting ten times
+proc trunk_path { from to } {
   lassign $from x0 y0
   lassign $to x1 y1
-  set vertical [expr {abs($y1 - $y0)}]
-  if { $distance <= $vertical } {
-    return [list $x0 [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]]
+  set best [list $from [list $x0 $y1] $to]
+  if { [path_blocked $best] == 0 } {
+    return $best
   }
-  set distance [expr {$distance - $vertical}]
-  return [list [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}] $y1]
+  set clear [ord::microns_to_dbu 5.0]
+  set xs {}
+  set ys {}
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    lappend xs [expr {$bx0 - $clear}] [expr {$bx1 + $clear}]
+    lappend ys [expr {$by0 - $clear}] [expr {$by1 + $clear}]
+  }
+  set candidates [list $best [list $from [list $x1 $y0] $to]]
+  foreach y $ys {
+    lappend candidates [list $from [list $x0 $y] [list $x1 $y] $to]
+  }
+  foreach x $xs {
+    lappend candidates [list $from [list $x $y0] [list $x $y1] $to]
+  }
+  set best_cost {}
+  foreach points $candidates {
+    set cost [expr {[path_length $points] + 10 * [path_blocked $points]}]
+    if { $best_cost == {} || $cost < $best_cost } {
+      set best_cost $cost
+      set best $points
+    }
+  }
+  return $best
+}
+
+# Point at a given distance along a path
+proc along { points distance } {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a ax ay
+    lassign $b bx by
+    set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if { $distance <= $step } {
+      return [list [expr {$ax + ($bx > $ax ? $distance : ($bx < $ax ? -$distance : 0))}] \
+        [expr {$ay + ($by > $ay ? $distance : ($by < $ay ? -$distance : 0))}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
 }
 
 # Buffers from one point toward another, one at the start and one every
 # trunk step. Returns the net that reaches the end point. A net that is
 # already driven from the start point takes the repeaters alone (first 1).
 proc trunk { prefix net from to { first 0 } } {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set points [trunk_path $from $to]
+  set length [path_length $points]
   if { $length < $::trunk_step / 5 } {
     return $net
   }
   set segments [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
   for { set index $first } { $index < $segments } { incr index } {
-    lassign [along $from $to [expr {$index * $length / $segments}]] x y
+    lassign [along $points [expr {$index * $length / $segments}]] x y
     set net [add_buffer $prefix $net $x $y]
   }
   return $net
@@ -266,16 +357,22 @@ foreach iterm [loads_of $core_pad_net] {
 # ----------------------------------------------------------------------------
 
 # From the multiplexer at the pad north to a hub at the height of the gates,
-# then one buffered branch to each front-end gate
+# then one buffered branch to each front-end gate. The XOFF flops' own
+# gates sit with their flops at the pads, on the core's edges, and are
+# left out of the hub's height.
 set fe_root [[[find_inst u_core.u_clock_reset.u_mux_fe.u_cell] findITerm X] getNet]
 set fe_gates {}
 set sum_y 0
+set count 0
 foreach iterm [loads_of $fe_root] {
   lappend fe_gates $iterm
-  set sum_y [expr {$sum_y + [lindex [center [$iterm getInst]] 1]}]
+  if { ![string match *_xoff_g* [[$iterm getInst] getName]] } {
+    set sum_y [expr {$sum_y + [lindex [center [$iterm getInst]] 1]}]
+    incr count
+  }
 }
 set mux_point [center [find_inst u_core.u_clock_reset.u_mux_fe.u_cell]]
-set hub_point [list [lindex $mux_point 0] [expr {$sum_y / [llength $fe_gates]}]]
+set hub_point [list [lindex $mux_point 0] [expr {$sum_y / $count}]]
 set hub_net [trunk u_clk_fe_trunk $fe_root $mux_point $hub_point]
 set hub_net [add_buffer u_clk_fe_hub $hub_net {*}$hub_point]
 foreach iterm $fe_gates {
@@ -300,11 +397,12 @@ foreach mux {link spi} {
 # Early taps
 # ----------------------------------------------------------------------------
 
-# The XOFF and MISO flops leave their gate's tree, because their output
-# budgets need an early clock, and so does the link divider, which starts
-# clk_link and the link_clk window. They are taken off here and driven by a
-# buffered tap straight from the gate once the tree is built. A falling
-# edge flop takes its inverter along.
+# The MISO flop leaves its gate's tree, because its output budget needs an
+# early clock, and so does the link divider, which starts clk_link and the
+# link_clk window. They are taken off here and driven by a buffered tap
+# straight from the gate once the tree is built. A falling edge flop takes
+# its inverter along. Each XOFF flop has a gate of its own beside it, on a
+# branch of the clk_fe trunk, and needs no tap.
 proc gate_load { flop } {
   set iterm [$flop findITerm CLK]
   while { 1 } {
@@ -342,6 +440,9 @@ lappend tap_flops u_clk_forward_tap $forward_flop
 set ::early_taps {}
 foreach {prefix flop} $tap_flops {
   lassign [gate_load $flop] iterm gate
+  if { [llength [loads_of [[$gate findITerm GCLK] getNet]]] == 1 } {
+    continue
+  }
   lappend ::early_taps $prefix $iterm $gate $flop
   $iterm disconnect
 }
@@ -350,12 +451,15 @@ foreach {prefix flop} $tap_flops {
 # Tree builder arguments
 # ----------------------------------------------------------------------------
 
-# Only the root below the clk_core trunk and the gate outputs get trees, so
-# the trunks above are kept as built. The Liberty fanout limit of 8 holds
-# for the clusters as well.
+# Only the root below the clk_core trunk and the gate outputs with more than
+# one load get trees, so the trunks above are kept as built. The Liberty
+# fanout limit of 8 holds for the clusters as well.
 set tree_nets [list [$root_net getName]]
 dict for {name gate} $gates {
-  lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+  set net [[$gate findITerm GCLK] getNet]
+  if { [llength [loads_of $net]] > 1 } {
+    lappend tree_nets [$net getName]
+  }
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \

@@ -16,9 +16,9 @@
 # - the forwarded clock's flop, whose 1x output drove its pad and a scan
 #   input 900 um away (159 fF) and missed the tester strobe by 0.13 ns in
 #   shift and capture (run eco3);
-# - slew and capacitance once more on the new wires, which the first
-#   repair could only estimate, and on nets that the repair leaves (7 pins
-#   over in run eco3);
+# - slew, capacitance and setup once more on the new wires, which the
+#   first repair could only estimate, and on nets that the repair leaves (7
+#   pins over in run eco3);
 # - hold in every mode and corner, by the hold repair of the route stage.
 #
 # The wires of every net whose cells changed or moved are removed and
@@ -236,7 +236,7 @@ global_route -end_incremental
 eco_route_and_repair_antennas
 
 # ----------------------------------------------------------------------------
-# Second electrical repair, on the extracted new wires
+# Second electrical and setup repair, on the extracted new wires
 # ----------------------------------------------------------------------------
 
 # The first repair judged new and rerouted nets by estimate; in run eco3
@@ -251,6 +251,11 @@ summary "Routed, before the second repair"
 set before [eco_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup once more, with the margin of the first repair, on the routed
+# wires: in run dev20 the first repair's 0.210 ns read 0.011 ns here
+repair_timing -setup -setup_margin 0.2
+summary "Routed, after the second setup repair"
 
 # The repair leaves some nets (in run eco4 three nand3_1 cells on 450 um of
 # wire and a delay cell on 318 fF, where it reported makeBufferedNet

@@ -10,7 +10,16 @@
 # and reads the SPEF files back.
 set ::eco_extract_script [file join [file dirname [file normalize [info script]]] extract_apart.tcl]
 
+#
+# The parasitics are estimated from placement first, so that a net that
+# the repairs change or make is timed with an estimated wire rather than
+# with none, and the SPEF then replaces the estimate on every net that it
+# holds (on run dev20's final database the worst setup slack read
+# 0.099 ns by the estimate alone and 0.199 ns with the SPEF read after it,
+# as with the SPEF alone). In run dev20, without the estimate, the setup
+# repair's 0.210 ns fell to 0.011 ns once its nets were routed.
 proc ::lorca_signoff_parasitics_apart { stem corners } {
+  estimate_parasitics -placement
   write_db $stem.odb
   set ::env(LORCA_EXTRACT_ODB) $stem.odb
   set ::env(LORCA_EXTRACT_STEM) $stem
