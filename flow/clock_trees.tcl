@@ -94,10 +94,12 @@ proc add_buffer { prefix input_net x y } {
 # legalized off its line, and the wire then runs round or over the macro:
 # in run dev20 port 5's XOFF tap crossed its SRAM, its last repeater went
 # 180 um south and drove 460 um of wire.
+# The halo is the floorplan's MACRO_PLACE_HALO (config.mk), inside which
+# the rows are cut (tapcell.tcl). The tree stage does not receive that
+# setting, so its value is repeated here.
 set ::macro_boxes {}
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo_x [ord::microns_to_dbu $halo_x]
-set halo_y [ord::microns_to_dbu $halo_y]
+set halo_x [ord::microns_to_dbu 40.0]
+set halo_y [ord::microns_to_dbu 40.0]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     set box [$inst getBBox]
