@@ -325,8 +325,12 @@ wrong. Runs are named as in ``runs/``.
        2.4 ns.
      - medium
      - The north row ends a halo and a flop band short of the east core
-       edge, so the flop sits under its pad (plan, section 5).
-     - ``make check-fe-insertion``, run dev20
+       edge, so the flop sits under its pad (plan, section 5). There it
+       read 2.609 ns behind a tap from its port's gate (run dev20), so
+       each XOFF flop now has a clock gate of its own beside it, on a
+       branch of the clk_fe trunk that turns round the macros (plan,
+       section 6).
+     - ``make check-fe-insertion``, runs dev20 and dev21
    * - H7
      - No run record named the tool and kit versions, and stage digests
        left out settings that a stage reads (FILL_CELLS in the route

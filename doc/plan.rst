@@ -166,7 +166,8 @@ edge).
 
 In test mode a clock multiplexer at the root of each domain (clk_fe,
 clk_spi and the link divider output) selects the clk_core pad. Below the
-roots each unit has one group clock gate. Its enable is the functional
+roots each unit has one group clock gate (each port receiver a second one
+on clk_fe for its XOFF flop alone, with the same enable). Its enable is the functional
 enable in func and capture, and the decoded shift phase of its group in
 shift. A two-bit phase counter on the ungated test clock, held at 0 while
 scan_en is low, drives the four phases. The counter is not scanned.
@@ -177,8 +178,10 @@ link launch edge.
 
 clk_core is built from its south pad to a central root. clk_fe runs on a
 trunk of its own from its south pad to the west and north port bands, with
-at most 3.5 ns of insertion from the pad to any clk_fe flop. The XOFF flops
-take an early tap of that trunk, at most 2.4 ns at the slow corner.
+at most 3.5 ns of insertion from the pad to any clk_fe flop. Each XOFF flop
+has a gate of its own beside it at its pad, on a branch of that trunk, and
+is clocked at most 2.4 ns after the pad at the slow corner. Trunk branches
+turn round the macros rather than cross them.
 
 Every clock path is held to 0.6 ns of slew at every corner and in every
 mode, the clock pads' pins included. The floor is set by the board. The

@@ -18,7 +18,11 @@ unit's clock.
 
 ``lorca_core`` holds one group clock gate per unit and clock (lorca_clock_gate
 instances named ``u_cg_<unit>_g<N>``). Each unit receives its gated clocks
-and never gates them again. The reset inputs are listed below.
+and never gates them again. Each port receiver also takes clk_xoff, which
+clocks its XOFF flop alone: clk_fe behind a gate of its own
+(``u_cg_port<N>_xoff_g<M>``) with the same enable as the port's clk_fe gate,
+so that the layout can clock the flop at its pad ahead of the port's tree
+(plan, sections 6 and 7). The reset inputs are listed below.
 
 ===================  ==========  ===================================================
 Reset                Domain      Resets
