@@ -217,7 +217,10 @@ utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind
 # The setup margin holds the repair's own 0.1 ns and about as much again
 # for the metal fill, which the GDS gains after this database and which
 # sign-off's extraction does not see (0.18 ns on the worst data path of
-# release 1.1 by the fill timing bound)
+# release 1.1 by the fill timing bound). The parasitics are read again
+# after the edits above, since a repair stops on nets that changed after
+# the last estimate (EST-0104, run dev21).
+lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_edited slow
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2
 detailed_placement
