@@ -217,10 +217,14 @@ utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind
 # The setup margin holds the repair's own 0.1 ns and about as much again
 # for the metal fill, which the GDS gains after this database and which
 # sign-off's extraction does not see (0.18 ns on the worst data path of
-# release 1.1 by the fill timing bound). The parasitics are read again
-# after the edits above, since a repair stops on nets that changed after
-# the last estimate (EST-0104, run dev21).
-lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_edited slow
+# release 1.1 by the fill timing bound). This first repair works on wires
+# estimated from placement: it stopped (EST-0104) on the nets that the
+# edits above changed after the estimate that comes with the sign-off
+# parasitics, and the database with those edits gave a SPEF that the timer
+# could not read (run dev21). The second repair below works on the routed
+# wires.
+estimate_parasitics -placement
+summary "Estimated from placement, before the repairs"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.2
 detailed_placement
@@ -256,7 +260,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup once more, with the margin of the first repair, on the routed
-# wires: in run dev20 the first repair's 0.210 ns read 0.011 ns here
+# wires, and with the nets that this repair changes or makes estimated
+# from placement: in run dev20 the first repair's 0.210 ns read 0.011 ns
+# here
 repair_timing -setup -setup_margin 0.2
 summary "Routed, after the second setup repair"
 
