@@ -355,7 +355,10 @@ port 5's XOFF flop stands under its pad and drives it through one
 inverter (0.10 ns, in place of the planned 0.1 ns of route), and the pad
 takes 4.49 ns into 10 pF. Its tap took 2.59 ns, over the allocation by
 0.19 ns, and p5_xoff kept 0.42 ns of its 8.0 ns at the slow corner. The
-allocation stays at 2.4 ns, and the tap is open (run record dev20).
+allocation stays at 2.4 ns. Each XOFF flop now has a gate of its own
+beside it, on a branch of the clk_fe trunk (section 6), and in run dev21
+the latest XOFF flop was clocked 2.165 ns after the pad on the routed
+database's extracted parasitics (run record dev21).
 
 These budgets bind in func. In shift and capture every port is timed
 against clk_test with the tester budgets of the constraints.

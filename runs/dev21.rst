@@ -1,0 +1,193 @@
+..
+   ----------------------------------------------------------------------------
+   dev21.rst    Release 2.0 development run dev21
+   ----------------------------------------------------------------------------
+
+==============================
+Run dev21: release 2.0
+==============================
+
+Run dev21 is ``make gds`` from a clean clone of commit 1cfd345 into an
+empty build folder at 8 threads, with three later commits that touch only
+the tree stage's macro halo (9843e09) and the ECO stage (0c2ddb3, 0dc19ef)
+pulled into the clone before the stages that read them. Each stage ran
+once from its own inputs, except the tree stage, which first stopped on a
+variable that the stage does not receive, and the ECO stage, which
+stopped twice (section 4). Against run dev20 it has:
+
+* each XOFF flop on a clock gate of its own beside it at its pad, fed by a
+  branch of the clk_fe trunk (commit a61dea5 in the RTL, 1cfd345 in the
+  tree script), in place of a tap behind the port's gate;
+* trunk branches that turn round the macros where a straight path would
+  cross one;
+* no fast-corner hold repair at the tree stage (cd97db1, as in run e5);
+* in the ECO stage, a second setup repair with the 0.2 ns margin on the
+  routed wires, after the first repair's routing.
+
+The RTL change passed lint, the unit benches, the bench, ``make
+signoff-quick`` (the same four mutants survive as before: 12, 16, 102 and
+107) and ``make bench-seeds`` (240 of 240, 156 s) before the run.
+
+1. Placement and tree
+=====================
+
+Synthesis, floorplan and placement took 9 minutes. The tree stage gave
+the figures below, one corner a session with placement parasitics.
+
+=======================  ==================  ==================
+Figure                   dev20, tree stage   dev21, tree stage
+=======================  ==================  ==================
+Setup, slow              +0.100 ns           +0.163 ns
+Hold, slow               +0.101 ns           +0.112 ns
+clk_fe insertion, slow   2.414 ns            2.528 ns
+XOFF flops, slow         2.037 to 2.244 ns   1.732 to 1.929 ns
+=======================  ==================  ==================
+
+The hub of the clk_fe trunk now drives fourteen branches, which the
+fanout split puts behind two buf_8 groups, so the front-end gates' trees
+start one stage later (clk_fe insertion +0.11 ns).
+
+2. Global and detailed routing
+==============================
+
+Global routing had no overflow (Metal2 25.9%, Metal3 18.8% of the
+resources). At the slow corner with global-route parasitics, one corner a
+session, the worst setup was -0.54 ns (retx counters; link_data -0.43 ns)
+and hold -0.42 ns slow and -0.64 ns fast. The XOFF flops' clocks read
+as below with those parasitics, against run dev20's global-routed
+database:
+
+===========  ========  ========
+XOFF flop    dev20     dev21
+===========  ========  ========
+Port 0       2.396     2.149
+Port 1       2.469     2.061
+Port 2       2.516     2.216
+Port 3       2.549     2.180
+Port 4       2.504     2.200
+Port 5       2.864     2.453
+===========  ========  ========
+
+Decap went in ahead of the router: 65,456 cells of 2,299.2 pF, after
+22,440 cells within 5 um of a register were taken out again. The routed
+database's hold repair began at slow func setup -1.011 ns and took three
+rounds (539 and 24 delay cells, then four endpoints left just under the
+0.1 ns margin at +0.010 ns, fast corner), with slow func setup at
+-1.033 ns at its end (dev20: -3.416 ns).
+
+3. Final stage of the routed database
+=====================================
+
+The final stage's clock check on the extracted parasitics passed:
+
+.. code-block:: text
+
+   tap u_core.u_port0.xoff$_DFF_PN1_                  2.063
+   tap u_core.u_port1.xoff$_DFF_PN1_                  1.929
+   tap u_core.u_port2.xoff$_DFF_PN1_                  2.059
+   tap u_core.u_port3.xoff$_DFF_PN1_                  2.044
+   tap u_core.u_port4.xoff$_DFF_PN1_                  2.045
+   tap u_core.u_port5.xoff$_DFF_PN1_                  2.165
+   clk_fe insertion                   pass 2.911 ns at 1354 sinks, limit 3.5
+   XOFF tap insertion                 pass 2.165 ns, limit 2.4
+
+Port 5's XOFF flop is clocked 0.444 ns earlier than in run dev20 (2.609
+ns), and the latest XOFF flop keeps 0.235 ns of the plan's 2.4 ns.
+
+4. ECO stage
+============
+
+The ECO stage stopped twice before it ran through, both times in its
+first minutes and on the script changed for this run:
+
+* With the parasitics estimated from placement ahead of the sign-off
+  SPEF, the first repair stopped on EST-0104 (inconsistent parasitics
+  state): the clock edits had changed nets after the estimate.
+* Reading the sign-off parasitics again after those edits, the SPEF of
+  the edited database did not parse (STA-1670 on a net with an empty
+  connection section).
+
+The first repair therefore now works on wires estimated from placement,
+and the second on the routed wires with an estimate for the nets that it
+changes (commit 0dc19ef).
+
+Its figures at the slow corner in func, from its own summaries (sign-off
+parasitics unless said otherwise):
+
+.. code-block:: text
+
+   [INFO FLW-0971] Before the ECO: setup -1.033 ns, hold 0.121 ns, 129 electrical violations
+   [INFO FLW-0971] Estimated from placement, before the repairs: setup 0.167 ns, hold 0.113 ns, 66 electrical violations
+   [INFO FLW-0971] After the repairs, before routing: setup 0.205 ns, hold 0.113 ns, 50 electrical violations
+   [INFO FLW-0972] 550 nets routed again.
+   [INFO FLW-0971] Routed, before the second repair: setup -3.056 ns, hold 0.112 ns, 107 electrical violations
+   [INFO FLW-0971] Routed, after the second setup repair: setup 0.218 ns, hold 0.026 ns, 86 electrical violations
+   [INFO FLW-0977] 924 nets routed again after the second repair.
+   [INFO FLW-0986] slow corner, func: setup -0.491 ns (tns -1.010), hold -0.041 ns
+   [INFO FLW-0992] Round 1: 28 delay cells inserted at 28 pins.
+   [INFO FLW-0986] slow corner, func: setup -0.204 ns (tns -0.281), hold 0.119 ns
+   [INFO FLW-0992] Round 2: 9 delay cells inserted at 9 pins.
+   [INFO FLW-0986] slow corner, func: setup -0.351 ns (tns -0.684), hold 0.125 ns
+   [INFO FLW-0986] fast corner, func: setup 3.042 ns (tns 0.000), hold 0.101 ns
+   [INFO FLW-0990] Round 3: 0 endpoints miss hold by the margin of 0.1 ns.
+   [INFO FLW-0971] After the hold repair: setup -0.351 ns, hold 0.125 ns, 77 electrical violations
+   [INFO FLW-0976] ECO finished.
+
+The ECO stage ended at -0.351 ns of setup at the slow corner in func
+(tns -0.684 ns), +0.790 ns in shift and capture, and hold at or above
+the 0.1 ns margin in every mode at both corners (+0.101 ns fast,
++0.125 ns slow). The 77 electrical violations are the stage's own count
+at 80% of the limits, not sign-off's.
+
+The worst path at the end, timed again on the final database of the
+ECO variant with sign-off's extraction at the slow corner (the project's
+check loader, capacitance x1.12), runs from the core's send_high flop to
+link_data[4] (-0.351 ns). Most of its 8.4 ns is weak cells on long routed
+wires, below the electrical limits that the repair looks at:
+
+.. code-block:: text
+
+     3    0.243    0.782    0.864   10.305 ^ u_core.u_link_tx.send_high$_DFFE_PN0N_/Q (sg13g2_sdfrbpq_2)
+     2    0.212    1.340    1.233   11.537 ^ fanout11126/X (sg13g2_buf_1)
+    15    0.286    0.910    1.035   12.572 ^ fanout11994/X (sg13g2_buf_2)
+     3    0.226    1.423    1.085   15.892 ^ place6788/X (sg13g2_buf_1)
+     1    0.007    0.076    0.803   17.280 v hold11864/X (sg13g2_dlygate4sd3_1)
+     2    0.110    0.744    0.551   17.831 ^ _26893_/Y (sg13g2_nand2_1)
+
+A buf_1 on 0.21 to 0.23 pF of wire takes about 1.1 ns and a delay cell of
+the hold repair 0.8 ns on the same path. The ECO's electrical pass buffers
+only nets over 80% of the slew and capacitance limits, and these are not.
+The final stage's own SPEF (nominal extraction) reads +0.19 ns on the same
+database, so the 12% capacitance of the slow corner costs about 0.54 ns
+on these paths.
+
+The placement estimate reads the link_data paths 1.2 ns better than the
+routed wires (+0.167 against -1.033 ns), so the first repair did almost
+nothing there, and the routing of the 550 nets that it changed took the
+same paths to -3.056 ns. The second repair, on the routed wires with an
+estimate for its own changes, reached +0.218 ns, and the routing of its
+924 nets gave -0.491 ns; the hold repair's routing of 397 nets then moved
+the same paths to -0.204 ns with no setup repair in between. Each time their nets
+are routed again, the link_data paths move by tenths of a nanosecond.
+A repair that judges its own changes by estimate cannot hold a margin on
+them. The next step is a stage of repair rounds on the routed database
+that stops only when the routed slack holds the margin, or link_data
+paths that do not depend on the router's detours.
+
+5. Not run, and open
+====================
+
+* The final stage of the ECO variant ran (its SPEF is the one above); its
+  clock checks, the GDS, the project's checks, the views and the whole
+  sign-off did not finish in this session, and no figure of them is
+  given. Run dev21's ECO result misses setup, so its sign-off would fail
+  on slack.
+* The ECO stage's setup on routed wires: the link_data paths. Candidate
+  causes to work at, in the order of their delay on the worst path: weak
+  drivers on 0.2 pF routed nets that the electrical pass does not flag,
+  the hold repair's delay cells on setup-critical paths, and routing
+  detours that move with every reroute.
+* A clean release run, after ``make signoff-record`` from a development
+  run that passes.
+* The stricter antenna deck that ``signoff help closing`` gives for the
+  SRAM edges was not run on a release 2.0 GDS.

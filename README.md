@@ -23,7 +23,7 @@ commits. Main builds release 2.0 with `make signoff`.
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
-| 2.0 | not released | `make signoff` | development run dev20 only; no release run yet | none yet | Full rebuild with the hand-off review's corrections (design review, section 3) |
+| 2.0 | not released | `make signoff` | development runs dev20 and dev21 only; no release run yet | none yet | Full rebuild with the hand-off review's corrections (design review, section 3) |
 
 Release 2.0 rebuilds the chip from one set of sources on the same die,
 pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
@@ -33,8 +33,10 @@ main. The changes, each at its cause, are:
 - The port receiver keeps up to three fragment headers and announces the
   next fragment, so the framer switches between fragments of any length
   without a lost cycle (R1).
-- The north SRAM row leaves a flop band under port 5's XOFF pad (H6), and
-  the supply feeds are drawn at their final 28 um width (H5).
+- The north SRAM row leaves a flop band under port 5's XOFF pad, and
+  each XOFF flop has a clock gate of its own beside it on a branch of the
+  clk_fe trunk (H6); the supply feeds are drawn at their final 28 um
+  width (H5).
 - A 0.6 ns clock-path slew limit, a tree built to it with compact split
   groups, SRAM clocks on early taps with a stated lead, and every repair
   one corner a session with 0.1 ns margins and no cut path (H4, H5).
@@ -55,30 +57,39 @@ main. The changes, each at its cause, are:
 The design is **not signed off**, and release 2.0 has no release run yet.
 The last whole sign-off is release 1.1's (run rel11), which ends in
 `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
-routing`. The state of release 2.0 is given in `runs/dev20.rst`. Its
-function checks pass: `make signoff-quick` passes lock, design, bench,
-coverage and mutants (93.3% and 85% in control), `make bench-seeds`
-passes 240 of 240 runs, and CI passes on commit cd97db1. Its development
-run dev20 routed with no router marker, but its final stage failed the
-XOFF clock check (port 5's tap 2.593 ns against 2.4 ns), and its ECO
-stage, run by hand past that check, kept +0.011 ns of setup at the slow
-corner after routing. No final database, GDS or sign-off run of release
-2.0 exists yet. Main's tree stage changed after dev20 (commit cd97db1,
-no fast-corner hold repair before routing, run e5).
+routing`. The state of release 2.0 is given in `runs/dev21.rst` (and the
+earlier `runs/dev20.rst`). Its function checks pass on commit a61dea5:
+`make signoff-quick` passes lock, design, bench, coverage and mutants
+(93.3% and 90% in control), `make bench-seeds` passes 240 of 240 runs,
+and CI passes on commit 7ede9d5. Its development run dev21
+(`make gds` from a clean clone of commit 1cfd345 with later tree and ECO
+commits pulled in) routed with no overflow and passed the final stage's
+clock checks: the latest XOFF flop is clocked 2.165 ns after the pad at
+the slow corner (2.609 ns in dev20, allocation 2.4 ns), now that each
+XOFF flop has a gate of its own. Its ECO stage did not hold setup on the
+routed wires (slow func -0.351 ns at its end), so the run
+gives no passing layout, and no GDS, sign-off or own-check result of
+release 2.0 exists yet.
 
 Open and known:
 
-- Port 5's XOFF tap misses the plan's 2.4 ns by 0.19 ns now that the
-  flop stands under its pad (p5_xoff keeps 0.42 ns at the pins). Two
-  fixes wait for the next run (run record dev20, section 2.3).
-- The ECO stage's setup repair reaches its 0.2 ns margin on estimated
-  wires only (+0.011 ns after routing in dev20), less than the fill bound
-  asks (plan, section 14).
+- The ECO stage does not hold its setup margin on routed wires. Each
+  repair closes setup on the wires that it times, and the routing of the
+  nets that it changes then takes it back: in run dev21 the second repair
+  reached +0.218 ns on the routed wires with estimates for its own changes
+  and read -0.491 ns once they were routed, and -0.351 ns at the stage's
+  end (run record dev21, section 4).
+  The stage needs repair rounds on the routed database until the routed
+  slack holds the margin, or placement and routing that keep the
+  link_data paths short before it.
+- The fill timing bound failed release 1.1 by 0.07 ns of setup at the
+  slow corner, where it asked about 0.29 ns at sign-off's library (plan,
+  section 14). Release 2.0's routed setup does not give that yet.
 - Release 2.0's release run: one `make signoff` from a clean clone of the
   release commit into an empty build folder, after `make
-  signoff-record` has renewed `runs/signoff.csv` from a development run.
-  `runs/signoff.csv` still holds release 1.0's figures, so `make
-  signoff` on main fails its record check until then.
+  signoff-record` has renewed `runs/signoff.csv` from a development run
+  that passes. `runs/signoff.csv` still holds release 1.0's figures, so
+  `make signoff` on main fails its record check until then.
 - The routing top-layer item ('tool:' row in `signoff/pending`). It
   counts the 68 signal ports, whose pins are their bond pads on
   TopMetal2, as routing above Metal5. `make check-top-layer` stands in
@@ -87,10 +98,6 @@ Open and known:
   sign-off reads the flow platform's older copy (0.1.3). On release 1.1
   the kit's library was the more pessimistic, by 0.08 ns of setup and
   0.06 ns of hold, but the two were not compared path by path.
-- The fill timing bound failed release 1.1 by 0.07 ns of setup at the
-  slow corner (plan, section 14). Release 2.0's last setup repair keeps
-  0.2 ns at the kit's library for it, about 0.28 ns at sign-off's, just
-  under the 0.29 ns that the bound found on release 1.1.
 - The CRC-3 of the ack word misses about one random multi-bit error in
   eight, and a corrupted ack can release a block that the receiver never
   got. This is a known limitation of the ack format (interface
@@ -116,7 +123,7 @@ Open and known:
 The targets against the measured figures of release 1.1, the last
 release run, are given below. Every figure comes from run rel11 on commit
 d75ba9d. Release 2.0 has no release run yet; its development figures are
-in `runs/dev20.rst`.
+in `runs/dev21.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
