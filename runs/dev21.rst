@@ -161,6 +161,18 @@ The final stage's own SPEF (nominal extraction) reads +0.19 ns on the same
 database, so the 12% capacitance of the slow corner costs about 0.54 ns
 on these paths.
 
+A probe outside the flow read the same database in the project's check
+loader (sign-off's extraction at the slow corner, no placement estimate,
+so that a resized cell's nets keep their extracted wires) and ran
+``repair_timing -setup -setup_margin 0.3 -skip_buffering
+-skip_buffer_removal -skip_gate_cloning`` after ``global_route
+-start_incremental``. It upsized 15 cells and swapped pins on 12, and the
+timer read setup at -0.351 ns before and +0.304 ns after, with no new
+net. The probe did not route the changed pins again or check hold, so it
+shows only that the misses are a matter of cell sizes on the routed
+wires. A repair by sizes alone, in a session without a placement
+estimate, is the next change to the ECO stage.
+
 The placement estimate reads the link_data paths 1.2 ns better than the
 routed wires (+0.167 against -1.033 ns), so the first repair did almost
 nothing there, and the routing of the 550 nets that it changed took the
@@ -184,9 +196,10 @@ paths that do not depend on the router's detours.
   on slack.
 * The ECO stage's setup on routed wires: the link_data paths. Candidate
   causes to work at, in the order of their delay on the worst path: weak
-  drivers on 0.2 pF routed nets that the electrical pass does not flag,
-  the hold repair's delay cells on setup-critical paths, and routing
-  detours that move with every reroute.
+  drivers on 0.2 pF routed nets that the electrical pass does not flag
+  (the sizing probe above), the hold repair's delay cells on
+  setup-critical paths, and routing detours that move with every
+  reroute.
 * A clean release run, after ``make signoff-record`` from a development
   run that passes.
 * The stricter antenna deck that ``signoff help closing`` gives for the

@@ -79,9 +79,10 @@ Open and known:
   reached +0.218 ns on the routed wires with estimates for its own changes
   and read -0.491 ns once they were routed, and -0.351 ns at the stage's
   end (run record dev21, section 4).
-  The stage needs repair rounds on the routed database until the routed
-  slack holds the margin, or placement and routing that keep the
-  link_data paths short before it.
+  On that stage's final database a probe outside the flow repaired setup
+  by cell sizes and pin swaps alone on the routed wires, from -0.351 to
+  +0.304 ns, with no new net (not routed again, hold not checked). A
+  sizing-only repair on the routed wires is the next change to the stage.
 - The fill timing bound failed release 1.1 by 0.07 ns of setup at the
   slow corner, where it asked about 0.29 ns at sign-off's library (plan,
   section 14). Release 2.0's routed setup does not give that yet.
