@@ -186,14 +186,33 @@ them. The next step is a stage of repair rounds on the routed database
 that stops only when the routed slack holds the margin, or link_data
 paths that do not depend on the router's detours.
 
-5. Not run, and open
+5. Final stage, GDS and the project's checks
+=============================================
+
+The ECO variant's final stage and its clock checks passed (latest XOFF
+flop 2.165 ns, clk_fe 2.909 ns at the slow corner), and ``make gds``
+ended with exit status 0 at 22:10 UTC, 4 h 43 min after its first start
+(17:28), the restarts of the tree and ECO stages included. The
+project's checks (``make checks`` in the clone) then ran on the ECO
+variant's final database. Those that finished before the session's stop
+are given below; the rest (scan-en, top-layer, pinout, exceptions, decap
+and fill-timing) had not finished, and the fill timing check is expected
+to fail on the setup miss.
+
+.. code-block:: text
+
+   SCAN SHIFT PASS (84 s), RESET X PASS
+   FE INSERTION PASS: slow every flop 2.950 ns, XOFF flops 2.190 ns (limit 2.4); typ 1.406, fast 0.953 ns XOFF
+   SHIFT GROUPS PASS: groups 24.3%, 29.2%, 29.6%, 16.9% of 3786 scan flops; separation at least 18.677 ns slow (limit 15)
+   CLOCK SLEW PASS, every mode and corner: worst 0.531 ns at u_pad_clk_core/pad (limit 0.6), 0 pins over
+   SHIFT IR PASS (slow): VDD 7.86 mV, VSS 2.58 mV at 1.25 x the simulated shift load (limit 24)
+
+6. Not run, and open
 ====================
 
-* The final stage of the ECO variant ran (its SPEF is the one above); its
-  clock checks, the GDS, the project's checks, the views and the whole
-  sign-off did not finish in this session, and no figure of them is
-  given. Run dev21's ECO result misses setup, so its sign-off would fail
-  on slack.
+* The views and the whole sign-off of dev21 were not run, and the
+  project's checks not all finished (section 5). Run dev21's ECO result
+  misses setup, so its sign-off would fail on slack.
 * The ECO stage's setup on routed wires: the link_data paths. Candidate
   causes to work at, in the order of their delay on the worst path: weak
   drivers on 0.2 pF routed nets that the electrical pass does not flag

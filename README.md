@@ -68,8 +68,10 @@ clock checks: the latest XOFF flop is clocked 2.165 ns after the pad at
 the slow corner (2.609 ns in dev20, allocation 2.4 ns), now that each
 XOFF flop has a gate of its own. Its ECO stage did not hold setup on the
 routed wires (slow func -0.351 ns at its end), so the run
-gives no passing layout, and no GDS, sign-off or own-check result of
-release 2.0 exists yet.
+gives no passing layout. Its GDS was written, and the project's checks
+that finished on it passed (scan shift, reset X, clk_fe and XOFF
+insertion, shift groups, clock slew, shift IR at the slow corner); no
+sign-off run of release 2.0 exists yet.
 
 Open and known:
 
