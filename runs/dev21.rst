@@ -195,9 +195,20 @@ ended with exit status 0 at 22:10 UTC, 4 h 43 min after its first start
 (17:28), the restarts of the tree and ECO stages included. The
 project's checks (``make checks`` in the clone) then ran on the ECO
 variant's final database. Those that finished before the session's stop
-are given below; the rest (scan-en, top-layer, pinout, exceptions, decap
-and fill-timing) had not finished, and the fill timing check is expected
-to fail on the setup miss.
+are given below; the fill timing check had not finished, and is expected
+to fail on the setup miss. Two checks fail:
+
+* ``check-scan-en`` at the slow corner: scan_en reaches the SPI clock
+  gate's GATE pin 7.7 ns after its change at 12.0 ns (arrival 19.702 ns
+  plus 0.483 ns of setup against 20.047 ns, margin -0.138 ns; release 1.1
+  had +1.288 ns). The scan_en network's latest register pin is at
+  19.574 ns, with 1.311 ns of slew at link_data[5]/SCE. Typical and fast
+  pass.
+* ``check-exceptions`` in shift: scan data checks are timed at 3786 of
+  3811 scan flops. The 25 left are the spare flops, which are on no
+  chain. The check was written before the spares existed, and it counts
+  them where the shift-group and scan_en checks leave them out; neither
+  the check nor its cases were changed in this session.
 
 .. code-block:: text
 
@@ -205,13 +216,19 @@ to fail on the setup miss.
    FE INSERTION PASS: slow every flop 2.950 ns, XOFF flops 2.190 ns (limit 2.4); typ 1.406, fast 0.953 ns XOFF
    SHIFT GROUPS PASS: groups 24.3%, 29.2%, 29.6%, 16.9% of 3786 scan flops; separation at least 18.677 ns slow (limit 15)
    CLOCK SLEW PASS, every mode and corner: worst 0.531 ns at u_pad_clk_core/pad (limit 0.6), 0 pins over
-   SHIFT IR PASS (slow): VDD 7.86 mV, VSS 2.58 mV at 1.25 x the simulated shift load (limit 24)
+   SHIFT IR PASS (slow, typ, fast): slow VDD 7.86 mV, VSS 2.58 mV at 1.25 x the simulated shift load (limit 24)
+   SCAN EN FAIL (slow): setup margin -0.138 ns at u_core.u_cg_spi_g3.u_cell/GATE; typ and fast PASS
+   TOP LAYER PASS, PINOUT PASS, DECAP PASS (2299.2 pF, at least 2240 pF)
+   EXCEPTIONS PASS (func, capture), FAIL (shift): SCD checks timed at 3786 of 3811 scan flops
 
 6. Not run, and open
 ====================
 
-* The views and the whole sign-off of dev21 were not run, and the
-  project's checks not all finished (section 5). Run dev21's ECO result
+* The views and the whole sign-off of dev21 were not run, and the fill
+  timing check did not finish (section 5).
+* scan_en reaches the SPI gate 0.138 ns late at the slow corner, and the
+  exceptions check counts the 25 spare flops as scan flops without timed
+  scan data (section 5). Run dev21's ECO result
   misses setup, so its sign-off would fail on slack.
 * The ECO stage's setup on routed wires: the link_data paths. Candidate
   causes to work at, in the order of their delay on the worst path: weak

@@ -68,10 +68,11 @@ clock checks: the latest XOFF flop is clocked 2.165 ns after the pad at
 the slow corner (2.609 ns in dev20, allocation 2.4 ns), now that each
 XOFF flop has a gate of its own. Its ECO stage did not hold setup on the
 routed wires (slow func -0.351 ns at its end), so the run
-gives no passing layout. Its GDS was written, and the project's checks
-that finished on it passed (scan shift, reset X, clk_fe and XOFF
-insertion, shift groups, clock slew, shift IR at the slow corner); no
-sign-off run of release 2.0 exists yet.
+gives no passing layout. Its GDS was written. On it the project's scan
+shift, reset X, clk_fe and XOFF insertion, shift groups, clock slew,
+shift IR, top-layer, pinout and decap checks pass. Two checks fail, and
+the fill timing check did not finish. No sign-off run of release 2.0
+exists yet.
 
 Open and known:
 
@@ -88,6 +89,11 @@ Open and known:
 - The fill timing bound failed release 1.1 by 0.07 ns of setup at the
   slow corner, where it asked about 0.29 ns at sign-off's library (plan,
   section 14). Release 2.0's routed setup does not give that yet.
+- `make check-scan-en` fails on run dev21 at the slow corner: scan_en
+  reaches the SPI clock gate 0.138 ns after the tester window allows.
+  `make check-exceptions` fails in shift, because it counts the 25 spare
+  flops, which are on no chain, among the scan flops whose scan data must
+  be timed (run record dev21, section 5).
 - Release 2.0's release run: one `make signoff` from a clean clone of the
   release commit into an empty build folder, after `make
   signoff-record` has renewed `runs/signoff.csv` from a development run
