@@ -195,8 +195,11 @@ ended with exit status 0 at 22:10 UTC, 4 h 43 min after its first start
 (17:28), the restarts of the tree and ECO stages included. The
 project's checks (``make checks`` in the clone) then ran on the ECO
 variant's final database. Those that finished before the session's stop
-are given below; the fill timing check had not finished, and is expected
-to fail on the setup miss. Two checks fail:
+are given below. Three checks fail. The fill timing check fails on the
+setup miss: at sign-off's libraries func slow setup reads -0.195 ns
+without the fill and -0.343 ns with it (the fill costs 0.148 ns at
+link_data[4]); every other mode and corner keeps its setup and hold with
+the fill counted (hold at least +0.112 ns, fast).
 
 * ``check-scan-en`` at the slow corner: scan_en reaches the SPI clock
   gate's GATE pin 7.7 ns after its change at 12.0 ns (arrival 19.702 ns
@@ -220,12 +223,12 @@ to fail on the setup miss. Two checks fail:
    SCAN EN FAIL (slow): setup margin -0.138 ns at u_core.u_cg_spi_g3.u_cell/GATE; typ and fast PASS
    TOP LAYER PASS, PINOUT PASS, DECAP PASS (2299.2 pF, at least 2240 pF)
    EXCEPTIONS PASS (func, capture), FAIL (shift): SCD checks timed at 3786 of 3811 scan flops
+   FILL TIMING FAIL: func slow setup -0.1947 ns without fill, -0.3427 ns with fill (link_data[4])
 
 6. Not run, and open
 ====================
 
-* The views and the whole sign-off of dev21 were not run, and the fill
-  timing check did not finish (section 5).
+* The views and the whole sign-off of dev21 were not run.
 * scan_en reaches the SPI gate 0.138 ns late at the slow corner, and the
   exceptions check counts the 25 spare flops as scan flops without timed
   scan data (section 5). Run dev21's ECO result

@@ -70,9 +70,10 @@ XOFF flop has a gate of its own. Its ECO stage did not hold setup on the
 routed wires (slow func -0.351 ns at its end), so the run
 gives no passing layout. Its GDS was written. On it the project's scan
 shift, reset X, clk_fe and XOFF insertion, shift groups, clock slew,
-shift IR, top-layer, pinout and decap checks pass. Two checks fail, and
-the fill timing check did not finish. No sign-off run of release 2.0
-exists yet.
+shift IR, top-layer, pinout and decap checks pass. The fill timing check
+fails on the setup miss (func slow -0.195 ns at sign-off's libraries
+without the fill, -0.343 ns with it), and two more checks fail (below).
+No sign-off run of release 2.0 exists yet.
 
 Open and known:
 
