@@ -242,4 +242,6 @@ the fill counted (hold at least +0.112 ns, fast).
 * A clean release run, after ``make signoff-record`` from a development
   run that passes.
 * The stricter antenna deck that ``signoff help closing`` gives for the
-  SRAM edges was not run on a release 2.0 GDS.
+  SRAM edges was started on dev21's GDS and stopped unfinished at the
+  session's end (it had reached the cumulative rules after 40 minutes);
+  no result of it is given.
