@@ -75,7 +75,8 @@ fails on the setup miss (func slow -0.195 ns at sign-off's libraries
 without the fill, -0.343 ns with it), and two more checks fail (below).
 No sign-off run of release 2.0 exists yet.
 
-Open and known:
+Open and known (each open miss of run dev21 has a row with its figure in
+`signoff/pending`):
 
 - The ECO stage does not hold its setup margin on routed wires. Each
   repair closes setup on the wires that it times, and the routing of the
