@@ -322,12 +322,124 @@ utl::info FLW 977 "[eco_unroute [eco_changed_nets $before]] nets routed again af
 global_route -end_incremental
 eco_route_and_repair_antennas
 
+# ----------------------------------------------------------------------------
+# Setup by sizing alone, on the routed wires
+# ----------------------------------------------------------------------------
+
+# The repairs above time every net that they change from placement, and
+# the link_data paths, 1x and 2x buffers on 0.21 to 0.29 pF of routed
+# wire, then moved by tenths of a nanosecond each time their nets were
+# routed again (run dev21: +0.218 ns after the second repair, -0.491 ns
+# routed, -0.351 ns at the ECO's end). eco_size.tcl sizes cells up on the
+# sign-off parasitics in a session without a placement estimate, so that
+# every net keeps its extracted wire; the changes are made here and their
+# nets routed again. The margin holds the repair's own 0.1 ns, the fill,
+# which sign-off's extraction does not see (0.148 ns on the worst path of
+# run dev21 by the fill timing bound), and the move of rerouted nets. A
+# second session sizes in capture with scan_en timed from the tester's
+# latest change, for the enable logic of the group gates.
+set ::eco_size_script [file join $here eco_size.tcl]
+set ::eco_size_margin 0.35
+
+# One sizing session for a mode; its changes are made on this database
+proc eco_size_session { label mode } {
+  set block [ord::get_db_block]
+  set ::env(SIZE_ODB) $::env(RESULTS_DIR)/5_4_eco_size.odb
+  set ::env(SIZE_OUT) $::env(RESULTS_DIR)/5_4_eco_size_$mode.txt
+  set ::env(SIZE_MODE) $mode
+  set ::env(SIZE_MARGIN) $::eco_size_margin
+  write_db $::env(SIZE_ODB)
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_size_script >@ stdout 2>@ stderr
+  file delete $::env(SIZE_ODB)
+  set file [open $::env(SIZE_OUT)]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+
+  set touched {}
+  set sized 0
+  set swapped 0
+  foreach line $lines {
+    if { $line == "" } {
+      continue
+    }
+    lassign $line name master pins
+    set inst [$block findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if { $inst == "NULL" || $cell == "NULL" } {
+      utl::error FLW 953 "$label: no cell $name or master $master for the sizing change."
+    }
+    if { [[$inst getMaster] getName] != $master } {
+      if { ![$inst swapMaster $cell] } {
+        utl::error FLW 954 "$label: $name could not take the master $master."
+      }
+      incr sized
+    }
+    foreach {pin net_name} $pins {
+      set iterm [$inst findITerm $pin]
+      set net [$block findNet $net_name]
+      if { $iterm == "NULL" || $net == "NULL" } {
+        utl::error FLW 955 "$label: no pin $name/$pin or net $net_name."
+      }
+      if { [$iterm getNet] != $net } {
+        lappend touched [$iterm getNet] $net
+        $iterm disconnect
+        $iterm connect $net
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 956 "$label, $mode: $sized cells sized, $swapped input pins moved."
+  return $touched
+}
+
+# Sizing in func and then in capture, and the changed nets routed again
+proc eco_size_round { label } {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set touched {}
+  foreach mode {func capture} {
+    lappend touched {*}[eco_size_session $label $mode]
+  }
+  # Only the sized cells move in legalisation: the others are locked
+  # around it, so that their wires stay
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED"
+         && [lindex [dict get $before $name] 1] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+  utl::info FLW 957 "$label: [eco_unroute [eco_changed_nets $before $touched]] nets routed again."
+  global_route -end_incremental
+  eco_route_and_repair_antennas
+}
+eco_size_round "Sizing round"
+
 # Hold in every mode and corner, on the new wires
 source $here/hold_eco.tcl
 
 # Setup and electrical limits as sign-off will read them
 lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
 summary "After the hold repair"
+
+# The delay cells and the routing after them can take setup below what the
+# fill needs (0.15 ns, see above); one more sizing round and hold repair
+# then follow
+if { [worst_slack -max] < 0.15 } {
+  eco_size_round "Second sizing round"
+  source $here/hold_eco.tcl
+  lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
+  summary "After the second hold repair"
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 filler_placement $::env(FILL_CELLS)

@@ -515,9 +515,16 @@ set scan_cells {}
 foreach pin [get_lib_pins -quiet */*/SCD] {
   lappend scan_cells [get_name [get_property $pin lib_cell]]
 }
+# The spare flops (u_spare_*, flow/spares.tcl) are on no chain, with their
+# scan data tied, and are counted apart
 set scan_pins {}
+set spare_flops 0
 foreach cell_name [lsort -unique $scan_cells] {
   foreach instance [get_cells -quiet -filter "ref_name == $cell_name" *] {
+    if { [string match u_spare_* [get_full_name $instance]] } {
+      incr spare_flops
+      continue
+    }
     lappend scan_pins [get_pins [get_full_name $instance]/SCD]
   }
 }
@@ -563,11 +570,11 @@ puts [format "%-8s %-19s setup %d, hold %d, either %d (%d of them check nothing)
         [dict size $timed_max] [dict size $timed_min] [dict size $timed_either] $unchecked]
 puts [format "%-8s %-19s setup %d, hold %d, either %d (path exceptions)" $mode "Excepted endpoints" \
         $union_max $union_min $union_either]
-puts [format "%-8s %-19s %d scan flops, SCD checks timed: setup %d, hold %d" $mode "Scan data" \
-        $scan_flops $scan_setup $scan_hold]
+puts [format "%-8s %-19s %d scan flops, SCD checks timed: setup %d, hold %d (%d spare flops left out)" \
+        $mode "Scan data" $scan_flops $scan_setup $scan_hold $spare_flops]
 puts $record [join [list timed $mode [dict size $timed_max] [dict size $timed_min] [dict size $timed_either] $unchecked] "\t"]
 puts $record [join [list excepted $mode $union_max $union_min $union_either] "\t"]
-puts $record [join [list scan $mode $scan_flops $scan_setup $scan_hold] "\t"]
+puts $record [join [list scan $mode $scan_flops $scan_setup $scan_hold $spare_flops] "\t"]
 puts $record [join [list unclocked $mode $unclocked_ports] "\t"]
 
 # ----------------------------------------------------------------------------

@@ -83,6 +83,18 @@ expect_fail scan_data_shift 'SCD checks timed in shift: setup [0-9]+, hold [0-9]
   table scan_data_shift shift EXCEPTIONS_CONSTRAINTS="$dir"
 
 # ----------------------------------------------------------------------------
+# Shift with the scan data check of one chain flop cut
+# ----------------------------------------------------------------------------
+
+# The spare flops are left out of the count by name; one flop of a chain
+# without its check must still fail
+dir=$(constraints scan_one)
+echo 'set_disable_timing -from CLK -to SCD [lindex [get_cells -filter "ref_name == sg13g2_sdfrbpq_1" u_core.u_spi_regs.*] 0]' \
+  >> "$dir/lorca_llr_shift.sdc"
+expect_fail scan_data_one_flop 'SCD checks timed in shift: setup [0-9]+, hold [0-9]+ of [0-9]+ scan flops' \
+  table scan_data_one_flop shift EXCEPTIONS_CONSTRAINTS="$dir"
+
+# ----------------------------------------------------------------------------
 # rst_n counted as unclocked with its removal checks left in
 # ----------------------------------------------------------------------------
 
