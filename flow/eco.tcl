@@ -341,29 +341,40 @@ eco_route_and_repair_antennas
 set ::eco_size_script [file join $here eco_size.tcl]
 set ::eco_size_margin 0.35
 
-# One sizing session for a mode; its changes are made on this database
-proc eco_size_session { label mode } {
-  set block [ord::get_db_block]
-  set ::env(SIZE_ODB) $::env(RESULTS_DIR)/5_4_eco_size.odb
+# One sizing session for a mode on the database written for the round;
+# returns its changes
+proc eco_size_session { mode } {
   set ::env(SIZE_OUT) $::env(RESULTS_DIR)/5_4_eco_size_$mode.txt
   set ::env(SIZE_MODE) $mode
   set ::env(SIZE_MARGIN) $::eco_size_margin
-  write_db $::env(SIZE_ODB)
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::eco_size_script >@ stdout 2>@ stderr
-  file delete $::env(SIZE_ODB)
   set file [open $::env(SIZE_OUT)]
   set lines [split [string trim [read $file]] \n]
   close $file
+  return $lines
+}
 
+# The changes of one session are made on this database; a cell that an
+# earlier session of the round changed keeps that change. Returns the nets
+# whose pins moved.
+proc eco_size_apply { label mode lines done_name } {
+  upvar $done_name done
+  set block [ord::get_db_block]
   set touched {}
   set sized 0
   set swapped 0
+  set kept 0
   foreach line $lines {
     if { $line == "" } {
       continue
     }
     lassign $line name master pins
+    if { [dict exists $done $name] } {
+      incr kept
+      continue
+    }
+    dict set done $name $mode
     set inst [$block findInst $name]
     set cell [[ord::get_db] findMaster $master]
     if { $inst == "NULL" || $cell == "NULL" } {
@@ -389,17 +400,29 @@ proc eco_size_session { label mode } {
       }
     }
   }
-  utl::info FLW 956 "$label, $mode: $sized cells sized, $swapped input pins moved."
+  utl::info FLW 956 "$label, $mode: $sized cells sized, $swapped input pins moved, $kept changes left to the earlier session."
   return $touched
 }
 
-# Sizing in func and then in capture, and the changed nets routed again
+# Sizing in func and in capture, both sessions on the same copy of this
+# database: a copy with the first session's changes made has wires that
+# end on pins of other nets where inputs were swapped, and its extraction
+# stopped (ODB-0390, run dev22). The changed nets are routed again.
 proc eco_size_round { label } {
+  set ::env(SIZE_ODB) $::env(RESULTS_DIR)/5_4_eco_size.odb
+  write_db $::env(SIZE_ODB)
+  set changes {}
+  foreach mode {func capture} {
+    dict set changes $mode [eco_size_session $mode]
+  }
+  file delete $::env(SIZE_ODB)
+
   set before [eco_snapshot]
   global_route -start_incremental
   set touched {}
+  set done {}
   foreach mode {func capture} {
-    lappend touched {*}[eco_size_session $label $mode]
+    lappend touched {*}[eco_size_apply $label $mode [dict get $changes $mode] done]
   }
   # Only the sized cells move in legalisation: the others are locked
   # around it, so that their wires stay
