@@ -31,6 +31,41 @@ foreach warning [lrange $warnings 0 4] {
 sta::redirect_string_begin
 check_setup -verbose -generated_clocks -loops -multiple_clock -no_clock
 set report [string trim [sta::redirect_string_end]]
+
+# The spare flops (u_spare_*) are on no clock until a metal-only change
+# uses them, so a warning that lists only their clock pins is expected and
+# taken out; any other pin keeps the warning in
+set kept {}
+set spares 0
+set block {}
+foreach line [concat [split $report \n] {{}}] {
+  if { [regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line] } {
+    set block [list $line]
+    continue
+  }
+  if { $block != {} && [regexp {^\s+(\S+)$} $line -> pin] } {
+    lappend block $line
+    continue
+  }
+  if { $block != {} } {
+    set pins [lmap entry [lrange $block 1 end] {string trim $entry}]
+    regexp {There are ([0-9]+) unclocked} [lindex $block 0] -> count
+    set others [lsearch -all -inline -not -glob $pins u_spare_*/CLK]
+    if { [llength $others] == 0 && [llength $pins] == $count } {
+      set spares $count
+    } else {
+      lappend kept {*}$block
+    }
+    set block {}
+  }
+  if { $line != "" } {
+    lappend kept $line
+  }
+}
+set report [join $kept \n]
+if { $spares > 0 } {
+  puts "  $spares spare flops without a clock, as expected"
+}
 foreach line [lrange [split $report \n] 0 9] {
   puts "  $line"
 }

@@ -105,4 +105,14 @@ sed 's/get_ports {ack_frame}/get_ports {ack_frame_in}/' "${name}_func.sdc" > "$o
 expect_pass sdc "${name}_func.sdc" "" sdc_unknown_port
 expect_fail sdc "$out/unknown_port.sdc" "" '^SDC read without warnings +FAIL' sdc_unknown_port
 
+# ----------------------------------------------------------------------------
+# SDC: clk_core not created, so its registers are unclocked
+# ----------------------------------------------------------------------------
+
+# The spare flops' unclocked pins are taken out of the clock setup check by
+# name; registers of the logic without a clock must still fail it
+grep -v 'create_clock -name clk_core ' "${name}_func.sdc" > "$out/no_core_clock.sdc"
+grep -q 'create_clock -name clk_core ' "${name}_func.sdc" || { echo "no clk_core in ${name}_func.sdc"; exit 1; }
+expect_fail sdc "$out/no_core_clock.sdc" "" '^Clock setup +FAIL' sdc_no_core_clock
+
 exit $status
