@@ -416,3 +416,55 @@ wrong. Runs are named as in ``runs/``.
        last nibble, at most 29.1 us for full rate.
      - Top testbench, run ``test=window_full``
 
+4. Findings of the release 2.0 development runs
+===============================================
+
+The cases below were found in the development runs of release 2.0 by the
+project's own checks and records, not by a review. Runs are named as in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The ECO stage's setup repairs time each net that they change by an
+       estimate from placement, which read the link_data paths about
+       1.2 ns better than their routed wires: run dev21 ended the stage at
+       -0.351 ns (slow, func) after +0.218 ns before its last routing.
+     - high
+     - A sizing round on the routed wires, in a session without a
+       placement estimate (plan, section 14.5); +0.205 ns at the stage's
+       end in run dev22.
+     - ECO stage summaries, ``make check-fill-timing``, runs dev21 and
+       dev22
+   * - D2
+     - scan_en reached the SPI group gate 0.138 ns too late at the slow
+       corner (run dev21): the group 3 enable net now also reaches the
+       XOFF gate at port 4's pad, a 2x buffer on 0.53 pF, and no mode of
+       the constraints times scan_en.
+     - medium
+     - The sizing round's capture session times scan_en from the tester's
+       latest change (plan, section 10).
+     - ``make check-scan-en``, runs dev21 and dev22
+   * - D3
+     - The exception check counted the 25 spare flops, which are on no
+       chain, among the scan flops whose scan data must be timed in
+       shift, and failed (run dev21).
+     - low
+     - The spare flops are counted apart, as in the shift-group and
+       scan_en checks.
+     - ``make check-exceptions`` and its bad-input case
+       ``scan_data_one_flop``, run dev22
+   * - D4
+     - The stricter antenna deck marks two SRAM input gates over its
+       ratio of 200 on run dev21's GDS: 224.8 at the replay SRAM 3 and
+       210.4 at port 2's SRAM. Sign-off does not see them.
+     - medium
+     - Open: the pins were not identified and no diode was added.
+     - Stricter antenna deck, run record dev22, section 3

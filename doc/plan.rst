@@ -421,6 +421,18 @@ Adjacent group edges are 20 ns apart at the clock pin. They must stay at
 least 15 ns apart at the flops, so the group trees may differ in insertion
 by less than 5 ns.
 
+scan_en reaches the SCE pins and, through each group gate's enable logic,
+the GATE pins of the group clock gates. The tester changes it 11 to 12 ns
+after a test clock edge (integration notes, section 5), so it must settle
+within the 8 ns left of the period, less the gates' setup. The flow's
+constraints hold scan_en at a constant in every mode, so no repair sees
+this path; the ECO stage's sizing round times it in capture from a 12.0 ns
+input delay. The path to the MISO flop, which takes the falling edge, is
+left out there: the change reaches it for the falling edge at 30 ns, which
+the project's scan_en check times. The enable nets reach the XOFF gates at
+the pads, and in run dev21 the SPI group gate's enable, a 2x buffer on
+0.53 pF, missed by 0.138 ns at the slow corner.
+
 11. Power
 =========
 
@@ -850,3 +862,15 @@ repair must time with the filled extraction of section 14.3. The last
 setup repair of the flow runs with 0.2 ns at the kit's 0.1.4 library,
 which on release 1.1 read 0.08 ns less setup slack than sign-off's, so
 about 0.28 ns at sign-off's.
+
+The repairs that add buffers time each net that they change by an
+estimate from placement, and on the link_data paths, 1x and 2x buffers
+on 0.21 to 0.29 pF of routed wire, that estimate read about 1.2 ns
+better than the routed wires (run dev21). The ECO stage's last setup
+repair therefore sizes cells alone (``flow/eco_size.tcl``), with the
+0.35 ns margin above at the 0.1.4 library, in a session that reads
+sign-off's extraction and makes no estimate, so that every net keeps its
+extracted wire; its changes are then routed with the other cells locked
+in place. When setup after the hold repair reads under 0.15 ns, the
+fill's largest loss on the worst path of run dev21, a second round of
+sizing and hold repair follows.
