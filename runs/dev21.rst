@@ -243,5 +243,6 @@ the fill counted (hold at least +0.112 ns, fast).
   run that passes.
 * The stricter antenna deck that ``signoff help closing`` gives for the
   SRAM edges was started on dev21's GDS and stopped unfinished at the
-  session's end (it had reached the cumulative rules after 40 minutes);
-  no result of it is given.
+  session's end (it had reached the cumulative rules after 40 minutes).
+  It ran to its end on the same GDS in the next session; its result is
+  in run record dev22, section 3.
