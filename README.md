@@ -11,7 +11,7 @@ sent again in order, ahead of new ones. The core runs at 140 MHz. The die
 is 2410 um square with an 86-pad ring, and the design has full scan in
 eight chains with four-phase staggered shift.
 
-![Final layout, GDS of release 1.1 (run rel11)](doc/layout.png)
+![Final layout, GDS of development run dev22 (commit 54c7d6d)](doc/layout.png)
 
 ## Releases
 
@@ -23,7 +23,7 @@ commits. Main builds release 2.0 with `make signoff`.
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
-| 2.0 | not released | `make signoff` | development runs dev20 and dev21 only; no release run yet | none yet | Full rebuild with the hand-off review's corrections (design review, section 3) |
+| 2.0 | not released | `make signoff` | development runs dev20 to dev22 only; no release run yet | none yet (dev22: SIGNOFF FAIL on drc, clocks, electrical) | Full rebuild with the hand-off review's corrections (design review, section 3) |
 
 Release 2.0 rebuilds the chip from one set of sources on the same die,
 pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
@@ -55,56 +55,54 @@ main. The changes, each at its cause, are:
 ## Status
 
 The design is **not signed off**, and release 2.0 has no release run yet.
-The last whole sign-off is release 1.1's (run rel11), which ends in
-`SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
-routing`. The state of release 2.0 is given in `runs/dev21.rst` (and the
-earlier `runs/dev20.rst`). Its function checks pass on commit a61dea5:
-`make signoff-quick` passes lock, design, bench, coverage and mutants
-(93.3% and 90% in control), `make bench-seeds` passes 240 of 240 runs,
-and CI passes on commit 7ede9d5. Its development run dev21
-(`make gds` from a clean clone of commit 1cfd345 with later tree and ECO
-commits pulled in) routed with no overflow and passed the final stage's
-clock checks: the latest XOFF flop is clocked 2.165 ns after the pad at
-the slow corner (2.609 ns in dev20, allocation 2.4 ns), now that each
-XOFF flop has a gate of its own. Its ECO stage did not hold setup on the
-routed wires (slow func -0.351 ns at its end), so the run
-gives no passing layout. Its GDS was written. On it the project's scan
-shift, reset X, clk_fe and XOFF insertion, shift groups, clock slew,
-shift IR, top-layer, pinout and decap checks pass. The fill timing check
-fails on the setup miss (func slow -0.195 ns at sign-off's libraries
-without the fill, -0.343 ns with it), and two more checks fail (below).
-No sign-off run of release 2.0 exists yet.
+The last whole sign-off that passed is release 1.1's (run rel11), which
+ends in `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
+routing`. The state of release 2.0 is given in `runs/dev22.rst` (and the
+earlier `runs/dev21.rst` and `runs/dev20.rst`); the layout picture, the
+results document and `runs/signoff.csv` come from run dev22 on commit
+54c7d6d.
 
-Open and known (each open miss of run dev21 has a row with its figure in
+Run dev22 (`make gds` in a clone of 54c7d6d that reused run dev21's
+stages up to the base final stage, then `make signoff-record` beside
+`make checks`) has an ECO stage that now repairs setup by cell sizing on
+the routed wires, in a session without placement estimates: slow func
+setup went from -0.491 to +0.205 ns at the stage's end (dev21: -0.351
+ns), with hold at or above 0.1 ns in every mode and corner. Every
+project check passes on it, among them fill timing (func slow +0.402 ns
+without fill, +0.275 ns with it, at sign-off's libraries), scan_en
+(+0.540 ns at the SPI gate, slow), exceptions, clock slew (worst
+0.531 ns, limit 0.6), XOFF insertion (2.190 ns, limit 2.4), shift groups,
+shift IR, decap, current density (highest ratio 0.618) and the views.
+Its sign-off ends in `SIGNOFF FAIL lorca_llr (not signed off): 25
+passed; failed: drc, clocks, electrical; open: routing`. Slack, power,
+IR, LVS, gate-level simulation, equivalence, bench, coverage and mutants
+pass.
+
+Open and known (each open miss has a row with its figure in
 `signoff/pending`):
 
-- The ECO stage does not hold its setup margin on routed wires. Each
-  repair closes setup on the wires that it times, and the routing of the
-  nets that it changes then takes it back: in run dev21 the second repair
-  reached +0.218 ns on the routed wires with estimates for its own changes
-  and read -0.491 ns once they were routed, and -0.351 ns at the stage's
-  end (run record dev21, section 4).
-  On that stage's final database a probe outside the flow repaired setup
-  by cell sizes and pin swaps alone on the routed wires, from -0.351 to
-  +0.304 ns, with no new net (not routed again, hold not checked). A
-  sizing-only repair on the routed wires is the next change to the stage.
-- The fill timing bound failed release 1.1 by 0.07 ns of setup at the
-  slow corner, where it asked about 0.29 ns at sign-off's library (plan,
-  section 14). Release 2.0's routed setup does not give that yet.
-- `make check-scan-en` fails on run dev21 at the slow corner: scan_en
-  reaches the SPI clock gate 0.138 ns after the tester window allows.
-  `make check-exceptions` fails in shift, because it counts the 25 spare
-  flops, which are on no chain, among the scan flops whose scan data must
-  be timed (run record dev21, section 5).
-- Release 2.0's release run: one `make signoff` from a clean clone of the
-  release commit into an empty build folder, after `make
-  signoff-record` has renewed `runs/signoff.csv` from a development run
-  that passes. `runs/signoff.csv` still holds release 1.0's figures, so
-  `make signoff` on main fails its record check until then.
-- The routing top-layer item ('tool:' row in `signoff/pending`). It
-  counts the 68 signal ports, whose pins are their bond pads on
-  TopMetal2, as routing above Metal5. `make check-top-layer` stands in
-  for it.
+- Sign-off electrical: 16 SRAM pins over their own Liberty limits at the
+  slow corner, B_ADDR slew up to 0.751 ns (limit 0.595 ns) at the replay
+  SRAMs and B_DOUT load up to 119.4 fF (limit 64 fF) at port 0's SRAM.
+  The ECO stage leaves SRAM outputs unbuffered (run record dev22,
+  section 4). Release 1.1 passed these items.
+- Sign-off clocks: capture port skew 0.615 ns at the slow corner (limit
+  0.6 ns) at the MISO flop, whose clock the ECO stage moves.
+- Sign-off DRC: M2Fil.h, Metal2 with fill under 25% in one 800 x 800 um
+  window at (800, 1200) um.
+- The stricter antenna deck marks two SRAM input gates on run dev21's GDS
+  (ratios 224.8 and 210.4 against 200); sign-off does not see them
+  (run record dev22, section 5).
+- Release 2.0's release run: one `make signoff` from a clean clone of
+  the release commit into an empty build folder. It needs a development
+  run that passes sign-off first; it takes about 5 h 10 min at 8 threads
+  (run record dev22, section 6). `runs/signoff.csv`
+  holds run dev22's figures, from a sign-off that failed on the items
+  above.
+- The routing top-layer item ('tool:' row in `signoff/pending`, tried
+  again in run dev22). It counts the 68 signal ports, whose pins are
+  their bond pads on TopMetal2, as routing above Metal5. `make
+  check-top-layer` stands in for it.
 - The flow times with the kit's cell library (revision 0.1.4), while
   sign-off reads the flow platform's older copy (0.1.3). On release 1.1
   the kit's library was the more pessimistic, by 0.08 ns of setup and
@@ -134,7 +132,7 @@ Open and known (each open miss of run dev21 has a row with its figure in
 The targets against the measured figures of release 1.1, the last
 release run, are given below. Every figure comes from run rel11 on commit
 d75ba9d. Release 2.0 has no release run yet; its development figures are
-in `runs/dev21.rst`.
+in `runs/dev22.rst` and `doc/results.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -170,7 +168,8 @@ in `runs/dev21.rst`.
 | Die | at most 5,808,100 um2 | 2410 x 2410 um, 5.81 mm2 | sign-off goals |
 
 The measured results are given in full in the results document
-(`doc/results.rst`, generated from run rel11), the pads in the pinout
+(`doc/results.rst`, generated from development run dev22; release
+1.1's are in `runs/rel11.rst`), the pads in the pinout
 (`doc/pinout.rst`) and the board and tester rules in the integration notes
 (`doc/integration.rst`). Release 1.0's figures are in `runs/rel1.rst`.
 
