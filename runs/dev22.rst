@@ -136,7 +136,7 @@ Metal1 rail (VSS, 0.136 mA against 0.22 mA).
 ``make views`` failed at first: the SDC read-back's clock setup check
 counted the 25 spare flops, which have no clock, as unclocked registers.
 The check now takes out a warning that lists only spare flops' clock
-pins (commit after 54c7d6d), with a bad-input case that drops clk_core
+pins (commit 773daa1), with a bad-input case that drops clk_core
 and still fails. With that check, ``make views`` passed on the run's
 database, and the view cases all passed, the new one included.
 
