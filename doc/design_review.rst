@@ -463,7 +463,8 @@ project's own checks and records, not by a review. Runs are named as in
        ``scan_data_one_flop``, run dev22
    * - D4
      - The stricter antenna deck marks two SRAM input gates over its
-       ratio of 200 on run dev21's GDS: 224.8 at the replay SRAM 3 and
+       ratio of 200 on the GDS of runs dev21 and dev22: 224.8 at the
+       replay SRAM 3 and
        210.4 at port 2's SRAM. Sign-off does not see them.
      - medium
      - Open: the pins were not identified and no diode was added.

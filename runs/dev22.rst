@@ -186,8 +186,8 @@ u_core.u_port2.u_sram           545.01, 1639.09       210.4
 Both are over the deck's 200. The second is under the 220 that may
 stand for such gates; the first is not. The markers are gate shapes
 inside the macros, and which input pin feeds them was not found from the
-database. The deck was also started on run dev22's GDS; its result is given in
-section 6 if it ended before this record was written.
+database. On run dev22's GDS the deck ran in 31 minutes and marks the same 22
+shapes at the same two gates with the same ratios (224.8 and 210.4).
 
 6. Run time and the release run
 ===============================
@@ -212,6 +212,7 @@ none was made in this run.
 
 * Sign-off fails on electrical (SRAM pin limits), clocks (MISO port skew
   in capture, 0.015 ns over) and DRC (M2Fil.h in one window); section 4.
-* The stricter antenna deck marks two SRAM input gates (section 5).
+* The stricter antenna deck marks two SRAM input gates on the GDS of
+  both runs (section 5).
 * No release run: the release commit must first pass sign-off in a
   development run.

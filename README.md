@@ -90,8 +90,8 @@ Open and known (each open miss has a row with its figure in
   0.6 ns) at the MISO flop, whose clock the ECO stage moves.
 - Sign-off DRC: M2Fil.h, Metal2 with fill under 25% in one 800 x 800 um
   window at (800, 1200) um.
-- The stricter antenna deck marks two SRAM input gates on run dev21's GDS
-  (ratios 224.8 and 210.4 against 200); sign-off does not see them
+- The stricter antenna deck marks two SRAM input gates on the GDS of runs
+  dev21 and dev22 (ratios 224.8 and 210.4 against 200); sign-off does not see them
   (run record dev22, section 5).
 - Release 2.0's release run: one `make signoff` from a clean clone of
   the release commit into an empty build folder. It needs a development
