@@ -157,8 +157,18 @@ simulation, equivalence, bench, coverage and mutants passed. The misses:
   to 0.751 ns (limit 0.595 ns, B_ADDR[1] of SRAM 3 and 2), and load on
   port 0's SRAM outputs up to 119.4 fF on B_DOUT[6] (limit 64 fF). The
   ECO's electrical pass leaves SRAM outputs unbuffered on purpose, for
-  the read path's setup. Why its pass over the slew limits left the
-  B_ADDR nets was not traced. Release 1.1 passed these items.
+  the read path's setup. Release 1.1 passed these items. A probe on
+  dev22's final database (the project's check loader, slow corner)
+  showed the causes. B_ADDR[1] of replay SRAMs 2 and 3 hangs on one net
+  (u_eco_buf_29_out): a 4x buffer that the ECO's electrical pass put at
+  its driver, at (1597, 977) um, drives 0.30 pF of wire to both SRAMs,
+  400 and 565 um north, and slews 0.757 ns at SRAM 3. The timer lists no
+  SRAM pin among its slew violators, with the design limit at 2.0 ns, so
+  the limit that sign-off applies (0.595 ns, the top of the SRAM input's
+  tables) never reaches the flow's passes. B_DOUT[6] of port 0's SRAM
+  drives 0.11 pF of wire to a 4x buffer 240 um away. The fix to make is
+  a pass in the ECO stage that holds the SRAM pins to those table
+  limits, with buffers beside the SRAM pins rather than at the drivers.
 * clocks: port skew in capture at the slow corner, the MISO flop's clock
   at 1.86 ns against the port registers' mean of 2.475 ns, 0.615 ns
   apart (limit 0.6 ns). The ECO moves the MISO flop's clock inverter
