@@ -12,13 +12,16 @@
 # - setup paths that run through those nets;
 # - the test-mode clock to the link registers, which reached the port
 #   registers 0.8 ns after their mean in capture (limit 0.6 ns), and the
-#   MISO flop's clock inverter, which stood 440 um from its flop;
+#   MISO flop's clock inverter, which stood 440 um from its flop, and the
+#   MISO flop's clock, 0.615 ns early in capture (run dev22);
 # - the forwarded clock's flop, whose 1x output drove its pad and a scan
 #   input 900 um away (159 fF) and missed the tester strobe by 0.13 ns in
 #   shift and capture (run eco3);
 # - slew, capacitance and setup once more on the new wires, which the
 #   first repair could only estimate, and on nets that the repair leaves (7
 #   pins over in run eco3);
+# - the SRAM pins over the SRAM views' slew and load limits (run dev22);
+# - setup by sizing alone on the routed wires;
 # - hold in every mode and corner, by the hold repair of the route stage.
 #
 # The wires of every net whose cells changed or moved are removed and
@@ -73,9 +76,10 @@ proc pad_driver { pad } {
   return [[driver_of [[[find_inst $pad] findITerm c2p] getNet]] getInst]
 }
 
-# A buffer at the driver's pin takes over the given loads of a net
+# A buffer takes over the given loads of a net; it is placed at the
+# driver's pin, or at the given place
 set ::eco_buffers 0
-proc buffer_loads { net loads master } {
+proc buffer_loads { net loads master { place {} } } {
   set block [ord::get_db_block]
   while { [$block findInst u_eco_buf_$::eco_buffers] != "NULL"
           || [$block findNet u_eco_buf_${::eco_buffers}_out] != "NULL" } {
@@ -87,7 +91,11 @@ proc buffer_loads { net loads master } {
   if { $cell == "NULL" || $out == "NULL" } {
     utl::error FLW 978 "No buffer $name could be made."
   }
-  lassign [[driver_of $net] getAvgXY] found x y
+  if { $place == {} } {
+    lassign [[driver_of $net] getAvgXY] found x y
+  } else {
+    lassign $place x y
+  }
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
@@ -115,13 +123,166 @@ proc summary { stage } {
     [worst_slack -max] [worst_slack -min] [electrical_count]]
 }
 
+# ----------------------------------------------------------------------------
+# SRAM pins at the SRAM Liberty's limits
+# ----------------------------------------------------------------------------
+
+# The SRAM views limit the input slew to 0.5952 ns and the output load to
+# 64 fF at the slow corner (their max_transition and max_capacitance). The
+# repairs below leave these pins: repair_design passes over the SRAM
+# outputs, and the buffers of the 80% pass go to the driver, so that in
+# run dev22 a 4x buffer drove 0.30 pF to two replay SRAMs 400 and 565 um
+# away (B_ADDR[1], 0.751 ns) and port 0's SRAM drove 0.11 pF to a buffer
+# 240 um away (B_DOUT[6], 119 fF); sign-off listed 16 input and 9 output
+# pins over. Each SRAM pin over 80% of its limit, on the parasitics that
+# the session holds, gets a buffer beside the pin, outside the macro's
+# halo: a 2x buffer that drives the input pin alone, or a 4x buffer that
+# takes every load of the output. The clock pins are the tree's.
+set ::sram_slew_limit 0.5952
+set ::sram_cap_limit 0.064
+set ::sram_pin_margin 0.8
+
+# Total capacitance of a net at the slow corner, from the timer's report
+proc net_load { net } {
+  utl::teeStringBegin
+  report_net -digits 5 [$net getName]
+  set text [utl::teeStringEnd]
+  if { ![regexp {Total capacitance:\s+(\S+)} $text -> range] } {
+    utl::error FLW 923 "No total capacitance for the net [$net getName]."
+  }
+  return [lindex [split $range -] end]
+}
+
+# A place beside the pin, outside the macro's halo, on the side of the
+# macro's edge nearest to the pin
+proc beside_pin { inst iterm } {
+  set block [ord::get_db_block]
+  set reach [expr {round(([lindex $::env(MACRO_PLACE_HALO) 0] + 2.0) * [$block getDbUnitsPerMicron])}]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set sides [list [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $reach}] $y] \
+                  [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $reach}] $y] \
+                  [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $reach}]] \
+                  [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $reach}]]]
+  set best {}
+  foreach {distance place} $sides {
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance $place]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# The SRAM pins over the margin, each as {pin text master loads}
+proc sram_pins_over { label } {
+  set block [ord::get_db_block]
+  set over {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin_name [[$iterm getMTerm] getName]
+      if { $net == "NULL" || [$net getSigType] ni {SIGNAL} || [string match *_CLK $pin_name] } {
+        continue
+      }
+      set name [$inst getName]/$pin_name
+      set pin [sta::find_pin $name]
+      if { $pin == "NULL" || $pin == "" } {
+        utl::error FLW 924 "$label: the timer has no pin $name."
+      }
+      if { [$iterm isInputSignal] } {
+        set value [get_property $pin slew_max]
+        if { $value > $::sram_pin_margin * $::sram_slew_limit } {
+          lappend over [list $iterm [format "slew %.3f ns" $value] sg13g2_buf_2 [list $iterm]]
+        }
+      } elseif { [$iterm isOutputSignal] } {
+        set value [net_load $net]
+        if { $value > $::sram_pin_margin * $::sram_cap_limit } {
+          set loads {}
+          foreach load [$net getITerms] {
+            if { $load != $iterm } {
+              lappend loads $load
+            }
+          }
+          lappend over [list $iterm [format "load %.1f fF" [expr {$value * 1000}]] sg13g2_buf_4 $loads]
+        }
+      }
+    }
+  }
+  return $over
+}
+
+# Cells that are new or changed since the snapshot are legalised, with
+# every other cell locked around them, so that the other wires stay
+proc legalise_changed { before } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+         && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+}
+
+# Buffers at the SRAM pins over the margin, and their nets routed; returns
+# the number of buffers
+proc sram_pin_round { label } {
+  set over [sram_pins_over $label]
+  utl::info FLW 926 "$label: [llength $over] SRAM pins over [expr {round($::sram_pin_margin * 100)}]% of their limits."
+  if { [llength $over] == 0 } {
+    return 0
+  }
+  set before [eco_snapshot]
+  global_route -start_incremental
+  foreach item $over {
+    lassign $item iterm text master loads
+    set inst [$iterm getInst]
+    set buffer [buffer_loads [$iterm getNet] $loads $master [beside_pin $inst $iterm]]
+    utl::info FLW 925 "$label: [$inst getName]/[[$iterm getMTerm] getName], $text, behind $buffer ($master)."
+  }
+  legalise_changed $before
+  utl::info FLW 929 "$label: [eco_unroute [eco_changed_nets $before]] nets routed again."
+  global_route -end_incremental
+  eco_route
+  return [llength $over]
+}
+
 summary "Before the ECO"
 report_checks -path_delay max -fields {slew cap} -digits 3
 
-# The router's settings, which eco_route_and_repair_antennas reads, as in
-# the route stage
+# The router's settings, which the routing procedures below and
+# eco_route_and_repair_antennas read, as in the route stage
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1]
+
+# The ECO's own routings leave the antenna repair to the last routing: each
+# repair and the routing after it took about 9.5 minutes, five times in
+# run dev22's ECO, and every later routing of the ECO could break the
+# rules again. The hold repair routes with the antenna repair, and
+# eco_antennas ends the ECO with it where the hold repair did not route.
+proc eco_route { } {
+  detailed_route {*}$::all_args
+}
+proc eco_antennas { } {
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+  utl::info FLW 928 "Antenna repair at the ECO's end: $rounds rounds."
+}
 
 set before [eco_snapshot]
 
@@ -154,6 +315,30 @@ if { [string match sg13g2_inv_* [[$miso_inverter getMaster] getName]] } {
   $miso_inverter setLocation {*}[$miso_flop getLocation]
   $miso_inverter setPlacementStatus PLACED
 }
+
+# The MISO flop hangs on its own tap near the SPI tree's root, and in
+# capture, where the test clock drives every register, its clock arrived
+# 0.615 ns before the mean of the registers on port paths at the slow
+# corner, against sign-off's 0.6 ns (run dev22: 1.860 ns against a mean
+# of 2.475 ns; the other SPI registers at 2.07 ns). A delay cell in front
+# of its inverter, beside the flop, takes it about 0.3 ns later at the slow
+# corner (its table: 0.30 to 0.33 ns into a few femtofarads), to about
+# 0.3 ns from the mean in capture and 0.1 ns from the SPI clock's mean in
+# func, whose limit is 3 ns; the MISO output keeps 1.7 ns of its 2.0 ns
+# setup slack.
+set miso_clock [[$miso_inverter findITerm A] getNet]
+set miso_delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd2_1] u_eco_miso_clock_delay]
+set miso_delay_net [odb::dbNet_create $block u_eco_miso_clock_delay_out]
+if { $miso_delay == "NULL" || $miso_delay_net == "NULL" } {
+  utl::error FLW 927 "No delay cell for the MISO flop's clock could be made."
+}
+$miso_delay_net setSigType CLOCK
+$miso_delay setLocation {*}[$miso_flop getLocation]
+$miso_delay setPlacementStatus PLACED
+[$miso_delay findITerm A] connect $miso_clock
+[$miso_delay findITerm X] connect $miso_delay_net
+[$miso_inverter findITerm A] disconnect
+[$miso_inverter findITerm A] connect $miso_delay_net
 
 # The forwarded clock's flop hangs on a chain of repeaters from its gate
 # that wandered 190 um north of the straight line. Its last repeater is
@@ -240,7 +425,7 @@ summary "After the repairs, before routing"
 utl::info FLW 972 "[eco_unroute [eco_changed_nets $before]] nets routed again."
 
 global_route -end_incremental
-eco_route_and_repair_antennas
+eco_route
 
 # ----------------------------------------------------------------------------
 # Second electrical and setup repair, on the extracted new wires
@@ -320,7 +505,12 @@ check_placement
 global_connect
 utl::info FLW 977 "[eco_unroute [eco_changed_nets $before]] nets routed again after the second repair."
 global_route -end_incremental
-eco_route_and_repair_antennas
+eco_route
+
+# The SRAM pins on the routed wires of both repairs
+lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_sram slow
+summary "Routed after the second repair"
+sram_pin_round "SRAM pins"
 
 # ----------------------------------------------------------------------------
 # Setup by sizing alone, on the routed wires
@@ -424,26 +614,11 @@ proc eco_size_round { label } {
   foreach mode {func capture} {
     lappend touched {*}[eco_size_apply $label $mode [dict get $changes $mode] done]
   }
-  # Only the sized cells move in legalisation: the others are locked
-  # around it, so that their wires stay
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] == "PLACED"
-         && [lindex [dict get $before $name] 1] == [[$inst getMaster] getName] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  global_connect
+  # Only the sized cells move in legalisation
+  legalise_changed $before
   utl::info FLW 957 "$label: [eco_unroute [eco_changed_nets $before $touched]] nets routed again."
   global_route -end_incremental
-  eco_route_and_repair_antennas
+  eco_route
 }
 eco_size_round "Sizing round"
 
@@ -463,6 +638,13 @@ if { [worst_slack -max] < 0.15 } {
   lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
   summary "After the second hold repair"
 }
+
+# The delay cells of the hold repair can stand in front of SRAM pins
+if { [sram_pin_round "SRAM pins after the hold repair"] > 0 } {
+  lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
+  summary "After the SRAM pins"
+}
+eco_antennas
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 filler_placement $::env(FILL_CELLS)
