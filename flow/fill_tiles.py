@@ -58,6 +58,10 @@ SHAPE_WIDTH = 1.0
 SHAPE_SPACE = 0.42
 WIDE_CLEARANCE = {8: 0.5, 10: 1.5, 30: 2.0, 50: 2.0, 67: 2.0}
 CLOSE_CLEARANCE = {8: 0.5, 10: 0.5, 30: 0.5, 50: 0.5, 67: 0.5}
+# Windows still under the target after the three passes are laid again on
+# a grid of the tile and MFil.b alone, which fills about 85% of open space
+# against 64%
+DENSE_PITCH = SHAPE_TILE + SHAPE_SPACE
 PASSES = ((WIDE_CLEARANCE, False), (WIDE_CLEARANCE, True), (CLOSE_CLEARANCE, True))
 NEIGHBOURS = {8: (10,), 10: (30,), 30: (10, 50), 50: (30, 67), 67: (50,)}
 CROSSING_CLEARANCE = 0.5
@@ -242,18 +246,23 @@ def main(input_path, output_path, shapes_path, clock_path=None):
     # The tiles keep an empty window under 64% (MFil.k allows 75), are
     # opened so that no part is narrower than MFil.a1, and lose the pieces
     # that come closer to each other than MFil.b.
-    tiles = db.Region()
-    step = um(SHAPE_PITCH)
-    x = box.left
-    while x < box.right:
-        y = box.bottom
-        while y < box.top:
-            tiles.insert(db.Box(x, y, x + um(SHAPE_TILE), y + um(SHAPE_TILE)))
-            y += step
-        x += step
+    def tile_grid(pitch):
+        grid = db.Region()
+        step = um(pitch)
+        x = box.left
+        while x < box.right:
+            y = box.bottom
+            while y < box.top:
+                grid.insert(db.Box(x, y, x + um(SHAPE_TILE), y + um(SHAPE_TILE)))
+                y += step
+            x += step
+        return grid
 
-    def fill_shapes(free):
-        shapes = (free.merged() & tiles).sized(-um(SHAPE_WIDTH / 2)).sized(um(SHAPE_WIDTH / 2)).merged()
+    tiles = tile_grid(SHAPE_PITCH)
+    dense_tiles = None
+
+    def fill_shapes(free, grid):
+        shapes = (free.merged() & grid).sized(-um(SHAPE_WIDTH / 2)).sized(um(SHAPE_WIDTH / 2)).merged()
         close = shapes.space_check(um(SHAPE_SPACE)).polygons()
         narrow = shapes.width_check(um(SHAPE_WIDTH)).polygons()
         return shapes - shapes.interacting(close + narrow)
@@ -309,44 +318,68 @@ def main(input_path, output_path, shapes_path, clock_path=None):
         drawn = region_of(layout, top, (metal, 0))
         drawn_area = [drawn.area(window) for window in windows]
         drawn_total = drawn.area()
-        shapes = db.Region()
-        report = []
-        # The first pass everywhere, each later one in the windows that are
-        # short and, while the die is short, in the sparsest windows until
-        # it is not
-        short = windows
-        for number, (clearance, over_wires) in enumerate(PASSES):
-            distance = clearance[metal]
-            if distance not in clear:
-                clear[distance] = wires[metal].sized(um(distance))
-            if number == 0:
-                area = inside
-            else:
-                density = [(drawn_in + shapes.area(window)) / window.area()
-                           for drawn_in, window in zip(drawn_area, windows)]
-                short = [window for window, value in zip(windows, density) if value < WINDOW_TARGET]
-                sparse = (drawn_total + shapes.area()) / die.area() < GLOBAL_TARGET
-                if not short and not sparse:
-                    break
-                area = inside if sparse else inside & db.Region(short).merged()
-            free = area - clear[distance] - shapes.sized(um(SHAPE_SPACE)) - keepout
-            if not over_wires:
-                free -= crossing
-            added = fill_shapes(free)
-            if number > 0:
-                ranked = sorted(zip(density, range(len(windows))))
-                chosen = list(short)
-                kept = added.inside(db.Region(chosen).merged()) if chosen else db.Region()
-                for _, index in ranked:
-                    if not sparse or (drawn_total + shapes.area() + kept.area()) / die.area() >= GLOBAL_TARGET:
+        def lay(scope, scope_windows, grid, shapes):
+            """The passes within scope, the windows given, beside the shapes
+            laid already; returns the new shapes and a line for each pass."""
+            added_all = db.Region()
+            report = []
+            # The first pass everywhere in scope, each later one in the
+            # windows that are short and, while the die is short, in the
+            # sparsest windows until it is not
+            short = scope_windows
+            for number, (clearance, over_wires) in enumerate(PASSES):
+                distance = clearance[metal]
+                if distance not in clear:
+                    clear[distance] = wires[metal].sized(um(distance))
+                laid = shapes + added_all
+                if number == 0:
+                    area = scope
+                else:
+                    density = [(drawn_in + laid.area(window)) / window.area()
+                               for drawn_in, window in zip(drawn_area, windows)]
+                    short = [window for window, value in zip(windows, density) if value < WINDOW_TARGET]
+                    sparse = (drawn_total + laid.area()) / die.area() < GLOBAL_TARGET
+                    if not short and not sparse:
                         break
-                    if windows[index] not in chosen:
-                        chosen.append(windows[index])
-                        kept = added.inside(db.Region(chosen).merged())
-                added = kept
-                short = chosen
-            shapes += added
-            report.append(f"{added.count()} in {len(short)} windows")
+                    area = scope if sparse else scope & db.Region(short).merged()
+                free = area - clear[distance] - laid.sized(um(SHAPE_SPACE)) - keepout
+                if not over_wires:
+                    free -= crossing
+                added = fill_shapes(free, grid)
+                if number > 0:
+                    ranked = sorted(zip(density, range(len(windows))))
+                    chosen = list(short)
+                    kept = added.inside(db.Region(chosen).merged()) if chosen else db.Region()
+                    for _, index in ranked:
+                        if not sparse or (drawn_total + laid.area() + kept.area()) / die.area() >= GLOBAL_TARGET:
+                            break
+                        if windows[index] not in chosen:
+                            chosen.append(windows[index])
+                            kept = added.inside(db.Region(chosen).merged())
+                    added = kept
+                    short = chosen
+                added_all += added
+                report.append(f"{added.count()} in {len(short)} windows")
+            return added_all, report
+
+        shapes, report = lay(inside, windows, tiles, db.Region())
+
+        # Windows still under the target are laid again on the dense grid
+        # (run dev22: Metal2 at 24.7% in one window after every pass, where
+        # M2Fil.h asks for 25%). The fill wholly inside them is replaced, and
+        # the new fill keeps its space from the fill that crosses their
+        # edges.
+        density = [(drawn_in + shapes.area(window)) / window.area()
+                   for drawn_in, window in zip(drawn_area, windows)]
+        short = [window for window, value in zip(windows, density) if value < WINDOW_TARGET]
+        if short:
+            if dense_tiles is None:
+                dense_tiles = tile_grid(DENSE_PITCH)
+            scope = inside & db.Region(short).merged()
+            kept = shapes - shapes.inside(scope)
+            added, dense_report = lay(scope, short, dense_tiles, kept)
+            shapes = kept + added
+            report.append(f"again on the dense grid in {len(short)} windows: {', '.join(dense_report)}")
 
         top.shapes(layout.layer(metal, 22)).insert(shapes)
         density = [(drawn_in + shapes.area(window)) / window.area() for drawn_in, window in zip(drawn_area, windows)]
