@@ -469,3 +469,29 @@ project's own checks and records, not by a review. Runs are named as in
      - medium
      - Open: the pins were not identified and no diode was added.
      - Stricter antenna deck, run record dev22, section 3
+   * - D5
+     - Sign-off's electrical check found SRAM pins over the SRAM views'
+       limits on run dev22: 16 inputs over 0.5952 ns of slew (the worst
+       0.751 ns at the replay SRAMs' B_ADDR[1], behind a 4x buffer at its
+       driver on 0.30 pF) and 9 outputs over 64 fF (the worst 119 fF at
+       port 0's B_DOUT[6]). The flow's repairs never judged them.
+     - high
+     - The ECO stage buffers every SRAM pin over 80% of its limit beside
+       the pin, on the routed and extracted wires (plan, section 3).
+     - Sign-off electrical check, run dev23
+   * - D6
+     - In capture the MISO flop's clock arrived 0.615 ns before the mean
+       of the registers on port paths at the slow corner, over sign-off's
+       0.6 ns (run dev22).
+     - medium
+     - A delay cell in front of the flop's clock inverter in the ECO
+       stage (plan, section 6).
+     - Sign-off clock check, run dev23
+   * - D7
+     - One Metal2 density window (400 to 1,200 um by 800 to 1,600 um)
+       stayed at 24.7% after the fill's three passes, under M2Fil.h's
+       25% (run dev22).
+     - medium
+     - Windows still under the target are laid again on a denser grid
+       (plan, section 14.1).
+     - Sign-off DRC, fill log, run dev23

@@ -86,6 +86,21 @@ output goes straight into a flop at the macro edge. All pins sit on Metal2
 along one long edge, so each macro is placed in R0 or MX with that edge
 facing its logic.
 
+The SRAM views limit the input slew to 0.5952 ns and the output load to
+64 fF at the slow corner (0.476 ns and 64 fF at the typical corner).
+Sign-off holds every SRAM pin to them, and the timer lists them as it
+lists any Liberty limit, but the flow's repairs passed over them: on run
+dev22, 16 input pins were over at the slow corner (the worst 0.751 ns,
+behind a 4x buffer that sat at its driver and drove 0.30 pF to two replay
+SRAMs) and 9 outputs (the worst 119 fF, port 0's SRAM into 0.11 pF of wire
+to a buffer 240 um away). The ECO stage therefore gives each SRAM pin over
+80% of its limit at the slow corner a buffer of its own beside the pin,
+just outside the 40 um halo: a 2x buffer that drives the input pin alone,
+or a 4x buffer that takes every load of the output. It does so on the
+routed and extracted wires, after the second electrical repair and again
+after the hold repair. A probe of this rule on dev22's final database,
+with sign-off's slow extraction, buffered 39 inputs and 14 outputs.
+
 4. Pinout and die
 =================
 
@@ -203,6 +218,18 @@ read paths are the tightest setup paths of the chip, and they gain the
 lead, while the SRAM inputs, which need up to 0.34 ns of hold at the fast
 corner, gain it as hold margin. The lead is reported by the clock reports
 of the tree stage.
+
+The MISO flop takes the falling edge of clk_spi through an inverter on a
+tap of its own near the SPI tree's root, so that its output leaves early
+for the SPI master. In capture the test clock reaches it through the same
+tap, and on run dev22 it arrived 0.615 ns before the mean of the 3,586
+registers on port paths at the slow corner (1.860 against 2.475 ns), over
+sign-off's 0.6 ns (3% of the 20 ns test period). The ECO stage puts a
+delay cell (sg13g2_dlygate4sd2_1) in front of the inverter, beside the
+flop, which on dev22's database takes the flop's clock 0.32 ns later at
+the slow corner. The MISO output's setup slack, 1.98 ns in func, keeps
+about 1.7 ns, and the flop stays within 0.1 ns of the SPI clock's mean in
+func, where the limit is 3 ns.
 
 Every timing repair runs with one corner loaded, since with several
 corners in one session the divided link clock takes the slow latency up
@@ -707,6 +734,18 @@ comes to 0.5 um of the wires on its layer. A later pass is laid only in
 the windows still under 27% (MFil.h with two points of margin) and, while
 the die is under 37% (Mn.j with two points), in the sparsest windows
 until it is not.
+
+The tiles of all three passes lie on a 6 um grid, which fills at most 64%
+of open space. On run dev22 one Metal2 window, 400 to 1,200 um in x and
+800 to 1,600 um in y, stayed at 24.7% after the third pass, where the
+vertical Metal2 wires and the clock keep-out leave narrow strips. A window
+still under 27% after the three passes is therefore laid again, all three
+passes, on a grid of the tile and the MFil.b space alone (5.22 um), which
+fills about 85% of open space; the fill wholly inside such windows is
+replaced, and the fill that crosses their edges stays. On dev22's GDS two
+windows were laid again and Metal2's lowest window rose to 28.8%; a
+KLayout width and space count on that GDS found no Metal2 fill shape
+closer than 0.42 um to another or to a wire, and none narrower than 1 um.
 
 14.2 Clock net keep-out
 -----------------------
