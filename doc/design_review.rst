@@ -467,8 +467,11 @@ project's own checks and records, not by a review. Runs are named as in
        replay SRAM 3 and
        210.4 at port 2's SRAM. Sign-off does not see them.
      - medium
-     - Open: the pins were not identified and no diode was added.
-     - Stricter antenna deck, run record dev22, section 3
+     - Partly: on run dev23 the ECO's SRAM pin buffers took the replay
+       SRAM 3 gate off; the port 2 gate stays at 210.4, its pin not
+       proven (B_MEN is the nearest) and no diode added.
+     - Stricter antenna deck, run records dev22 (section 5) and dev23
+       (section 5)
    * - D5
      - Sign-off's electrical check found SRAM pins over the SRAM views'
        limits on run dev22: 16 inputs over 0.5952 ns of slew (the worst

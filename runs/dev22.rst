@@ -165,7 +165,10 @@ simulation, equivalence, bench, coverage and mutants passed. The misses:
   400 and 565 um north, and slews 0.757 ns at SRAM 3. The timer lists no
   SRAM pin among its slew violators, with the design limit at 2.0 ns, so
   the limit that sign-off applies (0.595 ns, the top of the SRAM input's
-  tables) never reaches the flow's passes. B_DOUT[6] of port 0's SRAM
+  tables) never reaches the flow's passes. (Corrected in run record dev23,
+  section 1: the limits are the SRAM Liberty's own max_transition and
+  max_capacitance, which the timer reads; what was missing is a repair
+  that judges them.) B_DOUT[6] of port 0's SRAM
   drives 0.11 pF of wire to a 4x buffer 240 um away. The fix to make is
   a pass in the ECO stage that holds the SRAM pins to those table
   limits, with buffers beside the SRAM pins rather than at the drivers.

@@ -11,7 +11,7 @@ sent again in order, ahead of new ones. The core runs at 140 MHz. The die
 is 2410 um square with an 86-pad ring, and the design has full scan in
 eight chains with four-phase staggered shift.
 
-![Final layout, GDS of development run dev22 (commit 54c7d6d)](doc/layout.png)
+![Final layout, GDS of development run dev23 (commit 40c7699)](doc/layout.png)
 
 ## Releases
 
@@ -23,7 +23,7 @@ commits. Main builds release 2.0 with `make signoff`.
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
-| 2.0 | not released | `make signoff` | development runs dev20 to dev22 only; no release run yet | none yet (dev22: SIGNOFF FAIL on drc, clocks, electrical) | Full rebuild with the hand-off review's corrections (design review, section 3) |
+| 2.0 | not released | `make signoff` | development runs dev20 to dev23 only; no release run yet | none yet (dev23: SIGNOFF OPEN, routing 'tool:' row only) | Full rebuild with the hand-off review's corrections (design review, section 3) |
 
 Release 2.0 rebuilds the chip from one set of sources on the same die,
 pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
@@ -44,7 +44,12 @@ main. The changes, each at its cause, are:
   workload's full load, and own checks of decap and current density (H2,
   H3).
 - Metal fill kept clear of clock wires, with an own check that bounds
-  every mode and corner with the fill in (H1).
+  every mode and corner with the fill in (H1); density windows still
+  short after the fill's passes are laid again on a denser grid (D7).
+- An ECO stage on the routed database that sizes cells for setup on the
+  extracted wires, holds every SRAM pin to the SRAM views' slew and load
+  limits, and puts the MISO flop's clock near the registers' mean in
+  capture (design review, section 4: D1, D2, D5, D6).
 - 350 spare cells in 25 clusters for metal-only changes (plan, section
   13; integration notes, section 8).
 - Tool and kit versions written by `make signoff`, and stage digests that
@@ -55,52 +60,47 @@ main. The changes, each at its cause, are:
 ## Status
 
 The design is **not signed off**, and release 2.0 has no release run yet.
-The last whole sign-off that passed is release 1.1's (run rel11), which
+The last whole sign-off of a release is release 1.1's (run rel11), which
 ends in `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
-routing`. The state of release 2.0 is given in `runs/dev22.rst` (and the
-earlier `runs/dev21.rst` and `runs/dev20.rst`); the layout picture, the
-results document and `runs/signoff.csv` come from run dev22 on commit
-54c7d6d.
+routing`. The state of release 2.0 is given in `runs/dev23.rst` (and the
+earlier `runs/dev22.rst`, `runs/dev21.rst` and `runs/dev20.rst`); the
+layout picture, the results document and `runs/signoff.csv` come from
+run dev23 on commit 40c7699.
 
-Run dev22 (`make gds` in a clone of 54c7d6d that reused run dev21's
+Run dev23 (`make gds` in a clone of 40c7699 that reused run dev22's
 stages up to the base final stage, then `make signoff-record` beside
-`make checks`) has an ECO stage that now repairs setup by cell sizing on
-the routed wires, in a session without placement estimates: slow func
-setup went from -0.491 to +0.205 ns at the stage's end (dev21: -0.351
-ns), with hold at or above 0.1 ns in every mode and corner. Every
-project check passes on it, among them fill timing (func slow +0.402 ns
-without fill, +0.275 ns with it, at sign-off's libraries), scan_en
-(+0.540 ns at the SPI gate, slow), exceptions, clock slew (worst
-0.531 ns, limit 0.6), XOFF insertion (2.190 ns, limit 2.4), shift groups,
-shift IR, decap, current density (highest ratio 0.618) and the views.
-Its sign-off ends in `SIGNOFF FAIL lorca_llr (not signed off): 25
-passed; failed: drc, clocks, electrical; open: routing`. Slack, power,
-IR, LVS, gate-level simulation, equivalence, bench, coverage and mutants
-pass.
+`make checks`) is the first development run of release 2.0 whose
+sign-off has only the routing 'tool:' row open: `SIGNOFF OPEN lorca_llr
+(not signed off): 28 passed; open: routing`. Against run dev22, its ECO
+stage buffers every SRAM pin over 80% of the SRAM views' slew or load
+limit beside the pin, and delays the MISO flop's clock by a delay cell,
+and the metal fill lays short density windows again on a denser grid.
+Sign-off's electrical check (0 pins over), clocks (capture port skew
+0.488 ns against 0.6 ns) and DRC now pass. Setup slack at sign-off is
++0.369 ns and hold +0.112 ns; power is 83.3 mW over the full-load
+window. Every project check passes on it, among them fill timing (func
+slow +0.369 ns without fill, +0.264 ns with it, at sign-off's
+libraries), scan_en (+0.619 ns at the SPI gate, slow), exceptions, clock
+slew (worst 0.531 ns, limit 0.6), XOFF insertion (2.195 ns, limit 2.4),
+shift groups, shift IR, decap, current density (highest ratio 0.599) and
+the views.
 
 Open and known (each open miss has a row with its figure in
 `signoff/pending`):
 
-- Sign-off electrical: 16 SRAM pins over their own Liberty limits at the
-  slow corner, B_ADDR slew up to 0.751 ns (limit 0.595 ns) at the replay
-  SRAMs and B_DOUT load up to 119.4 fF (limit 64 fF) at port 0's SRAM.
-  The ECO stage leaves SRAM outputs unbuffered (run record dev22,
-  section 4). Release 1.1 passed these items.
-- Sign-off clocks: capture port skew 0.615 ns at the slow corner (limit
-  0.6 ns) at the MISO flop, whose clock the ECO stage moves.
-- Sign-off DRC: M2Fil.h, Metal2 with fill under 25% in one 800 x 800 um
-  window at (800, 1200) um.
-- The stricter antenna deck marks two SRAM input gates on the GDS of runs
-  dev21 and dev22 (ratios 224.8 and 210.4 against 200); sign-off does not see them
-  (run record dev22, section 5).
+- The stricter antenna deck marks one SRAM input gate on the GDS of run
+  dev23, ratio 210.4 against 200 at port 2's SRAM; sign-off does not see
+  it (run record dev23, section 5).
+- One hold endpoint is at +0.091 ns at the fast corner (replay SRAM 3's
+  A_ADDR[7]), under the hold repair's 0.1 ns margin; the ECO's last SRAM
+  pin pass runs after the hold repair (run record dev23, section 2).
 - Release 2.0's release run: one `make signoff` from a clean clone of
-  the release commit into an empty build folder. It needs a development
-  run that passes sign-off first; it takes about 5 h 10 min at 8 threads
-  (run record dev22, section 6). `runs/signoff.csv`
-  holds run dev22's figures, from a sign-off that failed on the items
-  above.
+  the release commit into an empty build folder, about 5 h at 8 threads
+  (run record dev22, section 6, and dev23's ECO stage of 1 h 55 min).
+  `runs/signoff.csv` holds run dev23's figures, which the release run is
+  compared with.
 - The routing top-layer item ('tool:' row in `signoff/pending`, tried
-  again in run dev22). It counts the 68 signal ports, whose pins are
+  again in run dev23). It counts the 68 signal ports, whose pins are
   their bond pads on TopMetal2, as routing above Metal5. `make
   check-top-layer` stands in for it.
 - The flow times with the kit's cell library (revision 0.1.4), while
@@ -132,7 +132,7 @@ Open and known (each open miss has a row with its figure in
 The targets against the measured figures of release 1.1, the last
 release run, are given below. Every figure comes from run rel11 on commit
 d75ba9d. Release 2.0 has no release run yet; its development figures are
-in `runs/dev22.rst` and `doc/results.rst`.
+in `runs/dev23.rst` and `doc/results.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -168,7 +168,7 @@ in `runs/dev22.rst` and `doc/results.rst`.
 | Die | at most 5,808,100 um2 | 2410 x 2410 um, 5.81 mm2 | sign-off goals |
 
 The measured results are given in full in the results document
-(`doc/results.rst`, generated from development run dev22; release
+(`doc/results.rst`, generated from development run dev23; release
 1.1's are in `runs/rel11.rst`), the pads in the pinout
 (`doc/pinout.rst`) and the board and tester rules in the integration notes
 (`doc/integration.rst`). Release 1.0's figures are in `runs/rel1.rst`.
