@@ -192,7 +192,28 @@ marker is B_MEN of port 2's SRAM, 14 um away, but the marker is a gate
 shape inside the macro, and the pin that feeds it was not proven. Its
 slew is under the SRAM pass's margin, so the pass left it.
 
-6. Open
+6. Clean rebuild of the base stages
+===================================
+
+Run dev23 reused stages that run dev21 built. To see whether a release
+run from an empty build folder reaches the same database, ``make final``
+ran in a clean clone of commit 7c0e3bb (the same flow inputs as 40c7699)
+into an empty build folder, at 8 threads, from 07:26 to 09:24 UTC
+(1 h 58 min). Its base variant's final stage, compared with the one that
+dev23 reused:
+
+* ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` are the same to the
+  byte, and ``6_final.spef`` differs only in its date line;
+* the floorplan, placement, tree and global routing databases are the
+  same to the byte; the detailed routing databases differ as files,
+  while the final DEF written from them does not;
+* the synthesis netlist differs only in the source paths of its
+  attributes (the clone's folder name).
+
+The ECO stage and sign-off were not run on this rebuild, so the release
+run's figures are expected, not shown, to equal dev23's.
+
+7. Open
 =======
 
 * The routing 'tool:' row (section 4).

@@ -98,7 +98,10 @@ Open and known (each open miss has a row with its figure in
   the release commit into an empty build folder, about 5 h at 8 threads
   (run record dev22, section 6, and dev23's ECO stage of 1 h 55 min).
   `runs/signoff.csv` holds run dev23's figures, which the release run is
-  compared with.
+  compared with. A clean `make final` into an empty build folder gave the
+  base final stage's DEF, netlist and constraints byte for byte as the
+  stages that dev23 reused (run record dev23, section 6); the ECO stage
+  was not rerun on it.
 - The routing top-layer item ('tool:' row in `signoff/pending`, tried
   again in run dev23). It counts the 68 signal ports, whose pins are
   their bond pads on TopMetal2, as routing above Metal5. `make
