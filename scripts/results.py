@@ -103,17 +103,32 @@ def check_log(checks, folder, corner):
 # Sections
 # ----------------------------------------------------------------------------
 
-def timing_section(figures):
+def signoff_slack(report, kind, mode, corner):
+    """Sign-off's worst slack of one check, mode and corner from report.json."""
+    names = [name for name in report["figures"]
+             if re.fullmatch(rf"{kind}_slack_{mode}_{corner}_.+_ns", name)]
+    if len(names) != 1:
+        fail(f"expected one {kind} slack of {mode} {corner} in report.json, found {len(names)}")
+    return report["figures"][names[0]]
+
+
+def timing_section(figures, report):
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             setup = figures[(mode, corner, "setup")]
             hold = figures[(mode, corner, "hold")]
             rows.append([mode, CORNER_NAMES[corner], ns(setup[0]), f"{float(setup[1]):.3f}", setup[2],
-                         ns(hold[0]), f"{float(hold[1]):.3f}", hold[2]])
+                         ns(hold[0]), f"{float(hold[1]):.3f}", hold[2],
+                         ns(signoff_slack(report, "setup", mode, corner)),
+                         ns(signoff_slack(report, "hold", mode, corner))])
     text = ["The worst slack (WNS), the total negative slack (TNS) and the number of failing",
-            "endpoints of each mode and corner are given below, in ns.", "",
-            table(["Mode", "Corner", "Setup WNS", "Setup TNS", "Failing", "Hold WNS", "Hold TNS", "Failing"],
+            "endpoints of each mode and corner are given below, in ns. They are read with the",
+            "cell libraries that the flow reads (the kit's, revision 0.1.4). Sign-off reads the",
+            "flow platform's older copy (0.1.3), and its worst setup and hold slack are in the",
+            "last two columns.", "",
+            table(["Mode", "Corner", "Setup WNS", "Setup TNS", "Failing", "Hold WNS", "Hold TNS", "Failing",
+                   "Sign-off setup", "Sign-off hold"],
                   rows), ""]
     worst_rows = []
     for mode in MODES:
@@ -248,7 +263,7 @@ def main():
         "1. Setup and hold",
         "=================",
         "",
-        timing_section(figures),
+        timing_section(figures, report),
         "2. Link data window",
         "===================",
         "",
