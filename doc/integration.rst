@@ -16,13 +16,13 @@ are in the results.
 1. Hand-off views
 =================
 
-The chip is handed off as release 1.1. ``make rel11-views`` builds every
-hand-off view from release 1.1's final database into build/rel11/views/,
-with release 1.1's constraints, and reads each one back with a tool that
-consumes it (``make views`` does the same for release 1.0 into
-build/views/). A view that cannot be read back fails the target, and the
-sign-off targets build the views after the sign-off run. The views are
-given below.
+The chip is handed off as release 2.0. ``make views`` builds every
+hand-off view from the chip's final database (the ECO variant's) into
+build/views/, with the constraints of constraints/, and reads each one
+back with a tool that consumes it. A view that cannot be read back fails
+the target, and ``make signoff`` builds the views after the sign-off run.
+Releases 1.0 and 1.1 build their own views from their own commits. The
+views are given below.
 
 =====================================  ==========================  =============================================
 View                                   File                        Read back by
@@ -102,7 +102,7 @@ clock edge, only after the last edge of a shift cycle (edge 4k + 3) and
 after the capture edge. rst_n is held high in shift. In capture it is
 changed only while the test clock is stopped, 4 to 6 ns after the last
 edge and at least 14 ns before the next, and its recovery and removal are
-timed against that window in release 1.1. Data inputs settle 4 to 6 ns
+timed against that window in the capture mode. Data inputs settle 4 to 6 ns
 after the edge, and outputs are strobed at the next edge.
 
 The eight scan chains enter at p0_data[0] to p5_data[0], ack_data[0] and
