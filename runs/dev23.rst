@@ -110,8 +110,10 @@ nets, then 1, then 0) and found nothing at the end.
 
 The hold repair stopped after its third round with one endpoint under
 its 0.1 ns margin: +0.078 ns at the fast corner in func after the
-rounds, and +0.091 ns at sign-off (replay SRAM 3's A_ADDR[7] from
-u_core.u_framer.wr_slot[5]). The SRAM pass after the hold repair then
+rounds, and +0.091 ns at sign-off's parasitics with the flow's
+libraries in the results document (replay SRAM 3's A_ADDR[7] from
+u_core.u_framer.wr_slot[5]); sign-off itself, with its own copy of the
+libraries, reads +0.112 ns as the worst hold slack. The SRAM pass after the hold repair then
 buffered 11 more pins (6 inputs, 5 outputs, among them replay SRAM 1's
 B_DOUT[0] at 64.8 fF), and no hold repair ran after it. Setup stayed at
 +0.168 ns, over the 0.15 ns threshold, so no second sizing round ran.
@@ -218,8 +220,9 @@ run's figures are expected, not shown, to equal dev23's.
 
 * The routing 'tool:' row (section 4).
 * The stricter antenna deck's one SRAM gate at 210.4 (section 5).
-* One hold endpoint at +0.091 ns at the fast corner, under the hold
-  repair's 0.1 ns margin, and no hold repair after the last SRAM pass.
+* One hold endpoint at +0.091 ns at the fast corner with the flow's
+  libraries (+0.112 ns is sign-off's worst), under the hold repair's
+  0.1 ns margin, and no hold repair after the last SRAM pass.
 * No release run: the release is ``make signoff`` from a clean clone
   into an empty build folder, about 5 hours at 8 threads, and it
   compares its figures with the ``runs/signoff.csv`` that this run

@@ -37,4 +37,4 @@ dev20,make gds from a clean clone of f16d07f with later flow commits pulled in (
 e5,dev20's placement with no fast-corner hold repair at the tree stage (cd97db1),5_1_grt,-0.78 (global-route parasitics; link_data +0.07),-17.3,-0.81 (fast),0,not routed,,
 dev21,make gds from a clean clone of 1cfd345 with later tree and ECO commits pulled in (development),ECO stage (eco 5_route),-0.351 at the ECO's end (link_data; -1.033 before the ECO),-0.684,+0.101 (fast),0,not read,,
 dev22,make gds in a clone of 54c7d6d reusing dev21 stages to the base final stage (development),ECO stage (eco 5_route),+0.205 at the ECO's end (+0.402 at sign-off; -0.491 before the sizing round),0,+0.101 (fast),0,sign-off drc: 1 (M2Fil.h),,
-dev23,make gds in a clone of 40c7699 reusing dev22 stages to the base final stage (development),ECO stage (eco 5_route),+0.168 at the ECO's end (+0.369 at sign-off; -0.534 before the sizing round),0,+0.091 (fast; sign-off),0,sign-off drc: 0,,
+dev23,make gds in a clone of 40c7699 reusing dev22 stages to the base final stage (development),ECO stage (eco 5_route),+0.168 at the ECO's end (+0.369 at sign-off; -0.534 before the sizing round),0,+0.091 (fast; flow's libraries at sign-off's parasitics; +0.112 in sign-off),0,sign-off drc: 0,,
