@@ -11,19 +11,20 @@ sent again in order, ahead of new ones. The core runs at 140 MHz. The die
 is 2410 um square with an 86-pad ring, and the design has full scan in
 eight chains with four-phase staggered shift.
 
-![Final layout, GDS of development run dev23 (commit 40c7699)](doc/layout.png)
+![Final layout, GDS of release run rel20 (commit 79cd94b)](doc/layout.png)
 
 ## Releases
 
-The releases are given in the table below. Releases 1.0 and 1.1 are each
-built and signed off by one `make` target from a clean clone of their own
-commits. Main builds release 2.0 with `make signoff`.
+The releases are given in the table below. Each is built and signed off
+by one `make` target from a clean clone of its own commit. Main builds
+release 2.0 with `make signoff`; the commits after 79cd94b change only
+records, documents and the results generator.
 
 | Release | Commit | Target | Run | Verdict | Change |
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
-| 2.0 | not released | `make signoff` | development runs dev20 to dev23 only; no release run yet | none yet (dev23: SIGNOFF OPEN, routing 'tool:' row only) | Full rebuild with the hand-off review's corrections (design review, section 3) |
+| 2.0 | 79cd94b | `make signoff` | rel20 | SIGNOFF OPEN, routing 'tool:' row only | Full rebuild with the hand-off review's corrections (design review, section 3) |
 
 Release 2.0 rebuilds the chip from one set of sources on the same die,
 pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
@@ -59,57 +60,50 @@ main. The changes, each at its cause, are:
 
 ## Status
 
-The design is **not signed off**, and release 2.0 has no release run yet.
-The last whole sign-off of a release is release 1.1's (run rel11), which
-ends in `SIGNOFF OPEN lorca_llr_rel11 (not signed off): 30 passed; open:
-routing`. The state of release 2.0 is given in `runs/dev23.rst` (and the
-earlier `runs/dev22.rst`, `runs/dev21.rst` and `runs/dev20.rst`); the
-layout picture, the results document and `runs/signoff.csv` come from
-run dev23 on commit 40c7699.
+Release 2.0 is built and checked by its release run, rel20: `make
+signoff` in a clean clone of commit 79cd94b into an empty build folder,
+at 8 threads (`runs/rel20.rst`). It ends in `SIGNOFF OPEN lorca_llr (not
+signed off): 29 passed; open: routing`, so the design is **not
+signed off**. The only open sign-off item is the routing 'tool:' row. Every
+project check passes, the current density check on the sign-off run's IR
+solution among them, the views are read back, and the make target exits
+with status 0. The layout picture, the results
+document, the pinout and the figures below come from run rel20 on commit
+79cd94b.
 
-Run dev23 (`make gds` in a clone of 40c7699 that reused run dev22's
-stages up to the base final stage, then `make signoff-record` beside
-`make checks`) is the first development run of release 2.0 whose
-sign-off has only the routing 'tool:' row open: `SIGNOFF OPEN lorca_llr
-(not signed off): 28 passed; open: routing`. Against run dev22, its ECO
-stage buffers every SRAM pin over 80% of the SRAM views' slew or load
-limit beside the pin, and delays the MISO flop's clock by a delay cell,
-and the metal fill lays short density windows again on a denser grid.
-Sign-off's electrical check (0 pins over), clocks (capture port skew
-0.488 ns against 0.6 ns) and DRC now pass. Setup slack at sign-off is
-+0.369 ns and hold +0.112 ns; power is 83.3 mW over the full-load
-window. Every project check passes on it, among them fill timing (func
-slow +0.369 ns without fill, +0.264 ns with it, at sign-off's
-libraries), scan_en (+0.619 ns at the SPI gate, slow), exceptions, clock
-slew (worst 0.531 ns, limit 0.6), XOFF insertion (2.195 ns, limit 2.4),
-shift groups, shift IR, decap, current density (highest ratio 0.599) and
-the views.
+The release run reproduced development run dev23 (commit 40c7699, the
+same flow inputs). Its base stages gave the same final DEF, netlist and
+constraints to the byte as a clean rebuild, and its ECO stage the same
+log lines and the same final DEF, netlist and constraints as dev23's.
+The sign-off figures agreed with those that dev23 recorded in
+`runs/signoff.csv`.
+
+Setup slack at sign-off is +0.369 ns and hold +0.112 ns. Power is 83.3
+mW over the workload run's full-load window. The project's checks give
+fill timing of func slow +0.369 ns without fill and +0.264 ns with it,
+a clock slew of at most 0.531 ns against 0.6 ns, XOFF insertion of
+2.195 ns against 2.4 ns, 2299.2 pF of decap and a current density of at
+most 0.599 of the limit.
 
 Open and known (each open miss has a row with its figure in
 `signoff/pending`):
 
-- The stricter antenna deck marks one SRAM input gate on the GDS of run
-  dev23, ratio 210.4 against 200 at port 2's SRAM; sign-off does not see
-  it (run record dev23, section 5).
-- One hold endpoint is at +0.091 ns at the fast corner (replay SRAM 3's
-  A_ADDR[7]), under the hold repair's 0.1 ns margin; the ECO's last SRAM
+- The stricter antenna deck marks one SRAM input gate on the GDS of
+  run rel20, ratio 210.4 against 200 at port 2's SRAM, as in run dev23;
+  sign-off does not see it (run record rel20, section 4).
+- One hold endpoint is at +0.091 ns at the fast corner with the flow's
+  libraries (replay SRAM 3's A_ADDR[7]), under the hold repair's 0.1 ns
+  margin, while sign-off's worst hold is +0.112 ns. The ECO's last SRAM
   pin pass runs after the hold repair (run record dev23, section 2).
-- Release 2.0's release run: one `make signoff` from a clean clone of
-  the release commit into an empty build folder, about 5 h at 8 threads
-  (run record dev22, section 6, and dev23's ECO stage of 1 h 55 min).
-  `runs/signoff.csv` holds run dev23's figures, which the release run is
-  compared with. A clean `make final` into an empty build folder gave the
-  base final stage's DEF, netlist and constraints byte for byte as the
-  stages that dev23 reused (run record dev23, section 6); the ECO stage
-  was not rerun on it.
 - The routing top-layer item ('tool:' row in `signoff/pending`, tried
-  again in run dev23). It counts the 68 signal ports, whose pins are
+  again in run rel20). It counts the 68 signal ports, whose pins are
   their bond pads on TopMetal2, as routing above Metal5. `make
   check-top-layer` stands in for it.
 - The flow times with the kit's cell library (revision 0.1.4), while
-  sign-off reads the flow platform's older copy (0.1.3). On release 1.1
-  the kit's library was the more pessimistic, by 0.08 ns of setup and
-  0.06 ns of hold, but the two were not compared path by path.
+  sign-off reads the flow platform's older copy (0.1.3). On release 2.0
+  the kit's library is the more pessimistic, by 0.201 ns of setup (func,
+  slow) and 0.021 ns of hold (fast), as the results document gives them
+  side by side, but the two were not compared path by path.
 - The CRC-3 of the ack word misses about one random multi-bit error in
   eight, and a corrupted ack can release a block that the receiver never
   got. This is a known limitation of the ack format (interface
@@ -132,46 +126,50 @@ Open and known (each open miss has a row with its figure in
 
 ## Targets
 
-The targets against the measured figures of release 1.1, the last
-release run, are given below. Every figure comes from run rel11 on commit
-d75ba9d. Release 2.0 has no release run yet; its development figures are
-in `runs/dev23.rst` and `doc/results.rst`.
+The targets against the measured figures of release 2.0 are given below.
+Every figure comes from the release run rel20 on commit 79cd94b, except
+where the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner | WNS >= 0, clk_core at 7.142 ns | +0.048 ns (func, slow) | sign-off slack |
-| Hold, every mode and corner | >= 0 | +0.102 ns (capture, fast) | sign-off slack |
+| Setup, every mode and corner | WNS >= 0, clk_core at 7.142 ns | +0.369 ns (func, slow) | sign-off slack |
+| Hold, every mode and corner | >= 0 | +0.112 ns (func and capture, fast) | sign-off slack |
 | rst_n recovery and removal in capture | timed against the tester window | in the capture slack above | sign-off slack |
-| Link data window, slow | 6.4 ns setup, 1 ns hold at link_clk | setup +1.020 ns, hold +2.531 ns of slack | `make timing-summary` |
+| Link data window, slow | 6.4 ns setup, 1 ns hold at link_clk | setup +1.740 ns, hold +2.277 ns of slack | `make results` (results document, section 2) |
 | Throughput | <= 64 core cycles per block | 64.00 | sign-off bench |
 | Testbench | every run passes | pass, 17 of 17 items | sign-off bench |
-| Faults F1 and F2 | the release 1.1 bench fails on release 1.0 | 3 runs fail on 1.0, all pass on 1.1 | `make rel11-bench-faults` at d75ba9d |
+| Single-port backlog (review R1) | blocks 64 core cycles apart | pass; fails on release 1.1's RTL (mean 73.00) | sign-off bench, run `xoff_limits` |
+| Seed sweep | no failing seed | 240 of 240 (12 runs at 20 seeds), 61 s | `make bench-seeds` at 2fed925, the release's sources |
 | Mutants | 26 of 30 and 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 in control (90%) | sign-off mutants |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | sign-off coverage |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 99.5% | sign-off coverage |
 | Gate-level simulation | every run on both netlists | pass, 24 of 24 items | sign-off gatesim |
-| Equivalence, patched layout against patched synthesis | proved | pass, 6 of 6 items | sign-off equiv |
-| Frozen release 1.0 layout | ports, pins, order, outline, placement, TopMetal layers | pass, 9 of 9 items | sign-off frozen |
-| Patch size | at most 19 cells added, none moved, resized or removed | 19 added, 0 moved, 0 resized, 0 removed, 101 nets routed again | sign-off goals |
-| Clocks, slew and port skew | 150 ps; port registers near the mean | pass, 30 of 30 items | sign-off clocks |
+| Equivalence, layout against synthesis | proved | pass, 6 of 6 items | sign-off equiv |
+| Clocks, slew and port skew | port registers near the mean | pass, 30 of 30 items; capture port skew 0.488 ns (limit 0.6) | sign-off clocks |
+| Clock slew, every pin of every tree | <= 0.6 ns | 0.531 ns worst, 0 pins over | `make check-clock-slew` |
 | Electrical | Liberty's slew, capacitance, fanout 8 | pass, 28 of 28 items | sign-off electrical |
 | DRC, density rules on | clean | pass, 3 of 3 items | sign-off drc |
 | LVS | clean | pass, 23 of 23 items | sign-off lvs |
-| Static IR, func | 19.2 mV at the load (24 mV at 1.25 x) | VDD 3.40 mV, VSS 2.77 mV | sign-off ir |
-| Static IR, shift | 24 mV at 1.25 x the shift load | VDD 3.05 mV, VSS 1.82 mV (typical) | `make check-shift-ir` |
-| Power, func workload | reported | 52.2 mW | sign-off power |
-| clk_fe insertion, every flop | <= 3.5 ns | 2.768 ns slow | `make check-fe-insertion` |
-| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.352 ns slow | same |
-| Shift group edge separation | >= 15 ns | 18.706 ns slow | `make check-shift-groups` |
-| Largest shift group | <= 30% of flops | 27.8% | same |
-| scan_en against the tester window | settled before the next edge | 1.288 ns setup, 0.507 ns hold margin, slow | `make check-scan-en` |
-| Scan shift through every chain | data out equals data in | pass, eight chains, aligned flag in chain 0 | `make check-scan-shift` |
+| Antennas | the kit's deck | pass, 1 of 1 item; stricter deck: one SRAM gate at 210.4 against 200, open | sign-off antenna; stricter deck |
+| Static IR, func | 19.2 mV at the load (24 mV at 1.25 x) | VDD 5.67 mV, VSS 2.90 mV (typical) | sign-off ir |
+| Static IR, shift | 24 mV at 1.25 x the shift load | VDD 8.72 mV, VSS 2.84 mV at 1.25 x (typical) | `make check-shift-ir` |
+| Power, full-load window | reported | 83.3 mW, 43.3 mW of it in the pads | sign-off power |
+| Decap | >= 2240 pF | 2299.2 pF | `make check-decap` |
+| Current density, supply grid | <= the kit's limit at 125 C | 0.599 of the limit at most | `make check-current-density` |
+| Timing with the metal fill | setup and hold >= 0 | func slow setup +0.264 ns, func fast hold +0.112 ns | `make check-fill-timing` |
+| clk_fe insertion, every flop | <= 3.5 ns | 2.955 ns slow | `make check-fe-insertion` |
+| clk_fe insertion, XOFF flops | <= 2.4 ns | 2.195 ns slow | same |
+| Shift group edge separation | >= 15 ns | 18.687 ns slow | `make check-shift-groups` |
+| Largest shift group | <= 30% of flops | 29.6% | same |
+| scan_en against the tester window | settled before the next edge | +0.619 ns setup, +1.469 ns hold margin, slow | `make check-scan-en` |
+| Scan shift through every chain | data out equals data in | pass, eight chains | `make check-scan-shift` |
 | Timing exceptions | none inside one clock; SCD timed in shift only; none on rst_n in capture | pass | `make check-exceptions` |
+| Spare cells | 25 clusters, every register within 400 um | 25 of 25 clusters, farthest register 340 um | `make check-floorplan` |
 | Pinout | table equals the database | pass, 86 pads | `make check-pinout` |
 | Signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-top-layer`; 'tool:' row |
 | Die | at most 5,808,100 um2 | 2410 x 2410 um, 5.81 mm2 | sign-off goals |
 
 The measured results are given in full in the results document
-(`doc/results.rst`, generated from development run dev23; release
+(`doc/results.rst`, generated from release run rel20; release
 1.1's are in `runs/rel11.rst`), the pads in the pinout
 (`doc/pinout.rst`) and the board and tester rules in the integration notes
 (`doc/integration.rst`). Release 1.0's figures are in `runs/rel1.rst`.
