@@ -18,6 +18,7 @@ include scripts/pinout.mk
 include scripts/results.mk
 include scripts/exceptions.mk
 include scripts/fill.mk
+include scripts/power.mk
 
 .PHONY: help lint unit-tests bench bench-seeds signoff-quick signoff-early ci signoff signoff-record views
 
