@@ -5,6 +5,7 @@
 module lorca_ack_rx (
   input  logic        clk_fe,
   input  logic        clk_core,
+  input  logic        scan_en,
   input  logic        rst_chip_fe_n,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,
@@ -43,6 +44,14 @@ module lorca_ack_rx (
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_fe;
   logic [15:0]             ack_errors_total;
+  logic                    word_high_enable;
+  logic                    write_enable;
+  logic                    clk_word_high;
+  logic                    clk_write;
+  logic                    errors_enable;
+  logic                    snapshot_enable;
+  logic                    clk_errors;
+  logic                    clk_snapshot;
 
   // Core side
   logic                    writer_running;
@@ -51,6 +60,10 @@ module lorca_ack_rx (
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_core;
   logic                    buffer_empty;
+  logic                    read_enable;
+  logic                    ack_out_enable;
+  logic                    clk_read;
+  logic                    clk_ack_out;
 
   // ---------------------------------------------------------------------------
   // Buffer reset handshake
@@ -102,12 +115,28 @@ module lorca_ack_rx (
   always_ff @(posedge clk_fe or negedge rst_chip_fe_n) begin
     if (!rst_chip_fe_n) begin
       nibble_index <= '0;
-      word_high <= '0;
     end else if (frame_capture) begin
       nibble_index <= nibble_index + 2'd1;
-      word_high <= {word_high[7:0], data_capture};
     end else begin
       nibble_index <= '0;
+    end
+  end
+
+  // Word shift register
+  assign word_high_enable = frame_capture;
+
+  lorca_clock_gate u_cg_word_high (
+    .clk_in      (clk_fe),
+    .enable      (word_high_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_word_high)
+  );
+
+  always_ff @(posedge clk_word_high or negedge rst_chip_fe_n) begin
+    if (!rst_chip_fe_n) begin
+      word_high <= '0;
+    end else begin
+      word_high <= {word_high[7:0], data_capture};
     end
   end
 
@@ -126,22 +155,47 @@ module lorca_ack_rx (
   // Buffer write side
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_fe) begin
-    if (buffer_write) begin
-      entry[write_pointer[DEPTH_BITS-1:0]] <= word[15:3];
+  // Entries, one gate each
+  for (genvar index = 0; index < 2**DEPTH_BITS; index++) begin : g_entry
+    logic        entry_enable;
+    logic        clk_entry;
+    logic [12:0] stored;
+
+    assign entry_enable = buffer_write && (write_pointer[DEPTH_BITS-1:0] == DEPTH_BITS'(index));
+
+    lorca_clock_gate u_cg_entry (
+      .clk_in      (clk_fe),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .clk_out     (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      stored <= word[15:3];
     end
+
+    assign entry[index] = stored;
   end
 
+  // Write pointer
   assign write_pointer_next = write_pointer + 1'b1;
+  assign write_enable = !reader_running || buffer_write;
 
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+  lorca_clock_gate u_cg_write (
+    .clk_in      (clk_fe),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_write)
+  );
+
+  always_ff @(posedge clk_write or negedge rst_bridge_fe_n) begin
     if (!rst_bridge_fe_n) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (!reader_running) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (buffer_write) begin
+    end else begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -174,29 +228,51 @@ module lorca_ack_rx (
 
   always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
+      ack_valid <= 1'b0;
+    end else begin
+      ack_valid <= writer_running && !buffer_empty;
+    end
+  end
+
+  // Read pointer
+  assign read_enable = !writer_running || !buffer_empty;
+
+  lorca_clock_gate u_cg_read (
+    .clk_in      (clk_core),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
       read_pointer <= '0;
       read_gray <= '0;
-      ack_valid <= 1'b0;
     end else if (!writer_running) begin
       read_pointer <= '0;
       read_gray <= '0;
-      ack_valid <= 1'b0;
-    end else if (!buffer_empty) begin
+    end else begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-      ack_valid <= 1'b1;
-    end else begin
-      ack_valid <= 1'b0;
     end
   end
 
   // Entries cross without a synchronizer. Each is stable from the write
   // pointer update that makes it visible until it has been read.
-  always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
+  assign ack_out_enable = writer_running && !buffer_empty;
+
+  lorca_clock_gate u_cg_ack_out (
+    .clk_in      (clk_core),
+    .enable      (ack_out_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_ack_out)
+  );
+
+  always_ff @(posedge clk_ack_out or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
       ack_seq <= '0;
       ack_nack <= 1'b0;
-    end else if (writer_running && !buffer_empty) begin
+    end else begin
       ack_seq <= entry[read_pointer[DEPTH_BITS-1:0]][12:1];
       ack_nack <= entry[read_pointer[DEPTH_BITS-1:0]][0];
     end
@@ -206,18 +282,37 @@ module lorca_ack_rx (
   // Error counter
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+  assign errors_enable = word_error;
+
+  lorca_clock_gate u_cg_errors (
+    .clk_in      (clk_fe),
+    .enable      (errors_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_errors)
+  );
+
+  always_ff @(posedge clk_errors or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       ack_errors_total <= '0;
-    end else if (word_error) begin
+    end else begin
       ack_errors_total <= ack_errors_total + 16'd1;
     end
   end
 
-  always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+  // Snapshot copy
+  assign snapshot_enable = snapshot_load_fe;
+
+  lorca_clock_gate u_cg_snapshot (
+    .clk_in      (clk_fe),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       ack_errors_count <= '0;
-    end else if (snapshot_load_fe) begin
+    end else begin
       ack_errors_count <= ack_errors_total;
     end
   end

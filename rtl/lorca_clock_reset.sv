@@ -105,21 +105,24 @@ module lorca_clock_reset (
   assign group_enable[3] = !scan_en || (shift_phase_count == 2'd3);
 
   lorca_clock_gate u_cg_clkrst_core_g3 (
-    .clk_in  (clk_core_pad),
-    .enable  (group_enable[3]),
-    .clk_out (clk_core_gated)
+    .clk_in      (clk_core_pad),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_core_gated)
   );
 
   lorca_clock_gate u_cg_clkrst_fe_g3 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_fe_gated)
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_fe_gated)
   );
 
   lorca_clock_gate u_cg_clkrst_link_g3 (
-    .clk_in  (clk_link_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_link_gated)
+    .clk_in      (clk_link_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_link_gated)
   );
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module lorca_config_sync #(
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             config_toggle,
   input  logic [WIDTH-1:0] config_in,
@@ -19,6 +20,8 @@ module lorca_config_sync #(
   logic config_toggle_synced;
   logic config_toggle_seen;
   logic startup_load;
+  logic config_enable;
+  logic clk_config;
   logic snapshot_toggle_synced;
   logic snapshot_toggle_seen;
 
@@ -33,21 +36,34 @@ module lorca_config_sync #(
     .data_out (config_toggle_synced)
   );
 
-  // config_in is sampled without a synchronizer. It is stable here, because
-  // it only changes together with config_toggle, and a domain reset is
-  // released within a few cycles of the write that ends it while two SPI
-  // writes are microseconds apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       startup_load <= 1'b1;
       config_toggle_seen <= 1'b0;
-      config_out <= RESET_VALUE;
     end else begin
       startup_load <= 1'b0;
       config_toggle_seen <= config_toggle_synced;
-      if (startup_load || (config_toggle_synced != config_toggle_seen)) begin
-        config_out <= config_in;
-      end
+    end
+  end
+
+  // config_in is sampled without a synchronizer. It is stable here, because
+  // it only changes together with config_toggle, and a domain reset is
+  // released within a few cycles of the write that ends it while two SPI
+  // writes are microseconds apart.
+  assign config_enable = startup_load || (config_toggle_synced != config_toggle_seen);
+
+  lorca_clock_gate u_cg_config (
+    .clk_in      (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      config_out <= RESET_VALUE;
+    end else begin
+      config_out <= config_in;
     end
   end
 

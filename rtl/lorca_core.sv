@@ -162,24 +162,27 @@ module lorca_core #(
 
   // Port 0
   lorca_clock_gate u_cg_port0_fe_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_fe[0])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[0])
   );
 
   // The XOFF flop's own gate, placed under its pad with the flop, so
   // that the flop takes its clock from the clk_fe trunk ahead of the
   // port's tree (plan, section 7)
   lorca_clock_gate u_cg_port0_xoff_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_xoff[0])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[0])
   );
 
   lorca_clock_gate u_cg_port0_core_g1 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[1]),
-    .clk_out (clk_port_core[0])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[1]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[0])
   );
 
   lorca_port_rx #(
@@ -188,6 +191,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[0]),
     .clk_xoff          (clk_port_xoff[0]),
     .clk_core          (clk_port_core[0]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -210,21 +214,24 @@ module lorca_core #(
 
   // Port 1
   lorca_clock_gate u_cg_port1_fe_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_fe[1])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[1])
   );
 
   lorca_clock_gate u_cg_port1_xoff_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_xoff[1])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[1])
   );
 
   lorca_clock_gate u_cg_port1_core_g1 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[1]),
-    .clk_out (clk_port_core[1])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[1]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[1])
   );
 
   lorca_port_rx #(
@@ -233,6 +240,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[1]),
     .clk_xoff          (clk_port_xoff[1]),
     .clk_core          (clk_port_core[1]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -255,21 +263,24 @@ module lorca_core #(
 
   // Port 2
   lorca_clock_gate u_cg_port2_fe_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_fe[2])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[2])
   );
 
   lorca_clock_gate u_cg_port2_xoff_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_xoff[2])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[2])
   );
 
   lorca_clock_gate u_cg_port2_core_g1 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[1]),
-    .clk_out (clk_port_core[2])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[1]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[2])
   );
 
   lorca_port_rx #(
@@ -278,6 +289,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[2]),
     .clk_xoff          (clk_port_xoff[2]),
     .clk_core          (clk_port_core[2]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -300,21 +312,24 @@ module lorca_core #(
 
   // Port 3
   lorca_clock_gate u_cg_port3_fe_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_fe[3])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[3])
   );
 
   lorca_clock_gate u_cg_port3_xoff_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_port_xoff[3])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[3])
   );
 
   lorca_clock_gate u_cg_port3_core_g2 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[2]),
-    .clk_out (clk_port_core[3])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[2]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[3])
   );
 
   lorca_port_rx #(
@@ -323,6 +338,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[3]),
     .clk_xoff          (clk_port_xoff[3]),
     .clk_core          (clk_port_core[3]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -345,21 +361,24 @@ module lorca_core #(
 
   // Port 4
   lorca_clock_gate u_cg_port4_fe_g3 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_port_fe[4])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[4])
   );
 
   lorca_clock_gate u_cg_port4_xoff_g3 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_port_xoff[4])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[4])
   );
 
   lorca_clock_gate u_cg_port4_core_g2 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[2]),
-    .clk_out (clk_port_core[4])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[2]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[4])
   );
 
   lorca_port_rx #(
@@ -368,6 +387,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[4]),
     .clk_xoff          (clk_port_xoff[4]),
     .clk_core          (clk_port_core[4]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -390,21 +410,24 @@ module lorca_core #(
 
   // Port 5
   lorca_clock_gate u_cg_port5_fe_g3 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_port_fe[5])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_fe[5])
   );
 
   lorca_clock_gate u_cg_port5_xoff_g3 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_port_xoff[5])
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_xoff[5])
   );
 
   lorca_clock_gate u_cg_port5_core_g2 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[2]),
-    .clk_out (clk_port_core[5])
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[2]),
+    .test_enable (1'b0),
+    .clk_out     (clk_port_core[5])
   );
 
   lorca_port_rx #(
@@ -413,6 +436,7 @@ module lorca_core #(
     .clk_fe            (clk_port_fe[5]),
     .clk_xoff          (clk_port_xoff[5]),
     .clk_core          (clk_port_core[5]),
+    .scan_en           (scan_en),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -438,9 +462,10 @@ module lorca_core #(
   // ---------------------------------------------------------------------------
 
   lorca_clock_gate u_cg_framer_g1 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[1]),
-    .clk_out (clk_framer)
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[1]),
+    .test_enable (1'b0),
+    .clk_out     (clk_framer)
   );
 
   // The framer drops a fragment whose port buffer is cleared under it
@@ -448,6 +473,7 @@ module lorca_core #(
 
   lorca_framer u_framer (
     .clk             (clk_framer),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_n),
     .port_reset      (port_reset),
     .frag_ready      (frag_ready),
@@ -473,15 +499,17 @@ module lorca_core #(
   // ---------------------------------------------------------------------------
 
   lorca_clock_gate u_cg_retx_g2 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[2]),
-    .clk_out (clk_retx)
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[2]),
+    .test_enable (1'b0),
+    .clk_out     (clk_retx)
   );
 
   lorca_retx_ctrl #(
     .WINDOW_BLOCKS (WINDOW_BLOCKS)
   ) u_retx (
     .clk                 (clk_retx),
+    .scan_en             (scan_en),
     .rst_n               (rst_core_n),
     .rst_chip_n          (rst_chip_core_n),
     .core_freeze         (core_freeze),
@@ -517,6 +545,7 @@ module lorca_core #(
     .RESET_VALUE ({16'h0100, 16'h0800})
   ) u_config_core (
     .clk             (clk_retx),
+    .scan_en         (scan_en),
     .rst_n           (rst_chip_core_n),
     .config_toggle   (config_toggle),
     .config_in       ({close_idle, timeout_tick}),
@@ -534,20 +563,23 @@ module lorca_core #(
   // ---------------------------------------------------------------------------
 
   lorca_clock_gate u_cg_ack_fe_g0 (
-    .clk_in  (clk_fe_root),
-    .enable  (group_enable[0]),
-    .clk_out (clk_ack_fe)
+    .clk_in      (clk_fe_root),
+    .enable      (group_enable[0]),
+    .test_enable (1'b0),
+    .clk_out     (clk_ack_fe)
   );
 
   lorca_clock_gate u_cg_ack_core_g2 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[2]),
-    .clk_out (clk_ack_core)
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[2]),
+    .test_enable (1'b0),
+    .clk_out     (clk_ack_core)
   );
 
   lorca_ack_rx u_ack_rx (
     .clk_fe            (clk_ack_fe),
     .clk_core          (clk_ack_core),
+    .scan_en           (scan_en),
     .rst_chip_fe_n     (rst_chip_fe_n),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -566,6 +598,7 @@ module lorca_core #(
     .RESET_VALUE ({6'h3f, 8'h80, 8'h60})
   ) u_config_fe (
     .clk             (clk_ack_fe),
+    .scan_en         (scan_en),
     .rst_n           (rst_chip_fe_n),
     .config_toggle   (config_toggle),
     .config_in       ({port_enable, xoff_on, xoff_off}),
@@ -584,9 +617,10 @@ module lorca_core #(
   // ---------------------------------------------------------------------------
 
   lorca_clock_gate u_cg_replay_g3 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_replay)
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_replay)
   );
 
   lorca_replay_buffer u_replay (
@@ -602,15 +636,17 @@ module lorca_core #(
   );
 
   lorca_clock_gate u_cg_link_core_g3 (
-    .clk_in  (clk_core_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_link_core)
+    .clk_in      (clk_core_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_link_core)
   );
 
   lorca_clock_gate u_cg_link_g3 (
-    .clk_in  (clk_link_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_link)
+    .clk_in      (clk_link_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_link)
   );
 
   lorca_link_tx u_link_tx (
@@ -638,9 +674,10 @@ module lorca_core #(
   // ---------------------------------------------------------------------------
 
   lorca_clock_gate u_cg_spi_g3 (
-    .clk_in  (clk_spi_root),
-    .enable  (group_enable[3]),
-    .clk_out (clk_spi)
+    .clk_in      (clk_spi_root),
+    .enable      (group_enable[3]),
+    .test_enable (1'b0),
+    .clk_out     (clk_spi)
   );
 
   lorca_spi_regs u_spi_regs (

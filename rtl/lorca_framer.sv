@@ -4,6 +4,7 @@
 
 module lorca_framer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        port_reset,
   input  logic [5:0]  frag_ready,
@@ -80,14 +81,21 @@ module lorca_framer (
   // Staging block
   logic [15:0]  staging [BLOCK_HALFWORDS];
   logic         staging_write;
+  logic [27:0]  staging_enable;
+  logic [27:0]  clk_staging;
   logic [4:0]   fill_index;
   logic [4:0]   first;
   logic         block_cut;
   logic [15:0]  idle_count;
   logic         idle_cycle;
+  logic         idle_limit;
+  logic         idle_count_enable;
+  logic         clk_idle_count;
 
   // Copy
   logic [4:0]   copy_fill;
+  logic         copy_enable;
+  logic         clk_copy;
   logic [31:0]  crc;
   logic [31:0]  crc_mixed;
   logic [31:0]  crc_next;
@@ -241,16 +249,51 @@ module lorca_framer (
   // Packing resumes as soon as copy_start has taken the closed block. The
   // first new halfword is written five cycles after copy_start and the copy
   // reads two halfwords per cycle, so the new block never overtakes it.
-  always_ff @(posedge clk) begin
-    if (staging_write) begin
-      staging[fill_index] <= halfword;
+  for (genvar index = 0; index < BLOCK_HALFWORDS; index++) begin : g_staging
+    logic [15:0] stored;
+
+    assign staging_enable[index] = staging_write && (fill_index == 5'(index));
+
+    lorca_clock_gate u_cg_staging (
+      .clk_in      (clk),
+      .enable      (staging_enable[index]),
+      .test_enable (scan_en),
+      .clk_out     (clk_staging[index])
+    );
+
+    always_ff @(posedge clk_staging[index]) begin
+      stored <= halfword;
     end
+
+    assign staging[index] = stored;
   end
 
+  // Idle counter
   assign idle_cycle = !staged_valid
                       && (fill_index != 5'd0)
                       && !reading
                       && (frag_ready == 6'b000000);
+
+  assign idle_limit = idle_count >= close_idle;
+
+  // The counter holds in the cycle that closes the block, so the gate is
+  // shut then as well as while the counter rests at zero
+  assign idle_count_enable = idle_cycle ? !idle_limit : (idle_count != 16'd0);
+
+  lorca_clock_gate u_cg_idle_count (
+    .clk_in      (clk),
+    .enable      (idle_count_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_idle_count)
+  );
+
+  always_ff @(posedge clk_idle_count or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 16'd0;
+    end else begin
+      idle_count <= idle_cycle ? idle_count + 16'd1 : 16'd0;
+    end
+  end
 
   // fragment_open marks a fragment that is partly packed. A port reset cuts
   // that fragment and closes the block with the cut bit, even when the
@@ -267,7 +310,6 @@ module lorca_framer (
       first <= FIRST_NONE;
       block_cut <= 1'b0;
       fragment_open <= 1'b0;
-      idle_count <= 16'd0;
     end else begin
       if (port_reset) begin
         requested <= fill_index;
@@ -291,14 +333,8 @@ module lorca_framer (
         end
       end
 
-      if (idle_cycle) begin
-        if (idle_count >= close_idle) begin
-          staged_valid <= 1'b1;
-        end else begin
-          idle_count <= idle_count + 16'd1;
-        end
-      end else begin
-        idle_count <= 16'd0;
+      if (idle_cycle && idle_limit) begin
+        staged_valid <= 1'b1;
       end
 
       if (cut_now) begin
@@ -360,8 +396,6 @@ module lorca_framer (
       wr_en <= 1'b0;
       wr_slot <= 6'd0;
       wr_word <= 4'd0;
-      wr_data <= 32'h00000000;
-      crc <= 32'hffffffff;
       copy_fill <= 5'd0;
     end else begin
       wr_en <= wr_en_next;
@@ -369,17 +403,31 @@ module lorca_framer (
 
       if (copy_start) begin
         wr_slot <= copy_slot;
-        wr_data <= {copy_seq, first, copy_restart, block_cut || cut_now, 13'h0000};
-        crc <= 32'hffffffff;
         copy_fill <= fill_index;
-      end else if (wr_en && (wr_word != 4'd15)) begin
-        crc <= crc_next;
-        if (wr_word == 4'd14) begin
-          wr_data <= ~crc_next;
-        end else begin
-          wr_data <= copy_word;
-        end
       end
+    end
+  end
+
+  // Data and CRC registers
+  assign copy_enable = copy_start || (wr_en && (wr_word != 4'd15));
+
+  lorca_clock_gate u_cg_copy (
+    .clk_in      (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_copy)
+  );
+
+  always_ff @(posedge clk_copy or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_data <= 32'h00000000;
+      crc <= 32'hffffffff;
+    end else if (copy_start) begin
+      wr_data <= {copy_seq, first, copy_restart, block_cut || cut_now, 13'h0000};
+      crc <= 32'hffffffff;
+    end else begin
+      crc <= crc_next;
+      wr_data <= (wr_word == 4'd14) ? ~crc_next : copy_word;
     end
   end
 

@@ -33,8 +33,8 @@ module lorca_link_tx (
 
   logic       read_in_flight;
   logic       first_in_flight;
-  logic       send_valid;
-  logic       send_high;
+  logic [3:0] send_valid_group;
+  logic [3:0] send_high_group;
   logic       send_first;
 
   // ---------------------------------------------------------------------------
@@ -129,22 +129,12 @@ module lorca_link_tx (
     end
   end
 
+  // Frame bit for the first halfword of a block
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      send_valid <= 1'b0;
-      send_high <= 1'b0;
       send_first <= 1'b0;
     end else if (!link_edge_next) begin
-      if (read_in_flight) begin
-        send_valid <= 1'b1;
-        send_high <= 1'b1;
-        send_first <= first_in_flight;
-      end else if (send_high) begin
-        send_high <= 1'b0;
-        send_first <= 1'b0;
-      end else begin
-        send_valid <= 1'b0;
-      end
+      send_first <= read_in_flight && first_in_flight;
     end
   end
 
@@ -156,16 +146,42 @@ module lorca_link_tx (
   // receiver knows that numbering starts again with a restart block
   localparam logic [15:0] RESTART_IDLE = 16'hffff;
 
+  // Each group of four link_data bits has its own copy of the halfword
+  // selects beside its pads, so that no select net runs along the whole
+  // east edge. The copies have equal inputs, so each carries a keep
+  // attribute against merging in synthesis. A word goes out high half
+  // first, and send_valid stays high through the low half.
+  for (genvar group = 0; group < 4; group++) begin : g_output_group
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        send_valid_group[group] <= 1'b0;
+        send_high_group[group] <= 1'b0;
+      end else if (!link_edge_next) begin
+        send_valid_group[group] <= read_in_flight || send_high_group[group];
+        send_high_group[group] <= read_in_flight;
+      end
+    end
+
+    always_ff @(posedge clk_link or negedge rst_link_n) begin
+      if (!rst_link_n) begin
+        link_data[4 * group +: 4] <= 4'h0;
+      end else if (!send_valid_group[group]) begin
+        link_data[4 * group +: 4] <= quiet_time ? RESTART_IDLE[4 * group +: 4] : 4'h0;
+      end else if (send_high_group[group]) begin
+        link_data[4 * group +: 4] <= rd_data[16 + 4 * group +: 4];
+      end else begin
+        link_data[4 * group +: 4] <= rd_data[4 * group +: 4];
+      end
+    end
+  end
+
+  // link_frame sits beside link_data[7] and takes group 1's copy
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      link_data <= 16'h0000;
-      link_frame <= 1'b0;
-    end else if (!send_valid) begin
-      link_data <= quiet_time ? RESTART_IDLE : 16'h0000;
       link_frame <= 1'b0;
     end else begin
-      link_data <= send_high ? rd_data[31:16] : rd_data[15:0];
-      link_frame <= send_first;
+      link_frame <= send_valid_group[1] && send_first;
     end
   end
 
@@ -176,6 +192,12 @@ module lorca_link_tx (
   read_lands_between_link_edges : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
     !(read_in_flight && link_edge_next)
+  );
+
+  select_copies_agree : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    ((send_high_group == 4'b0000) || (send_high_group == 4'b1111))
+    && ((send_valid_group == 4'b0000) || (send_valid_group == 4'b1111))
   );
 
   new_block_read_behind_copy : assert property (

@@ -8,6 +8,7 @@ module lorca_port_rx #(
   input  logic        clk_fe,
   input  logic        clk_xoff,
   input  logic        clk_core,
+  input  logic        scan_en,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,
   input  logic        rst_bridge_core_n,
@@ -88,6 +89,25 @@ module lorca_port_rx #(
   logic [15:0]  accepted_total;
   logic [15:0]  discarded_total;
 
+  logic         word_enable;
+  logic         crc_enable;
+  logic         write_pointer_enable;
+  logic         publish_pointer_enable;
+  logic         publish_gray_enable;
+  logic         release_pointer_fe_enable;
+  logic         accepted_enable;
+  logic         discarded_enable;
+  logic         snapshot_enable;
+  logic         clk_word;
+  logic         clk_crc;
+  logic         clk_write_pointer;
+  logic         clk_publish_pointer;
+  logic         clk_publish_gray;
+  logic         clk_release_pointer_fe;
+  logic         clk_accepted;
+  logic         clk_discarded;
+  logic         clk_snapshot;
+
   // Core side
   logic [8:0]   publish_gray_core;
   logic [8:0]   published_next;
@@ -127,6 +147,23 @@ module lorca_port_rx #(
   logic         buffer_read;
   logic [8:0]   buffer_address;
   logic [15:0]  buffer_data;
+
+  logic         published_enable;
+  logic         release_gray_enable;
+  logic         header_stored_enable;
+  logic         header_next_enable;
+  logic         header_after_enable;
+  logic         header_taken_enable;
+  logic         ahead_enable;
+  logic         read_enable;
+  logic         clk_published;
+  logic         clk_release_gray;
+  logic         clk_header_stored;
+  logic         clk_header_next;
+  logic         clk_header_after;
+  logic         clk_header_taken;
+  logic         clk_ahead;
+  logic         clk_read;
 
   // ---------------------------------------------------------------------------
   // Pad capture
@@ -170,11 +207,9 @@ module lorca_port_rx #(
       frame_state <= FRAME_SKIP;
       assembly <= 12'h000;
       nibble_count <= 2'd0;
-      word <= 16'h0000;
       word_valid <= 1'b0;
       header_due <= 1'b0;
       payload_left <= 6'd0;
-      crc <= 16'hffff;
     end else begin
       word_valid <= 1'b0;
 
@@ -186,7 +221,6 @@ module lorca_port_rx #(
               assembly <= {8'h00, data_capture};
               nibble_count <= 2'd1;
               header_due <= 1'b1;
-              crc <= 16'hffff;
             end else begin
               frame_state <= FRAME_SKIP;
             end
@@ -200,7 +234,6 @@ module lorca_port_rx #(
             assembly <= {assembly[7:0], data_capture};
             nibble_count <= nibble_count + 2'd1;
             if (nibble_count == 2'd3) begin
-              word <= {assembly, data_capture};
               word_valid <= 1'b1;
             end
           end
@@ -208,12 +241,10 @@ module lorca_port_rx #(
           if (header_word) begin
             header_due <= 1'b0;
             payload_left <= word[5:0];
-            crc <= crc16_word(crc, word);
           end
 
           if (payload_word) begin
             payload_left <= payload_left - 6'd1;
-            crc <= crc16_word(crc, word);
           end
         end
 
@@ -226,35 +257,122 @@ module lorca_port_rx #(
     end
   end
 
+  // Word register
+  assign word_enable = (frame_state == FRAME_ACTIVE) && !fragment_done && (nibble_count == 2'd3);
+
+  lorca_clock_gate u_cg_word (
+    .clk_in      (clk_fe),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      word <= 16'h0000;
+    end else begin
+      word <= {assembly, data_capture};
+    end
+  end
+
+  // Fragment CRC, restarted at the first nibble
+  assign crc_enable = ((frame_state == FRAME_IDLE) && frame_capture && port_enable)
+                      || ((frame_state == FRAME_ACTIVE) && (header_word || payload_word));
+
+  lorca_clock_gate u_cg_crc (
+    .clk_in      (clk_fe),
+    .enable      (crc_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_crc)
+  );
+
+  always_ff @(posedge clk_crc or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      crc <= 16'hffff;
+    end else if (frame_state == FRAME_ACTIVE) begin
+      crc <= crc16_word(crc, word);
+    end else begin
+      crc <= 16'hffff;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Write side pointers
   // ---------------------------------------------------------------------------
 
   // Words are written as they complete and a discard rolls the write pointer
-  // back to the commit point. The commit point is published one word per
-  // cycle, so every Gray step the core can sample is a single-bit change.
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+  // back to the commit point
+  assign write_pointer_enable = fragment_discard || store;
+
+  lorca_clock_gate u_cg_write_pointer (
+    .clk_in      (clk_fe),
+    .enable      (write_pointer_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_write_pointer)
+  );
+
+  always_ff @(posedge clk_write_pointer or negedge rst_bridge_fe_n) begin
     if (!rst_bridge_fe_n) begin
       write_pointer <= 9'd0;
-      commit_pointer <= 9'd0;
+    end else if (fragment_discard) begin
+      write_pointer <= commit_pointer;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  // The commit point is published one word per cycle, so every Gray step
+  // the core can sample is a single-bit change
+  assign publish_pointer_enable = publish_pointer != commit_pointer;
+
+  lorca_clock_gate u_cg_publish_pointer (
+    .clk_in      (clk_fe),
+    .enable      (publish_pointer_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_publish_pointer)
+  );
+
+  always_ff @(posedge clk_publish_pointer or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
       publish_pointer <= 9'd0;
+    end else begin
+      publish_pointer <= publish_pointer + 9'd1;
+    end
+  end
+
+  // Written in every cycle, so the gate opens only when the copy would change
+  assign publish_gray_enable = publish_gray != binary_to_gray(publish_pointer);
+
+  lorca_clock_gate u_cg_publish_gray (
+    .clk_in      (clk_fe),
+    .enable      (publish_gray_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_publish_gray)
+  );
+
+  always_ff @(posedge clk_publish_gray or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
       publish_gray <= 9'd0;
     end else begin
-      if (fragment_discard) begin
-        write_pointer <= commit_pointer;
-      end else if (store) begin
-        write_pointer <= write_pointer + 9'd1;
-      end
-
-      if (fragment_accept) begin
-        commit_pointer <= write_pointer;
-      end
-
-      if (publish_pointer != commit_pointer) begin
-        publish_pointer <= publish_pointer + 9'd1;
-      end
-
       publish_gray <= binary_to_gray(publish_pointer);
+    end
+  end
+
+  // The commit point shares its gate with the accepted fragment counter
+  assign accepted_enable = fragment_accept;
+
+  lorca_clock_gate u_cg_accepted (
+    .clk_in      (clk_fe),
+    .enable      (accepted_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_accepted)
+  );
+
+  always_ff @(posedge clk_accepted or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      commit_pointer <= 9'd0;
+    end else begin
+      commit_pointer <= write_pointer;
     end
   end
 
@@ -267,7 +385,19 @@ module lorca_port_rx #(
     );
   end
 
-  always_ff @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+  // Written in every cycle, so the gate opens only when the value would
+  // change. The comparison is made in Gray code, which keeps the decode of
+  // the synchronizer output out of the gate's enable.
+  assign release_pointer_fe_enable = binary_to_gray(release_pointer_fe) != release_gray_fe;
+
+  lorca_clock_gate u_cg_release_pointer_fe (
+    .clk_in      (clk_fe),
+    .enable      (release_pointer_fe_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_release_pointer_fe)
+  );
+
+  always_ff @(posedge clk_release_pointer_fe or negedge rst_bridge_fe_n) begin
     if (!rst_bridge_fe_n) begin
       release_pointer_fe <= 9'd0;
     end else begin
@@ -298,25 +428,49 @@ module lorca_port_rx #(
   // Counters and snapshots
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_fe or negedge rst_fe_n) begin
+  // Fragment counters, accepted_total on the commit point's gate
+  always_ff @(posedge clk_accepted or negedge rst_fe_n) begin
     if (!rst_fe_n) begin
       accepted_total <= 16'h0000;
+    end else begin
+      accepted_total <= accepted_total + 16'd1;
+    end
+  end
+
+  assign discarded_enable = fragment_discard;
+
+  lorca_clock_gate u_cg_discarded (
+    .clk_in      (clk_fe),
+    .enable      (discarded_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_discarded)
+  );
+
+  always_ff @(posedge clk_discarded or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       discarded_total <= 16'h0000;
+    end else begin
+      discarded_total <= discarded_total + 16'd1;
+    end
+  end
+
+  // Snapshot copies
+  assign snapshot_enable = snapshot_load_fe;
+
+  lorca_clock_gate u_cg_snapshot (
+    .clk_in      (clk_fe),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot or negedge rst_fe_n) begin
+    if (!rst_fe_n) begin
       accepted_count <= 16'h0000;
       discarded_count <= 16'h0000;
     end else begin
-      if (fragment_accept) begin
-        accepted_total <= accepted_total + 16'd1;
-      end
-
-      if (fragment_discard) begin
-        discarded_total <= discarded_total + 16'd1;
-      end
-
-      if (snapshot_load_fe) begin
-        accepted_count <= accepted_total;
-        discarded_count <= discarded_total;
-      end
+      accepted_count <= accepted_total;
+      discarded_count <= discarded_total;
     end
   end
 
@@ -352,11 +506,22 @@ module lorca_port_rx #(
 
   // Only single forward steps are taken. The front-end side can enter reset
   // a few cycles before this side, and its cleared pointer must not look
-  // like newly published words in that window.
-  always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
+  // like newly published words in that window. The step is tested in Gray
+  // code, which keeps the Gray decode of the synchronizer output out of the
+  // gate's enable.
+  assign published_enable = publish_gray_core == binary_to_gray(published + 9'd1);
+
+  lorca_clock_gate u_cg_published (
+    .clk_in      (clk_core),
+    .enable      (published_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_published)
+  );
+
+  always_ff @(posedge clk_published or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
       published <= 9'd0;
-    end else if (published_next == published + 9'd1) begin
+    end else begin
       published <= published_next;
     end
   end
@@ -410,7 +575,6 @@ module lorca_port_rx #(
   always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
       ahead_state <= AHEAD_IDLE;
-      ahead_pointer <= 9'd0;
       ahead_distance_last <= 9'd0;
       next_published <= 1'b0;
       ahead_return <= 2'b00;
@@ -428,7 +592,6 @@ module lorca_port_rx #(
 
         AHEAD_PENDING: begin
           if (ahead_return[1]) begin
-            ahead_pointer <= return_pointer;
             next_published <= ahead_distance_last > {2'b00, return_words};
             if (chain_request) begin
               ahead_state <= AHEAD_PENDING;
@@ -449,6 +612,24 @@ module lorca_port_rx #(
     end
   end
 
+  // Next header address
+  assign ahead_enable = (ahead_state == AHEAD_PENDING) && ahead_return[1];
+
+  lorca_clock_gate u_cg_ahead (
+    .clk_in      (clk_core),
+    .enable      (ahead_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_ahead)
+  );
+
+  always_ff @(posedge clk_ahead or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      ahead_pointer <= 9'd0;
+    end else begin
+      ahead_pointer <= return_pointer;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Header queue
   // ---------------------------------------------------------------------------
@@ -461,39 +642,91 @@ module lorca_port_rx #(
   always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
       header_count <= 2'd0;
-      header_stored <= 16'h0000;
-      header_next <= 16'h0000;
-      header_after <= 16'h0000;
-      header_taken <= 16'h0000;
-      frag_words <= 7'd0;
       next_announced <= 1'b0;
     end else begin
-      // header_taken copies the head while no fragment is being read, so
-      // that it adds no load to first_strobe
-      if (read_idle) begin
-        header_taken <= header_stored;
-      end
-
-      if (return_into[2]) begin
-        header_after <= buffer_data;
-      end
-
-      if (first_strobe) begin
-        header_stored <= return_into[1] ? buffer_data : header_next;
-        header_next <= return_into[2] ? buffer_data : header_after;
-        frag_words <= return_into[1] ? return_words : {1'b0, header_next[5:0]} + 7'd1;
-      end else begin
-        if (return_into[0]) begin
-          header_stored <= buffer_data;
-          frag_words <= return_words;
-        end
-        if (return_into[1]) begin
-          header_next <= buffer_data;
-        end
-      end
-
       header_count <= header_slot + {1'b0, ahead_return[1]};
       next_announced <= first_strobe && frag_next_ready;
+    end
+  end
+
+  // Head of the queue and its length
+  assign header_stored_enable = first_strobe || return_into[0];
+
+  lorca_clock_gate u_cg_header_stored (
+    .clk_in      (clk_core),
+    .enable      (header_stored_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_header_stored)
+  );
+
+  always_ff @(posedge clk_header_stored or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_stored <= 16'h0000;
+      frag_words <= 7'd0;
+    end else if (first_strobe) begin
+      header_stored <= return_into[1] ? buffer_data : header_next;
+      frag_words <= return_into[1] ? return_words : {1'b0, header_next[5:0]} + 7'd1;
+    end else begin
+      header_stored <= buffer_data;
+      frag_words <= return_words;
+    end
+  end
+
+  // Second place
+  assign header_next_enable = first_strobe || return_into[1];
+
+  lorca_clock_gate u_cg_header_next (
+    .clk_in      (clk_core),
+    .enable      (header_next_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_header_next)
+  );
+
+  always_ff @(posedge clk_header_next or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_next <= 16'h0000;
+    end else if (first_strobe) begin
+      header_next <= return_into[2] ? buffer_data : header_after;
+    end else begin
+      header_next <= buffer_data;
+    end
+  end
+
+  // Third place
+  assign header_after_enable = return_into[2];
+
+  lorca_clock_gate u_cg_header_after (
+    .clk_in      (clk_core),
+    .enable      (header_after_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_header_after)
+  );
+
+  always_ff @(posedge clk_header_after or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_after <= 16'h0000;
+    end else begin
+      header_after <= buffer_data;
+    end
+  end
+
+  // header_taken copies the head while no fragment is being read, so that
+  // it adds no load to first_strobe. read_idle is high in most cycles, so
+  // the gate opens only when the copy would change.
+  assign header_taken_enable = read_idle && (header_taken != header_stored);
+
+  lorca_clock_gate u_cg_header_taken (
+    .clk_in      (clk_core),
+    .enable      (header_taken_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_header_taken)
+  );
+
+  always_ff @(posedge clk_header_taken or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_taken <= 16'h0000;
+    end else begin
+      header_taken <= header_stored;
     end
   end
 
@@ -509,29 +742,59 @@ module lorca_port_rx #(
   // Read side
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
+  // Read pointer and remaining length
+  assign read_enable = rd_en;
+
+  lorca_clock_gate u_cg_read (
+    .clk_in      (clk_core),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_read)
+  );
+
+  // A stored header has a length of at least 1
+  always_ff @(posedge clk_read or negedge rst_bridge_core_n) begin
     if (!rst_bridge_core_n) begin
       read_pointer <= 9'd0;
-      release_gray <= 9'd0;
       read_remaining <= 6'd0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
+      read_remaining <= read_idle ? header_stored[5:0] : read_remaining - 6'd1;
+    end
+  end
+
+  // Written in every cycle, so the gate opens only when the copy would change
+  assign release_gray_enable = release_gray != binary_to_gray(read_pointer);
+
+  lorca_clock_gate u_cg_release_gray (
+    .clk_in      (clk_core),
+    .enable      (release_gray_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_release_gray)
+  );
+
+  always_ff @(posedge clk_release_gray or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      release_gray <= 9'd0;
+    end else begin
+      release_gray <= binary_to_gray(read_pointer);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
       read_idle <= 1'b1;
       header_return <= 2'b00;
       valid_return <= 2'b00;
     end else begin
-      if (rd_en) begin
-        read_pointer <= read_pointer + 9'd1;
-      end
-
-      // A stored header has a length of at least 1
+      // read_idle stays on the ungated clock, so that a two-state simulation
+      // that starts in reset without a reset edge still sees it set
       if (first_strobe) begin
-        read_remaining <= header_stored[5:0];
         read_idle <= 1'b0;
       end else if (payload_strobe) begin
-        read_remaining <= read_remaining - 6'd1;
         read_idle <= read_remaining == 6'd1;
       end
 
-      release_gray <= binary_to_gray(read_pointer);
       header_return <= {header_return[0], first_strobe};
       valid_return <= {valid_return[0], rd_en};
     end

@@ -6,6 +6,7 @@ module lorca_retx_ctrl #(
   parameter int WINDOW_BLOCKS = 64
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        rst_chip_n,
   input  logic        core_freeze,
@@ -39,6 +40,9 @@ module lorca_retx_ctrl #(
   localparam int          SLOT_BITS    = $clog2(WINDOW_BLOCKS);
   localparam int          QUIET_BITS   = 13;
   localparam logic [11:0] WINDOW_STEP  = 12'(WINDOW_BLOCKS);
+  localparam int          GROUP_SLOTS  = 8;
+  localparam int          SLOT_GROUPS  = WINDOW_BLOCKS / GROUP_SLOTS;
+  localparam int          GROUP_BITS   = SLOT_BITS - $clog2(GROUP_SLOTS);
 
   // Kept through a core reset
   logic [11:0]            base_seq;
@@ -47,6 +51,8 @@ module lorca_retx_ctrl #(
   logic                   freeze_seen;
   logic [QUIET_BITS:0]    quiet_count;
   logic                   quiet_over;
+  logic                   quiet_enable;
+  logic                   clk_quiet;
 
   // Slot states, sent when neither bit is set
   logic [WINDOW_BLOCKS-1:0]      acked;
@@ -114,6 +120,21 @@ module lorca_retx_ctrl #(
   logic [15:0]            acks_ignored_total;
   logic [15:0]            timeouts_total;
 
+  logic                   blocks_new_total_enable;
+  logic                   blocks_resent_total_enable;
+  logic                   acks_total_enable;
+  logic                   nacks_total_enable;
+  logic                   acks_ignored_total_enable;
+  logic                   timeouts_total_enable;
+  logic                   snapshot_enable;
+  logic                   clk_blocks_new_total;
+  logic                   clk_blocks_resent_total;
+  logic                   clk_acks_total;
+  logic                   clk_nacks_total;
+  logic                   clk_acks_ignored_total;
+  logic                   clk_timeouts_total;
+  logic                   clk_snapshot;
+
   assign base_slot = base_seq[SLOT_BITS-1:0];
   assign next_seq_slot = next_seq[SLOT_BITS-1:0];
   assign chosen_slot = next_slot[SLOT_BITS-1:0];
@@ -123,16 +144,24 @@ module lorca_retx_ctrl #(
   // Quiet time after rst_n
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_chip_n) begin
+  assign quiet_over = quiet_count[QUIET_BITS];
+  assign quiet_time = !quiet_over;
+  assign quiet_enable = !quiet_over;
+
+  lorca_clock_gate u_cg_quiet (
+    .clk_in      (clk),
+    .enable      (quiet_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_quiet)
+  );
+
+  always_ff @(posedge clk_quiet or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
       quiet_count <= '0;
-    end else if (!quiet_count[QUIET_BITS]) begin
+    end else begin
       quiet_count <= quiet_count + 1'b1;
     end
   end
-
-  assign quiet_over = quiet_count[QUIET_BITS];
-  assign quiet_time = !quiet_over;
 
   // ---------------------------------------------------------------------------
   // Release scan
@@ -335,31 +364,61 @@ module lorca_retx_ctrl #(
     end
   end
 
-  // Free slots reset to acked, so only the release scan needs the window
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acked <= '1;
-      resend <= '0;
-      age <= '0;
-    end else begin
-      for (int slot = 0; slot < WINDOW_BLOCKS; slot++) begin
-        if (ack_write[slot]) begin
-          acked[slot] <= 1'b1;
-          resend[slot] <= 1'b0;
-        end else if (start_write[slot]) begin
-          acked[slot] <= 1'b0;
-          resend[slot] <= 1'b0;
-        end else if (nack_write[slot] || timeout_write[slot]) begin
-          resend[slot] <= 1'b1;
-        end
+  // A group's gate opens on every tick and on any start or ack word that
+  // names one of its slots, so each slot keeps its own write select. It also
+  // opens in reset, because the slots reset to ones and a two-state
+  // simulation that starts with rst_n low clears them only on a clock edge.
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_slot_group
+    localparam int FIRST_SLOT = group * GROUP_SLOTS;
 
-        if (start_write[slot]) begin
-          age[slot] <= 2'd0;
-        end else if (aging && sent[slot]) begin
-          age[slot] <= age[slot] + 2'd1;
+    logic                        slots_enable;
+    logic                        clk_slots;
+    logic [GROUP_SLOTS-1:0]      group_acked;
+    logic [GROUP_SLOTS-1:0]      group_resend;
+    logic [GROUP_SLOTS-1:0][1:0] group_age;
+
+    assign slots_enable = !rst_n
+                       || aging
+                       || (block_start && next_valid && (chosen_slot[SLOT_BITS-1 -: GROUP_BITS] == GROUP_BITS'(group)))
+                       || (ack_enable && (ack_slot[SLOT_BITS-1 -: GROUP_BITS] == GROUP_BITS'(group)));
+
+    lorca_clock_gate u_cg_slots (
+      .clk_in      (clk),
+      .enable      (slots_enable),
+      .test_enable (scan_en),
+      .clk_out     (clk_slots)
+    );
+
+    // Free slots reset to acked, so only the release scan needs the window
+    always_ff @(posedge clk_slots or negedge rst_n) begin
+      if (!rst_n) begin
+        group_acked <= '1;
+        group_resend <= '0;
+        group_age <= '0;
+      end else begin
+        for (int index = 0; index < GROUP_SLOTS; index++) begin
+          if (ack_write[FIRST_SLOT + index]) begin
+            group_acked[index] <= 1'b1;
+            group_resend[index] <= 1'b0;
+          end else if (start_write[FIRST_SLOT + index]) begin
+            group_acked[index] <= 1'b0;
+            group_resend[index] <= 1'b0;
+          end else if (nack_write[FIRST_SLOT + index] || timeout_write[FIRST_SLOT + index]) begin
+            group_resend[index] <= 1'b1;
+          end
+
+          if (start_write[FIRST_SLOT + index]) begin
+            group_age[index] <= 2'd0;
+          end else if (aging && sent[FIRST_SLOT + index]) begin
+            group_age[index] <= group_age[index] + 2'd1;
+          end
         end
       end
     end
+
+    assign acked[FIRST_SLOT +: GROUP_SLOTS] = group_acked;
+    assign resend[FIRST_SLOT +: GROUP_SLOTS] = group_resend;
+    assign age[FIRST_SLOT +: GROUP_SLOTS] = group_age;
   end
 
   // ---------------------------------------------------------------------------
@@ -423,25 +482,115 @@ module lorca_retx_ctrl #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Totals
+  assign blocks_new_total_enable = start_new;
+  assign blocks_resent_total_enable = start_resend;
+  assign acks_total_enable = ack_counted;
+  assign nacks_total_enable = nack_counted;
+  assign acks_ignored_total_enable = ignored_counted;
+  assign timeouts_total_enable = timeouts_step != '0;
+
+  lorca_clock_gate u_cg_blocks_new_total (
+    .clk_in      (clk),
+    .enable      (blocks_new_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_blocks_new_total)
+  );
+
+  lorca_clock_gate u_cg_blocks_resent_total (
+    .clk_in      (clk),
+    .enable      (blocks_resent_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_blocks_resent_total)
+  );
+
+  lorca_clock_gate u_cg_acks_total (
+    .clk_in      (clk),
+    .enable      (acks_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_acks_total)
+  );
+
+  lorca_clock_gate u_cg_nacks_total (
+    .clk_in      (clk),
+    .enable      (nacks_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_nacks_total)
+  );
+
+  lorca_clock_gate u_cg_acks_ignored_total (
+    .clk_in      (clk),
+    .enable      (acks_ignored_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_acks_ignored_total)
+  );
+
+  lorca_clock_gate u_cg_timeouts_total (
+    .clk_in      (clk),
+    .enable      (timeouts_total_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_timeouts_total)
+  );
+
+  always_ff @(posedge clk_blocks_new_total or negedge rst_n) begin
     if (!rst_n) begin
       blocks_new_total <= '0;
+    end else begin
+      blocks_new_total <= blocks_new_total + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_blocks_resent_total or negedge rst_n) begin
+    if (!rst_n) begin
       blocks_resent_total <= '0;
+    end else begin
+      blocks_resent_total <= blocks_resent_total + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_acks_total or negedge rst_n) begin
+    if (!rst_n) begin
       acks_total <= '0;
+    end else begin
+      acks_total <= acks_total + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_nacks_total or negedge rst_n) begin
+    if (!rst_n) begin
       nacks_total <= '0;
+    end else begin
+      nacks_total <= nacks_total + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_acks_ignored_total or negedge rst_n) begin
+    if (!rst_n) begin
       acks_ignored_total <= '0;
+    end else begin
+      acks_ignored_total <= acks_ignored_total + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk_timeouts_total or negedge rst_n) begin
+    if (!rst_n) begin
       timeouts_total <= '0;
     end else begin
-      blocks_new_total <= blocks_new_total + 16'(start_new);
-      blocks_resent_total <= blocks_resent_total + 16'(start_resend);
-      acks_total <= acks_total + 16'(ack_counted);
-      nacks_total <= nacks_total + 16'(nack_counted);
-      acks_ignored_total <= acks_ignored_total + 16'(ignored_counted);
       timeouts_total <= timeouts_total + 16'(timeouts_step);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Snapshot copies
+  assign snapshot_enable = snapshot_load;
+
+  lorca_clock_gate u_cg_snapshot (
+    .clk_in      (clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot or negedge rst_n) begin
     if (!rst_n) begin
       blocks_new_count <= '0;
       blocks_resent_count <= '0;
@@ -451,7 +600,7 @@ module lorca_retx_ctrl #(
       timeouts_count <= '0;
       window_base <= '0;
       window_next <= '0;
-    end else if (snapshot_load) begin
+    end else begin
       blocks_new_count <= blocks_new_total;
       blocks_resent_count <= blocks_resent_total;
       acks_count <= acks_total;

@@ -73,3 +73,13 @@ reason = "shift phase counter on the test clock root ahead of the group clock ga
 [[timing.offset]]
 name   = ["u_core.u_clock_reset.u_reset_sync_link.*"]
 reason = "link domain reset synchronizer on the divided link clock tree, about 0.7 ns after the mean in capture; a port register in capture only through rst_n at its reset pin"
+
+# ------------------------------------------------------------------
+# Core power
+# ------------------------------------------------------------------
+
+# Power less the pads' own share, over the full-load window above
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 31.9

@@ -92,7 +92,7 @@ reason = "Settings copied whole when the synchronized write toggle moves, micros
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_core.u_ack_rx.entry"]
+from   = ["u_core.u_ack_rx.g_entry*.stored"]
 to     = ["u_core.u_ack_rx.ack_nack", "u_core.u_ack_rx.ack_seq"]
 reason = "Ack buffer words, read only once the synchronized write pointer shows them written"
 

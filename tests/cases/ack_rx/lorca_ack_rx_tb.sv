@@ -28,6 +28,7 @@ module lorca_ack_rx_tb;
   lorca_ack_rx dut (
     .clk_fe            (clk_fe),
     .clk_core          (clk_core),
+    .scan_en           (1'b0),
     .rst_chip_fe_n     (rst_chip_fe_n),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
@@ -460,6 +461,178 @@ module lorca_ack_rx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Gated banks
+  // ---------------------------------------------------------------------------
+
+  // Every gated bank is checked on every edge. A write is needed where D
+  // differs from Q and the traffic does not let the bank hold. The ack
+  // words are taken from the pins here. After rst_n the frame counts only
+  // once ack_frame has been low, and a word is its four nibbles, the most
+  // significant first.
+  logic        pin_aligned;
+  logic        pin_frame;
+  logic [3:0]  pin_data;
+  logic [1:0]  pin_nibble;
+  logic [11:0] pin_high;
+  logic [15:0] pin_word;
+  logic        word_ends;
+  logic        word_good;
+  logic        frame_cut;
+  logic [2:0]  entry_place;
+  logic        writer_ran;
+
+  always @(posedge clk_fe or negedge rst_chip_fe_n) begin
+    if (!rst_chip_fe_n) begin
+      pin_aligned <= 1'b0;
+      pin_frame <= 1'b0;
+      pin_data <= 4'h0;
+      pin_nibble <= 2'd0;
+      pin_high <= 12'h000;
+    end else begin
+      pin_aligned <= pin_aligned || !ack_frame;
+      pin_frame <= ack_frame && pin_aligned;
+      pin_data <= ack_data;
+      pin_nibble <= pin_frame ? pin_nibble + 2'd1 : 2'd0;
+      if (pin_frame) begin
+        pin_high <= {pin_high[7:0], pin_data};
+      end
+    end
+  end
+
+  assign pin_word = {pin_high, pin_data};
+  assign word_ends = pin_frame && (pin_nibble == 2'd3);
+  assign word_good = crc3_ack(pin_word[15:3]) == pin_word[2:0];
+  assign frame_cut = !pin_frame && (pin_nibble != 2'd0);
+
+  // Good words fill the entries in turn from entry 0, which the write side
+  // returns to while the core side is in reset
+  always @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      entry_place <= 3'd0;
+    end else if (!dut.reader_running) begin
+      entry_place <= 3'd0;
+    end else if (word_ends && word_good) begin
+      entry_place <= entry_place + 3'd1;
+    end
+  end
+
+  gate_write_check #(
+    .NAME  ("u_cg_word_high"),
+    .WIDTH (12)
+  ) u_check_word_high (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_word_high),
+    .active    (rst_chip_fe_n),
+    .may_hold  (!pin_frame),
+    .d         ({dut.word_high[7:0], dut.data_capture}),
+    .q         (dut.word_high)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_write"),
+    .WIDTH (8)
+  ) u_check_write (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_write),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (dut.reader_running && !(word_ends && word_good)),
+    .d         (dut.reader_running ? {dut.write_pointer_next, dut.write_pointer_next ^ (dut.write_pointer_next >> 1)} : 8'h00),
+    .q         ({dut.write_pointer, dut.write_gray})
+  );
+
+  for (genvar index = 0; index < 8; index++) begin : g_entry_check
+    gate_write_check #(
+      .NAME  ("g_entry.u_cg_entry"),
+      .INDEX (index),
+      .WIDTH (13)
+    ) u_check (
+      .clk       (clk_fe),
+      .gated_clk (dut.g_entry[index].u_cg_entry.clk_out),
+      .active    (rst_bridge_fe_n),
+      .may_hold  (!(dut.reader_running && word_ends && word_good && (entry_place == 3'(index)))),
+      .d         (pin_word[15:3]),
+      .q         (dut.entry[index])
+    );
+  end
+
+  // Every ack_valid takes one word from the buffer, and the read pointer
+  // returns to zero while the front-end side is in reset. Both are read
+  // after the edge.
+  always @(posedge clk_core) begin
+    writer_ran <= dut.writer_running;
+  end
+
+  gate_write_check #(
+    .NAME       ("u_cg_read"),
+    .WIDTH      (8),
+    .HOLD_AFTER (1'b1)
+  ) u_check_read (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_read),
+    .active    (rst_bridge_core_n),
+    .may_hold  (writer_ran && !ack_valid),
+    .d         (dut.writer_running ? {dut.read_pointer_next, dut.read_pointer_next ^ (dut.read_pointer_next >> 1)} : 8'h00),
+    .q         ({dut.read_pointer, dut.read_gray})
+  );
+
+  gate_write_check #(
+    .NAME       ("u_cg_ack_out"),
+    .WIDTH      (13),
+    .HOLD_AFTER (1'b1)
+  ) u_check_ack_out (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_ack_out),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!ack_valid),
+    .d         (dut.entry[dut.read_pointer[2:0]]),
+    .q         ({ack_seq, ack_nack})
+  );
+
+  // A bad word and a frame that ends inside a word count while the core
+  // side runs
+  gate_write_check #(
+    .NAME  ("u_cg_errors"),
+    .WIDTH (16)
+  ) u_check_errors (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_errors),
+    .active    (rst_fe_n),
+    .may_hold  (!(dut.reader_running && ((word_ends && !word_good) || frame_cut))),
+    .d         (dut.ack_errors_total + 16'd1),
+    .q         (dut.ack_errors_total)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_snapshot"),
+    .WIDTH (16)
+  ) u_check_snapshot (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_snapshot),
+    .active    (rst_fe_n),
+    .may_hold  (!snapshot_load_fe),
+    .d         (dut.ack_errors_total),
+    .q         (ack_errors_count)
+  );
+
+  // Bad input, one gate enable held low
+  initial begin
+    string gate;
+    if ($value$plusargs("cut_gate=%s", gate)) begin
+      $display("INFO enable of %s forced low", gate);
+      case (gate)
+        "u_cg_entry_3": force dut.g_entry[3].u_cg_entry.enable = 1'b0;
+        "u_cg_read": force dut.u_cg_read.enable = 1'b0;
+        "u_cg_ack_out": force dut.u_cg_ack_out.enable = 1'b0;
+        "u_cg_errors": force dut.u_cg_errors.enable = 1'b0;
+        "u_cg_snapshot": force dut.u_cg_snapshot.enable = 1'b0;
+        "u_cg_word_high": force dut.u_cg_word_high.enable = 1'b0;
+        "u_cg_write": force dut.u_cg_write.enable = 1'b0;
+        default: $fatal(1, "FAIL unknown gate %s", gate);
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -549,6 +722,7 @@ module lorca_ack_rx_tb;
     if (delivered < 100) begin
       fail($sformatf("only %0d words delivered", delivered));
     end
+    errors += gate_write_check_pkg::summary();
     if (errors == 0) begin
       $display("PASS lorca_ack_rx_tb seed %0d: %0d words delivered, %0d errors counted, phases %0d and %0d ps",
                seed, delivered, expected_errors, fe_phase, core_phase);

@@ -7,7 +7,7 @@ CLOCK_RESET_BUILD ?= build/tests/clock_reset
 
 CLOCK_RESET_SOURCES := \
   $(CLOCK_RESET_TEST)/sg13g2_mux2_1.v \
-  $(CLOCK_RESET_TEST)/sg13g2_lgcp_1.v \
+  tests/cases/lint/sg13g2_slgcp_1.v \
   rtl/lorca_clock_mux.sv \
   rtl/lorca_clock_gate.sv \
   rtl/lorca_sync.sv \

@@ -14,6 +14,7 @@ module lorca_framer_tb;
   localparam int BLOCK_BUDGET = 58;
 
   logic        clk;
+  logic        scan_en;
   logic        rst_n;
   logic        port_reset;
   logic [5:0]  frag_ready;
@@ -578,6 +579,105 @@ module lorca_framer_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Gated banks
+  // ---------------------------------------------------------------------------
+
+  // Every gated bank is checked on every edge. A write is needed where D
+  // differs from Q and the traffic on the ports does not let the bank hold.
+  // Every returned halfword that no port reset drops is packed at the next
+  // place of the open block, which is counted here from the ports.
+  logic        pack_due;
+  logic        pack_now;
+  logic [4:0]  pack_place;
+
+  assign pack_now = pack_due && !port_reset;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack_due <= 1'b0;
+      pack_place <= 5'd0;
+    end else begin
+      pack_due <= !port_reset && (rd_valid != 6'b000000);
+      if (copy_start) begin
+        pack_place <= 5'd0;
+      end else if (pack_now) begin
+        pack_place <= pack_place + 5'd1;
+      end
+    end
+  end
+
+  for (genvar index = 0; index < 28; index++) begin : g_staging_check
+    gate_write_check #(
+      .NAME  ("g_staging.u_cg_staging"),
+      .INDEX (index),
+      .WIDTH (16)
+    ) u_check (
+      .clk       (clk),
+      .gated_clk (dut.g_staging[index].u_cg_staging.clk_out),
+      .active    (rst_n),
+      .may_hold  (!(pack_now && (pack_place == 5'(index)))),
+      .d         (dut.halfword),
+      .q         (dut.staging[index])
+    );
+  end
+
+  // The idle count may stop at CLOSE_IDLE, in the cycle that closes the
+  // block. Every other count and every clear is needed.
+  logic [15:0] idle_count_d;
+
+  assign idle_count_d = dut.idle_cycle ? dut.idle_count + 16'd1 : 16'd0;
+
+  gate_write_check #(
+    .NAME  ("u_cg_idle_count"),
+    .WIDTH (16)
+  ) u_check_idle_count (
+    .clk       (clk),
+    .gated_clk (dut.clk_idle_count),
+    .active    (rst_n),
+    .may_hold  ((idle_count_d == dut.idle_count + 16'd1) && (dut.idle_count >= close_idle)),
+    .d         (idle_count_d),
+    .q         (dut.idle_count)
+  );
+
+  // The block header is loaded at copy_start and every cycle of the copy
+  // after it presents a new word, the CRC word last
+  logic [63:0] copy_d;
+
+  always_comb begin
+    if (copy_start) begin
+      copy_d = {copy_seq, dut.first, copy_restart, dut.block_cut || dut.cut_now, 13'h0000, 32'hffffffff};
+    end else begin
+      copy_d = {(wr_word == 4'd14) ? ~dut.crc_next : dut.copy_word, dut.crc_next};
+    end
+  end
+
+  gate_write_check #(
+    .NAME  ("u_cg_copy"),
+    .WIDTH (64)
+  ) u_check_copy (
+    .clk       (clk),
+    .gated_clk (dut.clk_copy),
+    .active    (rst_n),
+    .may_hold  (!(copy_start || (wr_en && (wr_word != 4'd15)))),
+    .d         (copy_d),
+    .q         ({wr_data, dut.crc})
+  );
+
+  // Bad input, one gate enable held low
+  initial begin
+    string gate;
+    if ($value$plusargs("cut_gate=%s", gate)) begin
+      $display("INFO enable of %s forced low", gate);
+      case (gate)
+        "u_cg_staging_5": force dut.g_staging[5].u_cg_staging.enable = 1'b0;
+        "u_cg_idle_count": force dut.u_cg_idle_count.enable = 1'b0;
+        "u_cg_copy": force dut.u_cg_copy.enable = 1'b0;
+        default: $fatal(1, "FAIL unknown gate %s", gate);
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -727,6 +827,7 @@ module lorca_framer_tb;
       serial_next[port] = 0;
       current[port] = 0;
     end
+    scan_en = 1'b0;
     rst_n = 1'b0;
     port_reset = 1'b0;
     frag_ready = 6'b000000;
@@ -816,6 +917,7 @@ module lorca_framer_tb;
     backlog(63, 1);
     backlog(63, PORTS);
 
+    errors += gate_write_check_pkg::summary();
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

@@ -53,6 +53,7 @@ module lorca_framer_ports_tb;
 
   logic        clk_fe;
   logic        clk_core;
+  logic        scan_en;
   logic        rst_fe_n;
   logic        rst_bridge_fe_n;
   logic        rst_bridge_core_n;
@@ -116,6 +117,7 @@ module lorca_framer_ports_tb;
       .clk_fe            (clk_fe),
       .clk_xoff          (clk_fe),
       .clk_core          (clk_core),
+      .scan_en           (scan_en),
       .rst_fe_n          (rst_fe_n),
       .rst_bridge_fe_n   (rst_bridge_fe_n),
       .rst_bridge_core_n (rst_bridge_core_n),
@@ -146,6 +148,8 @@ module lorca_framer_ports_tb;
     .copy_restart (1'b0),
     .*
   );
+
+  assign scan_en = 1'b0;
 
   initial begin
     clk_fe = 1'b0;
@@ -521,6 +525,7 @@ module port_rx_shell #(
   input  logic        clk_fe,
   input  logic        clk_xoff,
   input  logic        clk_core,
+  input  logic        scan_en,
   input  logic        rst_fe_n,
   input  logic        rst_bridge_fe_n,
   input  logic        rst_bridge_core_n,

@@ -14,3 +14,4 @@ lint_off -rule PINCONNECTEMPTY -file "*/lorca_sram_2p_256x*.sv" -match "*A_DOUT*
 // Assertions stop checking while their unit is in reset. disable iff reads
 // the asynchronous reset on the clock, which no synthesized logic does.
 lint_off -rule SYNCASYNCNET -file "*" -match "*disable iff*"
+

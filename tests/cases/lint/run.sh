@@ -61,6 +61,7 @@ dfflibmap -liberty $STDCELL
 abc -liberty $STDCELL -D 7000
 opt_clean
 tee -o $BUILD/mapped_stat.txt stat -liberty $STDCELL
+write_verilog -noattr $BUILD/mapped.v
 YOSYS
 
 if ! yosys -l "$BUILD/yosys.log" -s "$BUILD/synth.ys" > /dev/null 2>&1; then
@@ -78,3 +79,23 @@ if [ -n "$UNEXPECTED" ]; then
   exit 1
 fi
 echo "LINT PASS: yosys synth -top lorca_llr, no latch, check clean"
+
+# ----------------------------------------------------------------------------
+# Link select copies
+# ----------------------------------------------------------------------------
+
+# Each group of four link_data bits has its own send_high and send_valid
+# flop. Their inputs are equal, so only the keep attribute stops synthesis
+# from merging them into one flop each.
+EXPECTED_COPIES=8
+if ! grep -q 'u_core\.u_link_tx\.' "$BUILD/mapped.v"; then
+  echo "LINT FAIL: no lorca_link_tx name in $BUILD/mapped.v"
+  exit 1
+fi
+COPIES=$(grep -o '\.Q(\\u_core\.u_link_tx\.send_[a-z]*_group \[[0-9]*\])' "$BUILD/mapped.v" | sort -u | wc -l)
+if [ "$COPIES" -ne "$EXPECTED_COPIES" ]; then
+  grep -o '\.Q(\\u_core\.u_link_tx\.send_[^)]*)' "$BUILD/mapped.v" | sort -u
+  echo "LINT FAIL: $COPIES link select flops, expected $EXPECTED_COPIES"
+  exit 1
+fi
+echo "LINT PASS: $COPIES link select flops kept"

@@ -93,6 +93,7 @@ module lorca_port_rx_tb;
     .clk_fe            (clk_fe),
     .clk_xoff          (clk_fe),
     .clk_core          (clk_core),
+    .scan_en           (1'b0),
     .rst_fe_n          (rst_fe_n),
     .rst_bridge_fe_n   (rst_bridge_fe_n),
     .rst_bridge_core_n (rst_bridge_core_n),
@@ -460,6 +461,431 @@ module lorca_port_rx_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Gated banks, front-end side
+  // ---------------------------------------------------------------------------
+
+  localparam int RX_IDLE   = 0;
+  localparam int RX_ACTIVE = 1;
+  localparam int RX_SKIP   = 2;
+
+  // Every gated bank is checked on every edge of its clock. A write is
+  // needed where D differs from Q and the traffic does not let the bank
+  // hold. On this side the traffic is read from a model of the receiver
+  // that follows the pins one clk_fe cycle late, as the receiver does. A
+  // word is judged in the cycle after its last nibble, and a fragment ends
+  // at its CRC word, at a header of length 0, at a word without room in
+  // the buffer or when the frame falls.
+  int          rx_state;
+  logic        pin_frame;
+  logic [3:0]  pin_data;
+  logic [1:0]  rx_nibble;
+  logic [11:0] rx_high;
+  logic [15:0] rx_word;
+  logic        rx_word_due;
+  logic        rx_header_due;
+  logic [5:0]  rx_left;
+  logic [15:0] rx_crc;
+  logic        header_now;
+  logic        payload_now;
+  logic        crc_now;
+  logic        rx_done;
+  logic        rx_accept;
+  logic        rx_discard;
+  logic        word_load;
+  logic        crc_load;
+  logic        rx_store;
+  logic [8:0]  rx_stored;
+  logic [8:0]  rx_commit;
+
+  function automatic logic [8:0] to_gray(input logic [8:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [8:0] from_gray(input logic [8:0] value);
+    logic [8:0] result;
+    result[8] = value[8];
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      result[bit_index] = result[bit_index + 1] ^ value[bit_index];
+    end
+    return result;
+  endfunction
+
+  assign header_now  = rx_word_due && rx_header_due;
+  assign payload_now = rx_word_due && !rx_header_due && (rx_left != 6'd0);
+  assign crc_now     = rx_word_due && !rx_header_due && (rx_left == 6'd0);
+  assign rx_done     = (rx_state == RX_ACTIVE)
+                       && (crc_now || !pin_frame || (header_now && (rx_word[5:0] == 6'd0))
+                           || ((header_now || payload_now) && dut.fill[8]));
+  assign rx_accept   = rx_done && crc_now && !pin_frame && (rx_crc == rx_word);
+  assign rx_discard  = rx_done && !rx_accept;
+  assign word_load   = (rx_state == RX_ACTIVE) && !rx_done && (rx_nibble == 2'd3);
+  assign crc_load    = ((rx_state == RX_IDLE) && pin_frame && port_enable)
+                       || ((rx_state == RX_ACTIVE) && !rx_done && (header_now || payload_now));
+  assign rx_store    = (rx_state == RX_ACTIVE) && !rx_done && (header_now || payload_now);
+
+  always @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      rx_state <= RX_SKIP;
+      pin_frame <= 1'b1;
+      pin_data <= 4'h0;
+      rx_nibble <= 2'd0;
+      rx_high <= 12'h000;
+      rx_word <= 16'h0000;
+      rx_word_due <= 1'b0;
+      rx_header_due <= 1'b0;
+      rx_left <= 6'd0;
+      rx_crc <= 16'hffff;
+    end else begin
+      pin_frame <= frame;
+      pin_data <= data;
+      rx_word_due <= 1'b0;
+      case (rx_state)
+        RX_IDLE: begin
+          if (pin_frame) begin
+            rx_state <= port_enable ? RX_ACTIVE : RX_SKIP;
+            rx_high <= {8'h00, pin_data};
+            rx_nibble <= 2'd1;
+            rx_header_due <= 1'b1;
+            rx_crc <= 16'hffff;
+          end
+        end
+        RX_ACTIVE: begin
+          if (rx_done) begin
+            rx_state <= pin_frame ? RX_SKIP : RX_IDLE;
+          end else begin
+            rx_high <= {rx_high[7:0], pin_data};
+            rx_nibble <= rx_nibble + 2'd1;
+            if (rx_nibble == 2'd3) begin
+              rx_word <= {rx_high, pin_data};
+              rx_word_due <= 1'b1;
+            end
+            if (header_now || payload_now) begin
+              rx_crc <= crc16(rx_crc, rx_word);
+            end
+          end
+          if (header_now) begin
+            rx_header_due <= 1'b0;
+            rx_left <= rx_word[5:0];
+          end
+          if (payload_now) begin
+            rx_left <= rx_left - 6'd1;
+          end
+        end
+        default: begin
+          if (!pin_frame) begin
+            rx_state <= RX_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Words stored for the open fragment, and the commit point they move
+  // when it is accepted
+  always @(posedge clk_fe or negedge rst_bridge_fe_n) begin
+    if (!rst_bridge_fe_n) begin
+      rx_stored <= 9'd0;
+      rx_commit <= 9'd0;
+    end else begin
+      if (rx_state != RX_ACTIVE) begin
+        rx_stored <= 9'd0;
+      end else if (rx_store) begin
+        rx_stored <= rx_stored + 9'd1;
+      end
+      if (rx_accept) begin
+        rx_commit <= rx_commit + rx_stored;
+      end
+    end
+  end
+
+  gate_write_check #(
+    .NAME  ("u_cg_word"),
+    .WIDTH (16)
+  ) u_check_word (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_word),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (!word_load),
+    .d         ({dut.assembly, dut.data_capture}),
+    .q         (dut.word)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_crc"),
+    .WIDTH (16)
+  ) u_check_crc (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_crc),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (!crc_load),
+    .d         ((dut.frame_state == 2'd1) ? crc16(dut.crc, dut.word) : 16'hffff),
+    .q         (dut.crc)
+  );
+
+  // Words are stored as they complete, and a discard takes the write
+  // pointer back to the commit point
+  gate_write_check #(
+    .NAME  ("u_cg_write_pointer"),
+    .WIDTH (9)
+  ) u_check_write_pointer (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_write_pointer),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (!(rx_store || rx_discard)),
+    .d         (dut.fragment_discard ? dut.commit_pointer : dut.write_pointer + 9'd1),
+    .q         (dut.write_pointer)
+  );
+
+  // The published point steps once a cycle until it meets the commit
+  // point that the model's accepted fragments give
+  gate_write_check #(
+    .NAME  ("u_cg_publish_pointer"),
+    .WIDTH (9)
+  ) u_check_publish_pointer (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_publish_pointer),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (dut.publish_pointer == rx_commit),
+    .d         (dut.publish_pointer + 9'd1),
+    .q         (dut.publish_pointer)
+  );
+
+  // The Gray copies and the decoded release pointer were written in every
+  // cycle, so any change of their D needs the gate
+  gate_write_check #(
+    .NAME  ("u_cg_publish_gray"),
+    .WIDTH (9)
+  ) u_check_publish_gray (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_publish_gray),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (1'b0),
+    .d         (to_gray(dut.publish_pointer)),
+    .q         (dut.publish_gray)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_release_pointer_fe"),
+    .WIDTH (9)
+  ) u_check_release_pointer_fe (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_release_pointer_fe),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (1'b0),
+    .d         (from_gray(dut.release_gray_fe)),
+    .q         (dut.release_pointer_fe)
+  );
+
+  // The commit point and the accepted count share a gate, each with its
+  // own reset
+  gate_write_check #(
+    .NAME  ("u_cg_accepted.commit_pointer"),
+    .WIDTH (9)
+  ) u_check_commit (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_accepted),
+    .active    (rst_bridge_fe_n),
+    .may_hold  (!rx_accept),
+    .d         (dut.write_pointer),
+    .q         (dut.commit_pointer)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_accepted.accepted_total"),
+    .WIDTH (16)
+  ) u_check_accepted (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_accepted),
+    .active    (rst_fe_n && rst_bridge_fe_n),
+    .may_hold  (!rx_accept),
+    .d         (dut.accepted_total + 16'd1),
+    .q         (dut.accepted_total)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_discarded"),
+    .WIDTH (16)
+  ) u_check_discarded (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_discarded),
+    .active    (rst_fe_n && rst_bridge_fe_n),
+    .may_hold  (!rx_discard),
+    .d         (dut.discarded_total + 16'd1),
+    .q         (dut.discarded_total)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_snapshot"),
+    .WIDTH (32)
+  ) u_check_snapshot (
+    .clk       (clk_fe),
+    .gated_clk (dut.clk_snapshot),
+    .active    (rst_fe_n),
+    .may_hold  (!snapshot_load_fe),
+    .d         ({dut.accepted_total, dut.discarded_total}),
+    .q         ({accepted_count, discarded_count})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Gated banks, core side
+  // ---------------------------------------------------------------------------
+
+  // A read that is not a payload strobe fetches a header, which comes back
+  // two cycles later and joins the queue behind the headers that stay. A
+  // first strobe moves every held header up one place.
+  logic        first_read;
+  logic [1:0]  header_reads;
+  logic        header_back;
+  int          queue_count;
+
+  assign first_read  = rd_en && (checker_words_left == 0);
+  assign header_back = header_reads[1];
+
+  always @(posedge clk_core or negedge rst_bridge_core_n) begin
+    if (!rst_bridge_core_n) begin
+      header_reads <= 2'b00;
+      queue_count <= 0;
+    end else begin
+      header_reads <= {header_reads[0], dut.buffer_read && !(rd_en && (checker_words_left != 0))};
+      queue_count <= queue_count - int'(first_read) + int'(header_back);
+    end
+  end
+
+  function automatic bit place_due(input int place);
+    return (first_read && (place + 1 < queue_count)) || (header_back && (place == queue_count - int'(first_read)));
+  endfunction
+
+  gate_write_check #(
+    .NAME  ("u_cg_header_stored"),
+    .WIDTH (23)
+  ) u_check_header_stored (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_header_stored),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!place_due(0)),
+    .d         ((dut.first_strobe && !dut.return_into[1])
+                ? {dut.header_next, {1'b0, dut.header_next[5:0]} + 7'd1}
+                : {dut.buffer_data, dut.return_words}),
+    .q         ({dut.header_stored, frag_words})
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_header_next"),
+    .WIDTH (16)
+  ) u_check_header_next (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_header_next),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!place_due(1)),
+    .d         ((dut.first_strobe && !dut.return_into[2]) ? dut.header_after : dut.buffer_data),
+    .q         (dut.header_next)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_header_after"),
+    .WIDTH (16)
+  ) u_check_header_after (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_header_after),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!place_due(2)),
+    .d         (dut.buffer_data),
+    .q         (dut.header_after)
+  );
+
+  // The next header address moves past every header as it comes back
+  gate_write_check #(
+    .NAME  ("u_cg_ahead"),
+    .WIDTH (9)
+  ) u_check_ahead (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_ahead),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!header_back),
+    .d         (dut.return_pointer),
+    .q         (dut.ahead_pointer)
+  );
+
+  // The copy of the head follows it while no fragment is being read
+  gate_write_check #(
+    .NAME  ("u_cg_header_taken"),
+    .WIDTH (16)
+  ) u_check_header_taken (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_header_taken),
+    .active    (rst_bridge_core_n),
+    .may_hold  (checker_words_left != 0),
+    .d         (dut.header_stored),
+    .q         (dut.header_taken)
+  );
+
+  // Every rd_en reads one word
+  gate_write_check #(
+    .NAME  ("u_cg_read"),
+    .WIDTH (15)
+  ) u_check_read (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_read),
+    .active    (rst_bridge_core_n),
+    .may_hold  (!rd_en),
+    .d         ({dut.read_pointer + 9'd1, dut.read_idle ? dut.header_stored[5:0] : dut.read_remaining - 6'd1}),
+    .q         ({dut.read_pointer, dut.read_remaining})
+  );
+
+  // The core side takes single forward steps of the published point only
+  gate_write_check #(
+    .NAME  ("u_cg_published"),
+    .WIDTH (9)
+  ) u_check_published (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_published),
+    .active    (rst_bridge_core_n),
+    .may_hold  (from_gray(dut.publish_gray_core) != dut.published + 9'd1),
+    .d         (from_gray(dut.publish_gray_core)),
+    .q         (dut.published)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_cg_release_gray"),
+    .WIDTH (9)
+  ) u_check_release_gray (
+    .clk       (clk_core),
+    .gated_clk (dut.clk_release_gray),
+    .active    (rst_bridge_core_n),
+    .may_hold  (1'b0),
+    .d         (to_gray(dut.read_pointer)),
+    .q         (dut.release_gray)
+  );
+
+  // Bad input, one gate enable held low
+  initial begin
+    string gate;
+    if ($value$plusargs("cut_gate=%s", gate)) begin
+      $display("INFO enable of %s forced low", gate);
+      case (gate)
+        "u_cg_word": force dut.u_cg_word.enable = 1'b0;
+        "u_cg_crc": force dut.u_cg_crc.enable = 1'b0;
+        "u_cg_accepted": force dut.u_cg_accepted.enable = 1'b0;
+        "u_cg_discarded": force dut.u_cg_discarded.enable = 1'b0;
+        "u_cg_header_next": force dut.u_cg_header_next.enable = 1'b0;
+        "u_cg_header_after": force dut.u_cg_header_after.enable = 1'b0;
+        "u_cg_ahead": force dut.u_cg_ahead.enable = 1'b0;
+        "u_cg_header_taken": force dut.u_cg_header_taken.enable = 1'b0;
+        "u_cg_read": force dut.u_cg_read.enable = 1'b0;
+        "u_cg_write_pointer": force dut.u_cg_write_pointer.enable = 1'b0;
+        "u_cg_publish_pointer": force dut.u_cg_publish_pointer.enable = 1'b0;
+        "u_cg_publish_gray": force dut.u_cg_publish_gray.enable = 1'b0;
+        "u_cg_release_pointer_fe": force dut.u_cg_release_pointer_fe.enable = 1'b0;
+        "u_cg_published": force dut.u_cg_published.enable = 1'b0;
+        "u_cg_release_gray": force dut.u_cg_release_gray.enable = 1'b0;
+        "u_cg_snapshot": force dut.u_cg_snapshot.enable = 1'b0;
+        "u_cg_header_stored": force dut.u_cg_header_stored.enable = 1'b0;
+        default: $fatal(1, "FAIL unknown gate %s", gate);
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -698,6 +1124,7 @@ module lorca_port_rx_tb;
     check_counts("bridge reset");
 
     $display("INFO %0d fragments sent while enabled, %0d received", sent_enabled, received);
+    errors += gate_write_check_pkg::summary();
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

@@ -48,6 +48,7 @@ module lorca_retx_ctrl_tb;
     .WINDOW_BLOCKS (WINDOW_BLOCKS)
   ) dut (
     .clk                 (clk),
+    .scan_en             (1'b0),
     .rst_n               (rst_n),
     .rst_chip_n          (rst_chip_n),
     .core_freeze         (core_freeze),
@@ -469,6 +470,177 @@ module lorca_retx_ctrl_tb;
       end
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Gated banks
+  // ---------------------------------------------------------------------------
+
+  // A slot keeps its state and age wherever its own write terms are low, so
+  // every change of a slot group's D needs the group's gate, whatever the
+  // cause. The counters, the snapshot and the quiet time hold except on the
+  // model's events, which are taken at the falling edge, before the model
+  // steps at the rising one.
+  localparam int SLOT_GROUPS = W / 8;
+
+  logic start_new_due;
+  logic start_resend_due;
+  logic acks_due;
+  logic nacks_due;
+  logic ignored_due;
+  logic timeouts_due;
+  logic quiet_due;
+
+  always @(negedge clk) begin
+    model_outputs();
+    start_new_due = model_start_new;
+    start_resend_due = model_start_resend;
+    acks_due = model_acks[0] != model_acks[1];
+    nacks_due = model_nacks[0] != model_nacks[1];
+    ignored_due = model_ignored[0] != model_ignored[1];
+    timeouts_due = model_timeouts[0] != model_timeouts[1];
+    quiet_due = model_quiet < QUIET_CYCLES;
+  end
+
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_slot_check
+    logic [31:0] slots_d;
+    logic [31:0] slots_q;
+
+    always_comb begin
+      for (int index = 0; index < 8; index++) begin
+        int slot;
+        slot = 8 * group + index;
+        slots_q[4 * index +: 4] = {dut.acked[slot], dut.resend[slot], dut.age[slot]};
+        slots_d[4 * index +: 4] = slots_q[4 * index +: 4];
+        if (dut.ack_write[slot]) begin
+          slots_d[4 * index + 3] = 1'b1;
+          slots_d[4 * index + 2] = 1'b0;
+        end else if (dut.start_write[slot]) begin
+          slots_d[4 * index + 3] = 1'b0;
+          slots_d[4 * index + 2] = 1'b0;
+        end else if (dut.nack_write[slot] || dut.timeout_write[slot]) begin
+          slots_d[4 * index + 2] = 1'b1;
+        end
+        if (dut.start_write[slot]) begin
+          slots_d[4 * index +: 2] = 2'd0;
+        end else if (dut.aging && dut.sent[slot]) begin
+          slots_d[4 * index +: 2] = dut.age[slot] + 2'd1;
+        end
+      end
+    end
+
+    gate_write_check #(
+      .NAME  ("g_slot_group.u_cg_slots"),
+      .INDEX (group),
+      .WIDTH (32)
+    ) u_check (
+      .clk       (clk),
+      .gated_clk (dut.g_slot_group[group].u_cg_slots.clk_out),
+      .active    (rst_n),
+      .may_hold  (1'b0),
+      .d         (slots_d),
+      .q         (slots_q)
+    );
+  end
+
+  gate_write_check #(.NAME ("u_cg_blocks_new_total"), .WIDTH (16)) u_check_blocks_new_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_blocks_new_total),
+    .active    (rst_n),
+    .may_hold  (!start_new_due),
+    .d         (dut.blocks_new_total + 16'd1),
+    .q         (dut.blocks_new_total)
+  );
+
+  gate_write_check #(.NAME ("u_cg_blocks_resent_total"), .WIDTH (16)) u_check_blocks_resent_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_blocks_resent_total),
+    .active    (rst_n),
+    .may_hold  (!start_resend_due),
+    .d         (dut.blocks_resent_total + 16'd1),
+    .q         (dut.blocks_resent_total)
+  );
+
+  // The ack counts follow their ack by one cycle
+  gate_write_check #(.NAME ("u_cg_acks_total"), .WIDTH (16)) u_check_acks_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_acks_total),
+    .active    (rst_n),
+    .may_hold  (!acks_due),
+    .d         (dut.acks_total + 16'd1),
+    .q         (dut.acks_total)
+  );
+
+  gate_write_check #(.NAME ("u_cg_nacks_total"), .WIDTH (16)) u_check_nacks_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_nacks_total),
+    .active    (rst_n),
+    .may_hold  (!nacks_due),
+    .d         (dut.nacks_total + 16'd1),
+    .q         (dut.nacks_total)
+  );
+
+  gate_write_check #(.NAME ("u_cg_acks_ignored_total"), .WIDTH (16)) u_check_acks_ignored_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_acks_ignored_total),
+    .active    (rst_n),
+    .may_hold  (!ignored_due),
+    .d         (dut.acks_ignored_total + 16'd1),
+    .q         (dut.acks_ignored_total)
+  );
+
+  // The timeouts of a tick are added one cycle after it
+  gate_write_check #(.NAME ("u_cg_timeouts_total"), .WIDTH (16)) u_check_timeouts_total (
+    .clk       (clk),
+    .gated_clk (dut.clk_timeouts_total),
+    .active    (rst_n),
+    .may_hold  (!timeouts_due),
+    .d         (dut.timeouts_total + 16'(dut.timeouts_step)),
+    .q         (dut.timeouts_total)
+  );
+
+  gate_write_check #(.NAME ("u_cg_snapshot"), .WIDTH (120)) u_check_snapshot (
+    .clk       (clk),
+    .gated_clk (dut.clk_snapshot),
+    .active    (rst_n),
+    .may_hold  (!snapshot_load),
+    .d         ({dut.blocks_new_total, dut.blocks_resent_total, dut.acks_total, dut.nacks_total,
+                 dut.acks_ignored_total, dut.timeouts_total, dut.base_seq, dut.next_seq}),
+    .q         ({blocks_new_count, blocks_resent_count, acks_count, nacks_count,
+                 acks_ignored_count, timeouts_count, window_base, window_next})
+  );
+
+  gate_write_check #(.NAME ("u_cg_quiet"), .WIDTH (14)) u_check_quiet (
+    .clk       (clk),
+    .gated_clk (dut.clk_quiet),
+    .active    (rst_chip_n),
+    .may_hold  (!quiet_due),
+    .d         (dut.quiet_count + 14'd1),
+    .q         (dut.quiet_count)
+  );
+
+  // Bad input, one gate enable held low. The force waits for the release
+  // of rst_n, because the slot groups take their reset values through
+  // their gates in a two-state simulation.
+  initial begin
+    string gate;
+    if ($value$plusargs("cut_gate=%s", gate)) begin
+      @(posedge rst_n);
+      $display("INFO enable of %s forced low", gate);
+      case (gate)
+        "u_cg_slots_0": force dut.g_slot_group[0].u_cg_slots.enable = 1'b0;
+        "u_cg_slots_3": force dut.g_slot_group[3].u_cg_slots.enable = 1'b0;
+        "u_cg_blocks_new_total": force dut.u_cg_blocks_new_total.enable = 1'b0;
+        "u_cg_blocks_resent_total": force dut.u_cg_blocks_resent_total.enable = 1'b0;
+        "u_cg_acks_total": force dut.u_cg_acks_total.enable = 1'b0;
+        "u_cg_nacks_total": force dut.u_cg_nacks_total.enable = 1'b0;
+        "u_cg_acks_ignored_total": force dut.u_cg_acks_ignored_total.enable = 1'b0;
+        "u_cg_timeouts_total": force dut.u_cg_timeouts_total.enable = 1'b0;
+        "u_cg_snapshot": force dut.u_cg_snapshot.enable = 1'b0;
+        "u_cg_quiet": force dut.u_cg_quiet.enable = 1'b0;
+        default: $fatal(1, "FAIL unknown gate %s", gate);
+      endcase
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Stimulus tasks
@@ -970,6 +1142,7 @@ module lorca_retx_ctrl_tb;
     run_cycles(200);
     take_snapshot();
 
+    errors += gate_write_check_pkg::summary();
     if (errors == 0) begin
       $display("PASS lorca_retx_ctrl_tb WINDOW_BLOCKS=%0d seed %0d: %0d cycles", W, seed, cycle);
       $finish;

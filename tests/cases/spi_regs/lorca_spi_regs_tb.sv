@@ -108,6 +108,7 @@ module lorca_spi_regs_tb;
     .RESET_VALUE ({6'h3f, 8'h80, 8'h60})
   ) u_config_fe (
     .clk             (clk_fe),
+    .scan_en         (1'b0),
     .rst_n           (rst_n),
     .config_toggle   (config_toggle),
     .config_in       ({port_enable, xoff_on, xoff_off}),
@@ -122,6 +123,7 @@ module lorca_spi_regs_tb;
     .RESET_VALUE ({16'h0100, 16'h0800})
   ) u_config_core (
     .clk             (clk_core),
+    .scan_en         (1'b0),
     .rst_n           (rst_n),
     .config_toggle   (config_toggle),
     .config_in       ({close_idle, timeout_tick}),

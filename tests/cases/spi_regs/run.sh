@@ -12,6 +12,8 @@ mkdir -p "$BUILD"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lorca_spi_regs_tb --Mdir "$BUILD/obj" -o tb \
   $RTL/lorca_sync.sv \
+  $RTL/lorca_clock_gate.sv \
+  tests/cases/lint/sg13g2_slgcp_1.v \
   $RTL/lorca_config_sync.sv \
   $RTL/lorca_spi_regs.sv \
   tests/cases/spi_regs/lorca_spi_regs_tb.sv > "$BUILD/build.log" 2>&1 || { cat "$BUILD/build.log"; exit 1; }

@@ -1,19 +1,20 @@
 // ----------------------------------------------------------------------------
-// sg13g2_lgcp_1.v    Clock gate model for lint and simulation
+// sg13g2_slgcp_1.v    Clock gate with test pin, lint and simulation model
 // ----------------------------------------------------------------------------
 
-module sg13g2_lgcp_1 (
+module sg13g2_slgcp_1 (
   input  wire CLK,
   input  wire GATE,
+  input  wire SCE,
   output wire GCLK
 );
 
   reg enable_latched;
 
   // Enable latch, transparent while the clock is low
-  always @(CLK or GATE) begin
+  always_latch begin
     if (!CLK) begin
-      enable_latched <= GATE;
+      enable_latched = GATE | SCE;
     end
   end
 
