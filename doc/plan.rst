@@ -351,6 +351,174 @@ specification, section 9: changed only with the test clock stopped, 4 to
 recovery and removal against it as a 4 to 6 ns input delay on clk_test,
 so its capture constraints hold no rst_n exception.
 
+6.2 Functional clock gates
+--------------------------
+
+Release 2.0 had only the group gates, which are open in func and capture,
+so every register was clocked on every edge of its clock and every
+register with an enable was a multiplexer in front of a flop. Release 2.1
+adds functional clock gates below the group gates, one for each register
+bank that is written in few cycles at full load.
+
+A functional gate is an sg13g2_slgcp_1 behind the ``lorca_clock_gate``
+wrapper, inside the unit that owns the bank, on the unit's group-gated
+clock. Its GATE pin takes the bank's write enable and its SCE pin takes
+scan_en. The group gates use the same cell with SCE tied low, and keep
+their names ``u_cg_<unit>_g<N>``. A gated bank is a plain register on the
+gated clock, with no hold multiplexer in front of it, and every
+synchronous load or clear of the bank is part of its gate's enable, so
+that after each edge of the ungated clock the bank holds what an ungated
+register with an enable would hold. Asynchronous resets are unchanged.
+
+The modes treat the gates as follows.
+
+=========  ==================================  =================================
+Mode       Functional gate                     Group gate
+=========  ==================================  =================================
+func       bank's write enable                 open
+shift      open (scan_en high on SCE)          shift phase of its group
+capture    bank's write enable                 open
+=========  ==================================  =================================
+
+In shift every functional gate is open, so a flop's shift group is still
+that of the group gate above it. The chains, their order, the group sizes
+and the 15 ns edge separation are those of release 2.0.
+
+6.2.1 Smallest bank worth a gate
+................................
+
+The kit's typical Liberty gives the figures below at 140 MHz and a clock
+slew of 0.1 ns (internal energy per rising and falling edge of the clock
+pin, plus the pin's capacitance switched by the driving net).
+
+=================================  =============  ========  ========
+Pin                                Energy/cycle   Cap       Power
+=================================  =============  ========  ========
+sg13g2_slgcp_1 CLK, gate closed    14.6 fJ        5.0 fF    3.1 uW
+Register on clk_core (rel20 mean)                           5.48 uW
+=================================  =============  ========  ========
+
+The register figure is sign-off's mean over the clk_core registers of run
+rel20 (section 11.7), nearly all of it at the clock pin. A closed gate
+still draws its own clock pin, so a bank of n registers written in a share
+w of the cycles saves about n x (1 - w) x 5.48 uW less 3.1 uW and the
+power of the enable net. One register written in under a third of the
+cycles already pays for its gate, before the clock buffers behind the gate
+are counted. The smallest bank is set at eight registers for the tree
+instead: a gate drives up to eight loads, the Liberty fanout limit, without
+a buffer of its own, and each gate is a branch of the tree that must be
+balanced against the registers clocked straight from the group gate.
+
+6.2.2 What is not gated
+.......................
+
+No gate sits on an SRAM clock pin. Each wrapper ties the port's memory
+enable to its access enable, and the SRAM Liberty charges no energy for a
+clock edge with the memory enable low, so an idle SRAM port costs only
+its 3.8 fF clock pin, about 0.8 uW, against about 3.1 uW for a gate. A gate
+in front of an SRAM clock would also clock the wrapper's read flop and
+shift every read word by one cycle. Sign-off's power figure takes the
+access condition and the gated clock's edges as independent, so a gate
+that follows the SRAM's select would take 2 to 3.4 mW of access energy
+out of that figure with the same number of accesses. Every gate in this
+section is justified by the Liberty's own energies, not by the change in
+sign-off's figure alone.
+
+The port capture flops and the XOFF flops are not gated, because their
+clk_fe budgets (section 7) would have to be derived again for the gate's
+delay. Synchronizer stages, the shift phase counter, falling-edge flops,
+the link output register, the forwarded clock flop and registers written
+in most cycles are not gated either. The SRAM wrappers' read flops are
+written in about 6% of the core cycles (section 11.8), but they end the
+SRAM read paths, the tightest setup paths of the chip (section 3), and
+stay ungated in release 2.1.
+
+6.2.3 Timing
+............
+
+The enable of each gate comes from a register of its unit or a shallow
+decode of registers, and must reach the gate's latch before the rising
+edge at the gate. The gate is clocked earlier than its bank by the tree
+below it, about 0.3 to 0.5 ns at the slow corner, which the enable path
+loses. Clock gating
+setup and hold are timed in every mode at every corner by the timer's
+clock gating checks, which the Liberty's clock_gating_integrated_cell
+attribute starts. The gates are placed at the centre of their banks, and
+the tree is balanced through them.
+clk_fe insertion (3.5 ns), the XOFF flops' 2.4 ns and the capture port
+skew of 0.6 ns hold as in release 2.0, since no capture or XOFF flop is
+gated.
+
+The gates change no latency. The nack latency of 9 core cycles (section
+8) and the block interval of 64 core cycles are unchanged.
+
+6.2.4 Gates
+...........
+
+The functional gates are given in the table below, with the share of the
+core cycles of the workload run's full-load window in which each opens.
+The shares were counted in RTL simulations of that window (2,800 core
+cycles, 800 clk_fe cycles).
+
+=============================================  =============================================  =======  ===========================================  ===========
+Gate (under u_core)                            Bank                                           Flops    Opens on                                     Open
+=============================================  =============================================  =======  ===========================================  ===========
+u_framer.g_staging[k].u_cg_staging, k 0 to 27  halfword k of the staging block                28 x 16  A port word packed at place k                1.4%
+u_framer.u_cg_copy                             wr_data, crc                                   64       copy_start and each copy cycle               21.7%
+u_framer.u_cg_idle_count                       idle_count                                     16       Idle cycle of a partly filled block          0
+u_retx.g_slot_group[n].u_cg_slots, n 0 to 7    acked, resend, age of slots 8n to 8n + 7       8 x 32   Tick, start or ack word in the group         0.0 to 0.7%
+u_retx.u_cg_blocks_new_total                   blocks_new_total                               16       New block start                              1.4%
+u_retx.u_cg_blocks_resent_total                blocks_resent_total                            16       Resent block start                           0.2%
+u_retx.u_cg_acks_total, u_cg_nacks_total       acks_total, nacks_total                        2 x 16   Ack or nack counted                          1.4%, 0.2%
+u_retx.u_cg_acks_ignored_total                 acks_ignored_total                             16       Ack word ignored                             0
+u_retx.u_cg_timeouts_total                     timeouts_total                                 16       Tick that times out blocks                   0
+u_retx.u_cg_snapshot                           six count registers, window_base, window_next  120      SNAPSHOT write                               0
+u_retx.u_cg_quiet                              quiet_count                                    14       Quiet time after rst_n                       0
+u_port<N>.u_cg_word                            word                                           6 x 16   Fourth nibble of a word taken (clk_fe)       23.6%
+u_port<N>.u_cg_crc                             crc                                            6 x 16   Fragment start or word checked (clk_fe)      23.5%
+u_port<N>.u_cg_write_pointer                   write_pointer                                  6 x 9    Word stored or fragment discarded (clk_fe)   22.9%
+u_port<N>.u_cg_publish_pointer                 publish_pointer                                6 x 9    Commit point ahead of published (clk_fe)     21.6%
+u_port<N>.u_cg_publish_gray                    publish_gray                                   6 x 9    Gray copy differs (clk_fe)                   21.6%
+u_port<N>.u_cg_accepted                        commit_pointer, accepted_total                 6 x 25   Fragment accepted (clk_fe)                   0.6%
+u_port<N>.u_cg_discarded                       discarded_total                                6 x 16   Fragment discarded (clk_fe)                  0
+u_port<N>.u_cg_snapshot                        accepted_count, discarded_count                6 x 32   SNAPSHOT write (clk_fe)                      0
+u_port<N>.u_cg_release_pointer_fe              release_pointer_fe                             6 x 9    Synchronized release pointer moved (clk_fe)  7.5%
+u_port<N>.u_cg_published                       published                                      6 x 9    Synchronized commit one word ahead           6.2%
+u_port<N>.u_cg_ahead                           ahead_pointer                                  6 x 9    Header read returns                          0.2%
+u_port<N>.u_cg_header_stored                   header_stored, frag_words                      6 x 23   First read of a fragment, header returns     0.2%
+u_port<N>.u_cg_header_next                     header_next                                    6 x 16   First read, header into second place         0.3%
+u_port<N>.u_cg_header_after                    header_after                                   6 x 16   Header into third place                      0.1%
+u_port<N>.u_cg_header_taken                    header_taken                                   6 x 16   Head changes while no fragment is read       0.2%
+u_port<N>.u_cg_read                            read_pointer, read_remaining                   6 x 15   rd_en                                        6.3%
+u_port<N>.u_cg_release_gray                    release_gray                                   6 x 9    Gray copy differs                            6.3%
+u_ack_rx.g_entry[i].u_cg_entry, i 0 to 7       ack FIFO entry i                               8 x 13   Good ack word written to entry i (clk_fe)    0.7%
+u_ack_rx.u_cg_word_high                        word_high                                      12       ack_frame sampled high (clk_fe)              21.5%
+u_ack_rx.u_cg_write                            write_pointer, write_gray                      8        Good word written (clk_fe)                   5.4%
+u_ack_rx.u_cg_errors                           ack_errors_total                               16       Word dropped (clk_fe)                        0
+u_ack_rx.u_cg_snapshot                         ack_errors_count                               16       SNAPSHOT write (clk_fe)                      0
+u_ack_rx.u_cg_read                             read_pointer, read_gray                        8        Word read                                    1.5%
+u_ack_rx.u_cg_ack_out                          ack_seq, ack_nack                              13       Word read                                    1.5%
+u_config_core.u_cg_config                      config_out                                     32       Start-up or settings write                   0
+u_config_fe.u_cg_config                        config_out                                     22       Start-up or settings write (clk_fe)          0
+=============================================  =============================================  =======  ===========================================  ===========
+
+The gates are open in the shares given above. Shares on clk_fe count that
+clock's cycles, the others clk_core's. Every port receiver carries the
+same 17 gates. The 164 gates hold 2,769 registers, about 70% of the
+chip's registers. Registers that were written in every cycle with a value
+that rarely changes (header_taken and the Gray copies) take an enable that
+compares the register with its next value, so the gate opens on a change
+only.
+
+A gated register with an asynchronous reset that starts low, with no edge
+on the reset, takes its reset value only at its first clock edge in a
+two-state simulation. The slot state of the retransmission controller
+resets to acked, which the window logic reads at once, so its gates are
+held open while the unit's reset is asserted. The settings copies are
+opened by their start-up load, and the other gated banks are loaded before
+they are read.
+
+
 7. Port budgets
 ===============
 
@@ -472,17 +640,21 @@ grid is fed from the core supply pads only.
 11.1 Load
 ---------
 
-Sign-off gives 52.19 mW at the typical corner for the workload, of which
-16.08 mW is drawn by the pads from their own supply. The core draws
-36.1 mW, averaged over the whole workload run, quiet time included. With
-the data activity of that run raised 4.7 times (81 blocks in 174.2 us
-against one block in 64 core cycles at full load), capped at one toggle per
-core cycle and with the clocks unchanged, the core draws 42.3 mW. The
-clocks carry most of the load, so the full load is taken as 1.25 times the
-workload's, 45.1 mW, as for static IR.
+The load is sign-off's power of release run rel20 (commit 79cd94b) at the
+typical corner, averaged over the full-load window of the workload run,
+66.7 to 86.7 us (section 11.4). The chip draws 83.28 mW in that window.
+The pad cells take 43.35 mW of it, 34.34 mW in the 16 link_data drivers
+alone, and the core draws 39.94 mW. The window holds 44 blocks on the
+link, which is the link's full rate of one block in 64 core cycles, so
+the core's figure is the full load and is used without a factor. The
+factor of 1.25 belongs to the static IR limit alone.
 
-One core cycle at full load then draws Q = 45.1 mW x 7.142 ns / 1.2 V =
-268 pC from VDD.
+One core cycle at full load draws Q = 39.94 mW x 7.142 ns / 1.2 V =
+238 pC from VDD.
+
+Release 1.1's sign-off had no window. Its 36.1 mW was the average over
+the whole workload run, quiet time included, and the full load was
+estimated from it as 45.1 mW (268 pC a cycle).
 
 11.2 Decoupling
 ---------------
@@ -625,6 +797,258 @@ Three things make the flow's figure differ:
 
 Sign-off's figure is the one that the limit applies to. The flow's figure
 is kept only as a trend between runs.
+
+11.7 Core power by unit and kind
+--------------------------------
+
+The core's 39.94 mW are split below by kind of cell and by unit, from
+sign-off's power per instance of run rel20 (commit 79cd94b) over the
+full-load window. The final netlist of the ECO variant gives the
+connectivity, and the typical Liberty views give the pin data. The tables
+are written by ``scripts/power_breakdown.py``, which ``make
+power-breakdown`` runs. Every core instance is counted once, so the rows
+add up to the core total with a residual below 1 nW, and their rounded
+entries add up to 39.938 mW by kind and 39.939 mW by unit.
+
+The kinds are defined as follows:
+
+* Clock network. The buffers, delay cells and inverters that drive clock
+  nets or hang on them as load cells, the 29 group clock gates and the
+  three root multiplexers. The switching power of a net is counted at its driver, so
+  this row holds the charging of the register and SRAM clock pins.
+* Registers. The 3,926 flops and lockup latches. Their internal power
+  holds the clock pin, the data pins and the output transition, and the
+  switching of their output nets is given apart.
+* Register data and enable logic. The cell that drives a register's D pin,
+  directly or through repair buffers. Of these 3,351 cells, 576 take their
+  own register's output, which is the hold path of an enable.
+* Repair buffers and delay cells. Every buffer and delay cell off the
+  clock nets, from the flow's repairs, the hold repair and the ECO stage.
+* SRAM ports. The internal power of each macro's A pins (write port) and
+  B pins (read port), from the macro views' tables at each pin's activity.
+  The two ports add up to sign-off's internal power of each macro.
+* Physical cells. Decap, fill, antenna diodes, tie cells and the spare
+  cells. The design has no tap cells.
+
+The power by kind is given in the following table.
+
+==============================  =======  ===========  ============  ==========  ========  =======
+Kind                            Cells    Internal mW  Switching mW  Leakage mW  Total mW  Share %
+==============================  =======  ===========  ============  ==========  ========  =======
+Clock network                   1,391    14.913       7.139         0.001       22.053    55.2
+Registers, internal             3,926    15.775       0.000         0.003       15.778    39.5
+Registers, output nets          3,926    0.000        0.193         0.000       0.193     0.5
+Register data and enable logic  3,351    0.032        0.045         0.001       0.078     0.2
+Other logic                     13,145   0.143        0.311         0.001       0.455     1.1
+Repair buffers and delay cells  4,081    0.206        0.455         0.001       0.662     1.7
+SRAM write ports                10       0.514        0.000         0.000       0.514     1.3
+SRAM read ports                 10       0.138        0.000         0.000       0.138     0.3
+SRAM output nets and leakage    10       0.000        0.015         0.001       0.016     0.0
+Physical cells                  110,866  0.000        0.000         0.051       0.051     0.1
+Core                            136,770  31.721       8.158         0.059       39.938    100.0
+==============================  =======  ===========  ============  ==========  ========  =======
+
+The clock network and the registers take 38.02 mW, 95.2% of the core.
+Every group gate's enable is high throughout the window, so no clock is
+gated at full load. A register draws 5.48 uW on clk_core and 1.77 uW on
+clk_fe on average, nearly all of it at the clock pin. The table below
+splits these two kinds by destination. A clock net's capacitance follows
+from its switching power and activity, the register, SRAM and buffer pins
+on it take their Liberty capacitance, and the wire takes the rest. The
+registers' clock pin power is computed from the clock pin's internal power
+tables at the pin's activity and the duty of each table's condition, at a
+clock pin slew of 0.15 ns, where the tables change by about 4% at most
+between 0.10 and 0.33 ns.
+
+==================================  ======  =====================================
+Part                                mW      Source
+==================================  ======  =====================================
+Clock cells, internal and leakage   14.914  sign-off
+Clock wires                         2.730   sign-off less Liberty pin capacitance
+Clock cell inputs on the tree       2.709   Liberty pin capacitance
+Register clock pins, net switching  1.688   Liberty pin capacitance
+SRAM clock pins, net switching      0.012   Liberty pin capacitance
+Register clock pins, internal       14.756  Liberty clock pin tables
+Register data, output and leakage   1.022   sign-off less the row above
+Register output nets                0.193   sign-off
+Clock network and registers         38.024
+==================================  ======  =====================================
+
+The split adds the clock pin's table without a condition at full weight to
+the conditional ones. So computed, it stays below sign-off's internal
+power on each of the 3,926 registers and leaves 1.02 mW for the data pins
+and output transitions, which per-instance totals cannot split further.
+Taken as the default of the states that no condition covers, that table
+would give 8.51 mW of register clock pin power in place of 14.76 mW, so
+sign-off's load may be high by up to 6.25 mW, depending on how the library
+means the table.
+
+The units are those of section 2, with the two configuration copies
+counted under Configuration and copies. Cells are attributed by the
+following rules:
+
+* A register or SRAM belongs to the unit in its instance name, or in the
+  name of its output net where the flow renamed the instance (107 flops).
+  The 72 registers of the configuration copies are clocked below the
+  retransmission controller's and the ack receiver's gates but count under
+  Configuration and copies.
+* A clock cell belongs to the unit whose group gate it hangs below. The
+  root multiplexers, the trunks and taps above the gates and the clk_fe
+  branches to the port gates count under Clock, reset and test.
+* A logic or repair cell belongs to the unit named by its output net (175
+  cells), else to the one unit whose registers, SRAM pins or gate enables
+  its output reaches through logic (19,470 cells), else to the one unit
+  whose registers and SRAMs feed it (657 cells).
+* The other 275 cells, 0.030 mW or 0.07% of the core, reach several units
+  and are fed by several, so they stay unattributed. 219 of them are the
+  scan_en buffer tree.
+
+The power by unit is given in the following table.
+
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+Unit                       Flops  Clock network mW  Registers mW  Data and enable mW  Other logic mW  Repair buffers mW  SRAMs mW  Total mW  Share %
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+Port receiver 0            357    1.665             1.239         0.005               0.029           0.026              0.049     3.013     7.5
+Port receiver 1            357    1.491             1.256         0.005               0.028           0.013              0.050     2.844     7.1
+Port receiver 2            357    1.557             1.252         0.006               0.030           0.015              0.066     2.927     7.3
+Port receiver 3            357    1.603             1.250         0.006               0.032           0.018              0.065     2.973     7.4
+Port receiver 4            357    1.860             1.249         0.006               0.031           0.019              0.065     3.229     8.1
+Port receiver 5            357    1.750             1.247         0.006               0.027           0.021              0.055     3.106     7.8
+Block framer               630    4.052             3.205         0.016               0.184           0.122              0.000     7.578     19.0
+Replay buffer              132    1.666             0.672         0.000               0.002           0.207              0.318     2.865     7.2
+Retransmission controller  582    3.908             3.400         0.002               0.014           0.008              0.000     7.332     18.4
+Ack receiver               204    0.734             0.461         0.001               0.005           0.007              0.000     1.208     3.0
+Link transmitter           39     0.305             0.255         0.023               0.067           0.178              0.000     0.828     2.1
+Configuration and copies   164    0.000             0.307         0.000               0.000           0.000              0.000     0.308     0.8
+Clock, reset and test      33     1.461             0.178         0.002               0.000           0.005              0.000     1.647     4.1
+Shared by several units           0.000             0.000         0.000               0.006           0.023              0.000     0.030     0.1
+Physical cells                    0.000             0.000         0.000               0.000           0.000              0.000     0.051     0.1
+Core                       3,926  22.053            15.971        0.078               0.455           0.662              0.668     39.938    100.0
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+
+The ten SRAMs draw 0.668 mW, split by port in the following table. The
+port SRAMs are written on clk_fe and read on clk_core, and the replay SRAMs
+use clk_core for both.
+
+================  ===============  =============  ============  ==============  ==========  ========
+SRAM              Unit             Write port uW  Read port uW  Output nets uW  Leakage uW  Total uW
+================  ===============  =============  ============  ==============  ==========  ========
+u_port0.u_sram    Port receiver 0  41.1           7.1           0.6             0.1         48.9
+u_port1.u_sram    Port receiver 1  37.3           12.0          1.0             0.1         50.5
+u_port2.u_sram    Port receiver 2  51.6           13.3          1.4             0.1         66.4
+u_port3.u_sram    Port receiver 3  49.6           13.9          1.6             0.1         65.1
+u_port4.u_sram    Port receiver 4  50.3           12.7          1.5             0.1         64.5
+u_port5.u_sram    Port receiver 5  48.4           6.1           0.9             0.1         55.4
+u_replay.u_sram0  Replay buffer    57.2           15.6          1.8             0.2         74.8
+u_replay.u_sram1  Replay buffer    57.2           17.0          1.8             0.2         76.1
+u_replay.u_sram2  Replay buffer    60.5           18.4          2.1             0.2         81.2
+u_replay.u_sram3  Replay buffer    60.5           22.2          2.5             0.2         85.4
+================  ===============  =============  ============  ==============  ==========  ========
+
+11.8 Register banks
+-------------------
+
+A register bank is a named register or register array of at least eight
+flops. The 201 banks of run rel20 hold 3,412 of the 3,926 registers. A
+bank counts as written in a cycle when its value after the clock edge
+differs from its value before, so a write of an unchanged value is missed.
+The staging array and the ack buffer each have one named write condition
+(staging_write and buffer_write), and it was true in as many cycles as
+their value changed, 1,064 and 43.
+
+The write counts come from the workload run (``+test=workload +seed=1``)
+of release 2.0's sources at commit 79cd94b, with the testbench and the
+model unchanged and a counter bound to each bank
+(``scripts/bank_activity.sv``). ``scripts/bank_activity.py`` builds and
+runs the bench and writes the table, and ``make power-breakdown`` runs it
+after the power tables.
+
+The following table gives each bank's flops, clock and power over the
+full-load window (sign-off, rel20), and the share of its own clock's
+cycles in which it was written. The window holds 2,800 cycles of clk_core,
+800 of clk_fe, 1,400 of clk_link and none of clk_spi. The six port
+receivers share one row per bank, with the flops of one port, the power of
+all six and the mean of their six shares, the range in parentheses.
+
+=========================  ==============================  ======  ========  ========  ===================
+Unit                       Bank                            Flops   Clock     Power mW  Written %
+=========================  ==============================  ======  ========  ========  ===================
+Port receivers             header_after                    6 x 16  clk_core  0.546     0.1 (0.0 to 0.2)
+Port receivers             header_next                     6 x 16  clk_core  0.518     0.2 (0.2 to 0.4)
+Port receivers             header_taken                    6 x 16  clk_core  0.514     0.2
+Port receivers             header_stored                   6 x 16  clk_core  0.513     0.2
+Port receivers             u_sram.rd_data                  6 x 16  clk_core  0.491     6.3 (4.5 to 7.4)
+Port receivers             g_publish_sync.u_sync.meta      6 x 9   clk_core  0.451     6.2 (5.1 to 7.3)
+Port receivers             ahead_distance_last             6 x 9   clk_core  0.296     6.3 (5.2 to 7.4)
+Port receivers             g_publish_sync.u_sync.data_out  6 x 9   clk_core  0.269     6.2 (5.1 to 7.3)
+Port receivers             release_gray                    6 x 9   clk_core  0.269     6.3 (4.5 to 7.4)
+Port receivers             read_pointer                    6 x 9   clk_core  0.269     6.3 (4.5 to 7.4)
+Port receivers             published                       6 x 9   clk_core  0.264     6.2 (5.1 to 7.3)
+Port receivers             ahead_pointer                   6 x 9   clk_core  0.260     0.2 (0.1 to 0.2)
+Port receivers             assembly                        6 x 12  clk_fe    0.187     94.2 (83.5 to 99.5)
+Port receivers             word                            6 x 16  clk_fe    0.173     23.6 (20.9 to 24.9)
+Port receivers             discarded_total                 6 x 16  clk_fe    0.166     0.0
+Port receivers             discarded_count                 6 x 16  clk_fe    0.166     0.0
+Port receivers             accepted_count                  6 x 16  clk_fe    0.166     0.0
+Port receivers             crc                             6 x 16  clk_fe    0.163     23.5 (20.9 to 24.9)
+Port receivers             accepted_total                  6 x 16  clk_fe    0.157     0.6 (0.5 to 0.9)
+Port receivers             g_release_sync.u_sync.meta      6 x 9   clk_fe    0.128     7.5 (5.6 to 8.6)
+Port receivers             publish_pointer                 6 x 9   clk_fe    0.082     21.6 (17.9 to 25.5)
+Port receivers             write_pointer                   6 x 9   clk_fe    0.081     22.9 (20.2 to 24.4)
+Port receivers             publish_gray                    6 x 9   clk_fe    0.080     21.6 (17.9 to 25.6)
+Port receivers             g_release_sync.u_sync.data_out  6 x 9   clk_fe    0.078     7.5 (5.6 to 8.8)
+Port receivers             release_pointer_fe              6 x 9   clk_fe    0.078     7.5 (5.6 to 8.9)
+Port receivers             commit_pointer                  6 x 9   clk_fe    0.075     0.6 (0.5 to 0.9)
+Block framer               staging                         448     clk_core  2.107     38.0
+Block framer               wr_data                         32      clk_core  0.206     21.7
+Block framer               crc                             32      clk_core  0.185     21.7
+Block framer               halfword                        16      clk_core  0.113     39.4
+Block framer               idle_count                      16      clk_core  0.097     0.0
+Replay buffer              u_sram0.rd_data                 32      clk_core  0.164     5.7
+Replay buffer              u_sram1.rd_data                 32      clk_core  0.163     6.0
+Replay buffer              u_sram2.rd_data                 32      clk_core  0.163     6.3
+Replay buffer              u_sram3.rd_data                 32      clk_core  0.162     7.0
+Retransmission controller  age                             128     clk_core  0.758     0.1
+Retransmission controller  resend                          64      clk_core  0.387     0.4
+Retransmission controller  acked                           64      clk_core  0.334     2.7
+Retransmission controller  sent_by_age                     28      clk_core  0.163     3.1
+Retransmission controller  tick_count                      16      clk_core  0.102     100.0
+Retransmission controller  nacks_count                     16      clk_core  0.097     0.0
+Retransmission controller  acks_ignored_count              16      clk_core  0.097     0.0
+Retransmission controller  blocks_new_count                16      clk_core  0.097     0.0
+Retransmission controller  acks_ignored_total              16      clk_core  0.097     0.0
+Retransmission controller  acks_count                      16      clk_core  0.097     0.0
+Retransmission controller  timeouts_count                  16      clk_core  0.097     0.0
+Retransmission controller  blocks_resent_count             16      clk_core  0.097     0.0
+Retransmission controller  timeouts_total                  16      clk_core  0.097     0.0
+Retransmission controller  blocks_resent_total             16      clk_core  0.093     0.2
+Retransmission controller  nacks_total                     16      clk_core  0.093     0.2
+Retransmission controller  acks_total                      16      clk_core  0.089     1.4
+Retransmission controller  blocks_new_total                16      clk_core  0.089     1.4
+Retransmission controller  quiet_count                     14      clk_core  0.085     0.0
+Retransmission controller  window_base                     12      clk_core  0.073     0.0
+Retransmission controller  window_next                     12      clk_core  0.073     0.0
+Retransmission controller  base_seq                        12      clk_core  0.068     0.2
+Retransmission controller  copy_seq                        12      clk_core  0.064     1.4
+Ack receiver               entry                           104     clk_fe    0.165     5.4
+Ack receiver               ack_seq                         12      clk_core  0.065     1.5
+Ack receiver               ack_errors_total                16      clk_fe    0.028     0.0
+Ack receiver               ack_errors_count                16      clk_fe    0.028     0.0
+Ack receiver               word_high                       12      clk_fe    0.020     21.5
+Link transmitter           link_data                       16      clk_link  0.080     100.0
+Configuration and copies   config_core.config_out          32      clk_core  0.195     0.0
+Configuration and copies   config_fe.config_out            22      clk_fe    0.038     0.0
+Configuration and copies   spi_regs.shift_data             16      clk_spi   0.000     no clock
+Configuration and copies   spi_regs.close_idle             16      clk_spi   0.000     no clock
+Configuration and copies   spi_regs.timeout_tick           16      clk_spi   0.000     no clock
+Configuration and copies   spi_regs.command                8       clk_spi   0.000     no clock
+Configuration and copies   spi_regs.xoff_off               8       clk_spi   0.000     no clock
+Configuration and copies   spi_regs.xoff_on                8       clk_spi   0.000     no clock
+=========================  ==============================  ======  ========  ========  ===================
+
+A bank's power follows its flop count and clock, not its write share. The
+staging array is written in 38% of the cycles and the retransmission
+controller's age array in 0.1%, at 4.7 and 5.9 uW a flop.
 
 12. Size
 ========
