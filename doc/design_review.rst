@@ -239,7 +239,7 @@ for the cases above in release 1.1.
   frame was ever high when a port left reset.
 
 3. Hand-off review of release 1.1
-================================
+=================================
 
 Release 1.1 was read as a tape-out hand-off against the requirements and
 the locked limits, and its RTL against the interface specification. The
@@ -498,3 +498,148 @@ project's own checks and records, not by a review. Runs are named as in
      - Windows still under the target are laid again on a denser grid
        (plan, section 14.1).
      - Sign-off DRC, fill log, run dev23
+
+5. Hand-off review of release 2.0
+=================================
+
+Release 2.0 (commit 79cd94b, run rel20) was read as a hand-off: its
+constraints, floorplan, flow scripts, run records and results. The
+findings below are taken at their cause in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In func every group gate is open, so every register is clocked on
+       every edge and every enable register is a multiplexer in front of
+       a flop. The core draws 39.9 mW at full load, 38.0 mW of it in the
+       clock network and the registers (plan, section 11.7).
+     - high
+     - 164 functional gates on the banks written in few cycles at full
+       load, with scan_en on their test pins (plan, section 6.2); a core
+       power goal of 31.9 mW.
+     - Sign-off power at the full-load window with the goal; the unit
+       benches' gate checks; the locked bench
+   * - G2
+     - The base routed database reads -1.033 ns of setup at sign-off's
+       parasitics (link_data); the ECO's repair on placement estimates
+       reads +0.205 ns and its routing -3.042 ns, so nine detailed
+       routings close it. No data-path slew limit, the platform's stock
+       wire RC, and selects that span 1.5 mm of east pads.
+     - high
+     - A derived data-path slew limit in the flow's constraints, wire
+       estimates fitted to sign-off's extraction, and a copy of the link
+       selects for each group of four output registers.
+     - Base routed WNS; the 20 worst endpoints at placement, global
+       route and routing in the run record
+   * - G3
+     - The ECO's last SRAM pin pass runs after its hold repair and no
+       hold check follows it, so one endpoint ends at +0.091 ns, under
+       the 0.1 ns margin.
+     - low
+     - Hold repaired and checked with its margin after the last pass.
+     - The ECO stage's log
+   * - G4
+     - The stricter antenna deck's gate in port 2's SRAM (ratio 210.4
+       against 200) was never traced to its pin.
+     - low
+     - Traced to B_CLK of port 2's SRAM, on a clock net without a diode
+       whose driver joins only through Metal4. OpenROAD's check leaves
+       out the macro's own metal behind the pin (21.4 of the ratio), which
+       the kit's LEF gives as ANTENNAMAXAREACAR. The flow reads a run-time
+       copy of each SRAM LEF whose gate areas count that metal.
+     - Stricter deck on the release GDS
+   * - G5
+     - Plan section 11 sized decap and droop from release 1.1's
+       whole-run load (36.1 mW, full load estimated at 45.1 mW) although
+       rel20 measured the full-load window.
+     - low
+     - Section 11.1 from rel20's window (39.94 mW), and again from
+       release 2.1's.
+     - Plan against the release run
+
+6. Review of the functional clock gating plan
+=============================================
+
+The gating plan (plan, section 6.2) was reviewed by a reviewer who had
+only the requirements and the plan. The findings and what was done with
+each are given below. The reviewer recomputed the saving from the tables
+of sections 11.7 and 11.8 as 9.6 to 10.3 mW against the 8.0 mW needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - If the ack receiver's write Gray copy is a registered copy of its
+       pointer under the pointer's gate, it lags one word, and a single
+       nack on an idle link is never seen by the core.
+     - high
+     - None needed in the RTL: write_gray is loaded with the Gray code of
+       the pointer's next value on the same edge. The plan now names the
+       compare-enable form only for the port receivers' Gray copies.
+     - Bench run nack_latency; ack_rx unit bench gate checks
+   * - V2
+     - One gate for a group of slots whose fields are written at
+       different rates would reload every field of the group on any
+       write if the banks had no hold path.
+     - medium
+     - None needed in the RTL: each slot and field keeps its select
+       behind the group gate. The plan now says which gated banks keep
+       selects.
+     - retx_ctrl unit bench (slot group gate checks), lock-step runs
+       against release 2.0's controller
+   * - V3
+     - The plan said that the gated banks are loaded before they are
+       read. From a random start with a reset that is low from time zero,
+       a two-state simulation resets a gated register only at its first
+       gated edge, so pointers and counters keep random values.
+     - medium
+     - Claim corrected. The locked testbench lowers rst_n in test mode at
+       power-on, so every reset pin sees an edge; the slot groups keep
+       their reset-open term.
+     - The bench with random initial values in all twelve runs;
+       sign-off gatesim from random starts
+   * - V4
+     - In capture the port skew is judged against the mean of the
+       registers, and most of them are now gated; a gate stage added to
+       their insertion moves the mean and takes the MISO flop past the
+       0.6 ns limit.
+     - medium
+     - The tree keeps the gated registers' insertion near the ungated
+       ones; the skew is read after the tree stage and at sign-off.
+     - Sign-off clocks (capture port skew)
+   * - V5
+     - The flow holds scan_en constant in every mode, so its new paths to
+       the 164 SCE pins are timed nowhere; a late fall at the capture
+       edge opens a gate.
+     - medium
+     - The project's scan_en check times scan_en to every SCE pin from
+       the tester's window.
+     - ``make check-scan-en``
+   * - V6
+     - The plan gave no enable budget, and most gates need a buffer stage
+       behind them, so the gate leads its bank by more than the plan
+       said.
+     - low
+     - Budget stated (plan, section 6.2.3); gating slack is timed by
+       sign-off in every mode and corner.
+     - Sign-off slack (gating items)
+   * - V7
+     - The plan put 2 to 3.4 mW on gating the SRAM clocks, while the ten
+       SRAMs drew 0.668 mW in run rel20.
+     - low
+     - Figure corrected to at most about 0.55 mW; the SRAM clocks stay
+       ungated.
+     - Plan, section 6.2.2

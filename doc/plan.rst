@@ -368,7 +368,12 @@ their names ``u_cg_<unit>_g<N>``. A gated bank is a plain register on the
 gated clock, with no hold multiplexer in front of it, and every
 synchronous load or clear of the bank is part of its gate's enable, so
 that after each edge of the ungated clock the bank holds what an ungated
-register with an enable would hold. Asynchronous resets are unchanged.
+register with an enable would hold. A gate whose bank holds several
+fields or registers that are written under different conditions keeps the
+select of each field behind the gate, and only the common hold arm goes:
+the slot groups of the retransmission controller (one select per slot and
+per field), header_stored with frag_words, and wr_data with crc.
+Asynchronous resets are unchanged.
 
 The modes treat the gates as follows.
 
@@ -417,12 +422,12 @@ enable to its access enable, and the SRAM Liberty charges no energy for a
 clock edge with the memory enable low, so an idle SRAM port costs only
 its 3.8 fF clock pin, about 0.8 uW, against about 3.1 uW for a gate. A gate
 in front of an SRAM clock would also clock the wrapper's read flop and
-shift every read word by one cycle. Sign-off's power figure takes the
-access condition and the gated clock's edges as independent, so a gate
-that follows the SRAM's select would take 2 to 3.4 mW of access energy
-out of that figure with the same number of accesses. Every gate in this
-section is justified by the Liberty's own energies, not by the change in
-sign-off's figure alone.
+shift every read word by one cycle. Sign-off's power figure takes the access condition and the gated clock's
+edges as independent, so a gate that follows the SRAM's select would take
+access energy out of that figure with the same number of accesses, up to
+about 0.55 mW of the 0.65 mW that the ten SRAM ports drew in run rel20
+(section 11.7). Every gate in this section is justified by the Liberty's
+own energies, not by the change in sign-off's figure alone.
 
 The port capture flops and the XOFF flops are not gated, because their
 clk_fe budgets (section 7) would have to be derived again for the gate's
@@ -436,18 +441,37 @@ stay ungated in release 2.1.
 6.2.3 Timing
 ............
 
-The enable of each gate comes from a register of its unit or a shallow
-decode of registers, and must reach the gate's latch before the rising
-edge at the gate. The gate is clocked earlier than its bank by the tree
-below it, about 0.3 to 0.5 ns at the slow corner, which the enable path
-loses. Clock gating
+The enable of each gate comes from registers of its own or a
+neighbouring unit through a decode, and must reach the gate's latch
+before the rising edge at the gate. The gate is clocked earlier than its
+bank by the tree below it, one or two buffer stages, so the enable path
+loses that lead. The budget of an enable on clk_core is therefore
+7.142 ns less 0.2 ns of uncertainty, the gate's lead over the registers
+that launch the enable and the gate's setup. The deepest enables are
+rd_en from the framer into the port receivers' header and read gates,
+which crosses from the centre to the port bands, the framer's copy_start
+from the retransmission controller, and the 16-bit compare of
+header_taken. On clk_fe the budget is 25 ns less 0.75 ns. Clock gating
 setup and hold are timed in every mode at every corner by the timer's
 clock gating checks, which the Liberty's clock_gating_integrated_cell
 attribute starts. The gates are placed at the centre of their banks, and
 the tree is balanced through them.
 clk_fe insertion (3.5 ns), the XOFF flops' 2.4 ns and the capture port
-skew of 0.6 ns hold as in release 2.0, since no capture or XOFF flop is
-gated.
+skew of 0.6 ns must hold as in release 2.0. No capture or XOFF flop is
+gated, but the gated registers count in the mean arrival against which
+the capture port skew is measured. In capture about 2,400 of the 3,586
+registers on port paths sit behind a functional gate, so a gate stage
+added to their insertion moves the mean by most of that stage, and the
+MISO flop, 0.295 ns early of the mean on run dev23, comes near the
+0.6 ns limit. The tree therefore keeps the gated registers' insertion
+near that of the ungated ones, and the skew is measured after the tree
+stage and at sign-off.
+
+scan_en reaches each functional gate's SCE pin. In shift and capture it
+must settle at every SCE pin before the next test clock edge, from the
+tester's change 11 to 12 ns after an edge (section 10), because a late
+fall at the capture edge would open the gate and load a bank that has no
+hold path. The project's scan_en check times it to every SCE pin.
 
 The gates change no latency. The nack latency of 9 core cycles (section
 8) and the block interval of 64 core cycles are unchanged.
@@ -510,13 +534,15 @@ that rarely changes (header_taken and the Gray copies) take an enable that
 compares the register with its next value, so the gate opens on a change
 only.
 
-A gated register with an asynchronous reset that starts low, with no edge
-on the reset, takes its reset value only at its first clock edge in a
-two-state simulation. The slot state of the retransmission controller
-resets to acked, which the window logic reads at once, so its gates are
-held open while the unit's reset is asserted. The settings copies are
-opened by their start-up load, and the other gated banks are loaded before
-they are read.
+In silicon an asynchronous reset acts on its level, with the gate closed
+or open. In a two-state simulation it acts on a falling edge of the reset
+pin, and a reset that is low from the start with no edge reaches a gated
+register only at its first gated clock edge. The testbench's power-on
+lowers rst_n in test mode, where rst_n drives every reset pin directly, so
+every reset pin sees a falling edge from any start state. The slot state
+of the retransmission controller, which the window logic reads as soon as
+a core reset ends, has its gates held open while the unit's reset is
+asserted, and the settings copies are opened by their start-up load.
 
 
 7. Port budgets
@@ -1237,16 +1263,16 @@ figures are those of the kit's density deck, which reports no violation.
 The lowest window is the fill script's own figure over the deck's
 windows.
 
-=======  ====================  =========  ==============  ==============
-Layer    Fill shapes in        Die        Lowest window   Lowest window
-         passes 1, 2 and 3                                before keep-out
-=======  ====================  =========  ==============  ==============
-Metal1   78,100                41.9%      35.7%           36.8%
-Metal2   56,632, 4,713, 13,956 37.1%      26.0%           33.1%
-Metal3   53,775, 3,120, 13,179 53.2%      29.4%           36.2%
-Metal4   63,324, 8,048, 10,262 54.9%      32.8%           37.2%
-Metal5   75,957                54.4%      27.8%           30.0%
-=======  ====================  =========  ==============  ==============
+=======  =====================  =========  ==============  ==============
+Layer    Fill shapes in         Die        Lowest window   Lowest window
+         passes 1, 2 and 3                                 before keep-out
+=======  =====================  =========  ==============  ==============
+Metal1   78,100                 41.9%      35.7%           36.8%
+Metal2   56,632, 4,713, 13,956  37.1%      26.0%           33.1%
+Metal3   53,775, 3,120, 13,179  53.2%      29.4%           36.2%
+Metal4   63,324, 8,048, 10,262  54.9%      32.8%           37.2%
+Metal5   75,957                 54.4%      27.8%           30.0%
+=======  =====================  =========  ==============  ==============
 
 The deck reports 35.1% for Activ, 16.1% for GatPoly, 49.5% for TopMetal1
 and 43.9% for TopMetal2. The second Metal2 pass covers all 36 windows and
