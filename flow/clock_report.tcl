@@ -79,25 +79,32 @@ proc insertion { iterm } {
 # Sinks by gate
 # ----------------------------------------------------------------------------
 
-# Buffers and inverters are passed through, so taps and inverted branches
-# count with their gate. Shift clocks rise 20 ns apart by group, and that
-# offset is taken out.
+# Buffers, inverters and functional gates are passed through, so taps,
+# inverted branches and gated banks count with their group gate. Shift
+# clocks rise 20 ns apart by group, and that offset is taken out.
+proc clock_gate { inst } {
+  return [expr {[[$inst getMaster] findMTerm GCLK] != "NULL"}]
+}
+
 set groups {}
 set sram_values {}
 set register_values {}
 set gate_rows {}
 set gate_values {}
 set taps {}
+set gated_rows {}
+set gated_offsets {}
 foreach gate [$block getInsts] {
-  if { [[$gate getMaster] getName] != "sg13g2_lgcp_1" } {
+  if { ![clock_gate $gate] || ![regexp {(^|\.)u_cg_\w+_g(\d)\.u_cell$} [$gate getName] -> - group] } {
     continue
   }
-  regexp {_g(\d)\.u_cell$} [$gate getName] -> group
   set offset [expr {$mode == "shift" ? 20.0 * $group : 0.0}]
   set values {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
+  set direct {}
+  set gated {}
+  set pending [list [list [[$gate findITerm GCLK] getNet] direct]]
   while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net branch
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
@@ -105,11 +112,18 @@ foreach gate [$block getInsts] {
       }
       set sink [$iterm getInst]
       set master [[$sink getMaster] getName]
-      if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      if { [clock_gate $sink] || [regexp {^sg13g2_(buf|inv)_} $master] } {
         # Dummy loads of the tree builder have no output net
         set output [[$sink getFirstOutput] getNet]
-        if { $output != "NULL" } {
-          lappend pending $output
+        if { $output == "NULL" } {
+          continue
+        }
+        if { [clock_gate $sink] } {
+          lappend pending [list $output [$sink getName]]
+        } elseif { [string match u_clk_*_tap_* [$sink getName]] } {
+          lappend pending [list $output tap]
+        } else {
+          lappend pending [list $output $branch]
         }
         continue
       }
@@ -128,6 +142,11 @@ foreach gate [$block getInsts] {
         dict lappend sram_values [$gate getName] $value
       } else {
         dict lappend register_values [$gate getName] $value
+        if { $branch == "direct" } {
+          lappend direct $value
+        } elseif { $branch != "tap" } {
+          dict lappend gated $branch [list $value [$sink getName]]
+        }
       }
       if { [regexp {u_port\d\.xoff\$|spi_miso\$|link_divider\$} [$sink getName]] } {
         lappend taps [$sink getName] $value
@@ -136,6 +155,23 @@ foreach gate [$block getInsts] {
   }
   lappend gate_rows [row "[$gate getName] g$group" $values]
   dict set gate_values [$gate getName] $values
+
+  # Registers behind functional gates against the group gate's own, taps
+  # left out
+  if { [dict size $gated] == 0 || [llength $direct] == 0 } {
+    continue
+  }
+  lassign [spread $direct] - direct_mean
+  set means {}
+  foreach {branch rows} $gated {
+    lappend means [lindex [spread [lmap row $rows {lindex $row 0}]] 1]
+    foreach row $rows {
+      lappend gated_offsets [list [expr {[lindex $row 0] - $direct_mean}] [lindex $row 1] [$gate getName]]
+    }
+  }
+  lassign [spread $means] low - high
+  lappend gated_rows [format "FLW-GATE %s %s mode %s direct_mean %.3f gates %d gate_mean_min %.3f gate_mean_max %.3f offset_min %.3f offset_max %.3f" \
+    [$gate getName] $corner $mode $direct_mean [dict size $gated] $low $high [expr {$low - $direct_mean}] [expr {$high - $direct_mean}]]
 }
 
 puts "Clock insertion at the sinks, $corner corner, $mode mode, ns: min mean max count"
@@ -147,6 +183,9 @@ foreach group [lsort [dict keys $groups]] {
 }
 foreach {name value} $taps {
   puts [format "  %-48s %7.3f" "tap $name" $value]
+}
+foreach line [lsort $gated_rows] {
+  puts $line
 }
 
 # The SRAMs are clocked ahead of the registers of their gate on purpose
@@ -244,6 +283,20 @@ if { $mode == "shift" } {
     [format "%.3f ns, limit %s" $xoff_high $::env(REPORT_XOFF_LIMIT)]
 }
 
+# Every register behind a functional gate must be clocked within
+# sign-off's 300 ps register window of the mean of the registers straight on
+# its group gate
+set gated_limit [expr {[info exists ::env(REPORT_GATED_SKEW)] ? $::env(REPORT_GATED_SKEW) : 0.3}]
+if { [llength $gated_offsets] > 0 } {
+  set sorted [lsort -real -index 0 $gated_offsets]
+  set low [lindex $sorted 0 0]
+  set high [lindex $sorted end 0]
+  set worst [expr {abs($low) > abs($high) ? [lindex $sorted 0] : [lindex $sorted end]}]
+  verdict "Functional gate balance" [expr {max(abs($low), abs($high)) <= $gated_limit}] \
+    [format "%+.3f to %+.3f ns at %d registers, worst %s under %s, limit %.2f" $low $high \
+      [llength $gated_offsets] [lindex $worst 1] [lindex $worst 2] $gated_limit]
+}
+
 # Liberty's fanout limit of 8 holds on the trees as on every other net.
 # Antenna diodes do not count, as at sign-off.
 if { $mode == "func" && $corner == "slow" } {
@@ -278,6 +331,8 @@ if { $mode == "func" } {
     report_checks -to [get_ports $ports] -path_delay min -format end -group_path_count 3
   }
   report_clock_latency -include_internal_latency
+  report_clock_skew -setup -digits 3
+  report_clock_skew -hold -digits 3
 }
 report_tns
 report_wns

@@ -247,25 +247,68 @@ foreach port {0 1 2 3 4 5} {
 # Clock gates and multiplexers
 # ----------------------------------------------------------------------------
 
-# Each group gate sits at the centre of its loads, so that the tree below it
-# stays local
-set gates {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "sg13g2_lgcp_1" } {
-    continue
+proc clock_gate { inst } {
+  return [expr {[[$inst getMaster] findMTerm GCLK] != "NULL"}]
+}
+
+proc group_gate { inst } {
+  return [regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]]
+}
+
+# Register and SRAM clock pins below a gate, through buffers, inverters and
+# the functional gates under it
+proc gate_sinks { gate } {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if { [clock_gate $inst] || [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+        set output [[$inst getFirstOutput] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+        continue
+      }
+      lappend sinks $iterm
+    }
   }
+  return $sinks
+}
+
+# Every gate sits at the centre of the registers below it, so that the tree
+# below it stays local. The functional gates go first, and each group gate
+# then takes the mean of every register under it, its functional gates'
+# included.
+set gates {}
+set functional_gates {}
+foreach inst [$block getInsts] {
+  if { [clock_gate $inst] } {
+    if { [group_gate $inst] } {
+      dict set gates [$inst getName] $inst
+    } else {
+      lappend functional_gates $inst
+    }
+  }
+}
+foreach inst [concat $functional_gates [dict values $gates]] {
   set sum_x 0
   set sum_y 0
   set count 0
-  foreach iterm [loads_of [[$inst findITerm GCLK] getNet]] {
+  foreach iterm [gate_sinks $inst] {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr count
   }
+  if { $count == 0 } {
+    utl::error FLW 967 "Clock gate [$inst getName] drives no register."
+  }
   place_at $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  dict set gates [$inst getName] $inst
 }
+utl::info FLW 968 "[dict size $gates] group gates and [llength $functional_gates] functional gates at their loads."
 
 # The functional root multiplexers go to their clock pads
 foreach {mux pad} {fe clk_fe spi spi_sck} {
@@ -405,18 +448,28 @@ foreach mux {link spi} {
 # straight from the gate once the tree is built. A falling edge flop takes
 # its inverter along. Each XOFF flop has a gate of its own beside it, on a
 # branch of the clk_fe trunk, and needs no tap.
+#
+# The walk from a flop passes through functional gates to its group gate.
+# A functional gate on the way must stay in the path, so it goes onto the
+# tap with its whole bank.
 proc gate_load { flop } {
   set iterm [$flop findITerm CLK]
+  set functional {}
   while { 1 } {
     set driver [driver_of [$iterm getNet]]
     if { $driver == "NULL" } {
       utl::error FLW 962 "No clock gate drives [$flop getName]."
     }
     set inst [$driver getInst]
-    if { [[$inst getMaster] getName] == "sg13g2_lgcp_1" } {
-      return [list $iterm $inst]
+    if { [clock_gate $inst] && [group_gate $inst] } {
+      return [list $iterm $inst $functional]
     }
-    set iterm [$inst findITerm A]
+    if { [clock_gate $inst] } {
+      lappend functional [$inst getName]
+      set iterm [$inst findITerm CLK]
+    } else {
+      set iterm [$inst findITerm A]
+    }
   }
 }
 
@@ -441,12 +494,34 @@ lappend tap_flops u_clk_forward_tap $forward_flop
 
 set ::early_taps {}
 foreach {prefix flop} $tap_flops {
-  lassign [gate_load $flop] iterm gate
+  lassign [gate_load $flop] iterm gate functional
   if { [llength [loads_of [[$gate findITerm GCLK] getNet]]] == 1 } {
     continue
   }
+  if { [llength $functional] > 0 } {
+    utl::warn FLW 969 "Early tap $prefix takes the functional gate [join $functional] with its bank."
+  }
   lappend ::early_taps $prefix $iterm $gate $flop
   $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Functional gate clock pins
+# ----------------------------------------------------------------------------
+
+# The builder takes a functional gate on its group gate's net for a macro
+# sink and builds those a tree of their own, so the gate and the gate's own
+# tree would come on top of several buffer levels. The clock pins are taken
+# off here and fed from buffers beside the group gate once the tree is
+# built (cts_repair.tcl).
+set ::gate_clocks {}
+foreach gate $functional_gates {
+  set iterm [$gate findITerm CLK]
+  set net [$iterm getNet]
+  if { $net != "NULL" } {
+    lappend ::gate_clocks $iterm [$net getName]
+    $iterm disconnect
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -457,7 +532,7 @@ foreach {prefix flop} $tap_flops {
 # one load get trees, so the trunks above are kept as built. The Liberty
 # fanout limit of 8 holds for the clusters as well.
 set tree_nets [list [$root_net getName]]
-dict for {name gate} $gates {
+foreach gate [concat [dict values $gates] $functional_gates] {
   set net [[$gate findITerm GCLK] getNet]
   if { [llength [loads_of $net]] > 1 } {
     lappend tree_nets [$net getName]

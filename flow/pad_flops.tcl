@@ -106,3 +106,77 @@ foreach pad [$block getInsts] {
   }
 }
 utl::info FLW 950 "$held port flops held beside their pads."
+
+# ----------------------------------------------------------------------------
+# Link select copies
+# ----------------------------------------------------------------------------
+
+# Each copy of the link transmitter's select flops (send_high_group[k] and
+# send_valid_group[k]) serves one group of link output registers, which are
+# held at their pads above. The copy is held at the middle of the registers
+# that it reaches through the output multiplexers, so that its select net
+# stays within its group of pads.
+proc served_registers { flop } {
+  set served {}
+  set visited {}
+  set nets [list [[$flop findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 10 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" || [dict exists $visited $net] } {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || $inst == $flop } {
+          continue
+        }
+        if { [is_flop $inst] } {
+          if { [regexp {^u_core\.u_link_tx\.link_(data|frame)} [$inst getName]] } {
+            dict set served $inst 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $served]
+}
+
+set copies 0
+foreach flop [$block getInsts] {
+  if { ![regexp {^u_core\.u_link_tx\.send_(high|valid)_group\\\[\d+\\\]} [$flop getName]] } {
+    continue
+  }
+  set registers [served_registers $flop]
+  if { [llength $registers] == 0 } {
+    utl::warn FLW 958 "Link select copy [$flop getName] reaches no link output register."
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    set box [$register getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set width [[$flop getMaster] getWidth]
+  lassign [nearest_spot [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}] $width] \
+    spot_x spot_y orient
+  if { $spot_x == {} } {
+    continue
+  }
+  dict lappend ::occupied $spot_y [list $spot_x [expr {$spot_x + $width}]]
+  $flop setOrient $orient
+  $flop setLocation $spot_x $spot_y
+  $flop setPlacementStatus FIRM
+  incr copies
+}
+utl::info FLW 959 "$copies link select copies held beside their output registers."

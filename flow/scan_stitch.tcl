@@ -2,8 +2,10 @@
 # scan_stitch.tcl    Scan chains by group and location
 # ----------------------------------------------------------------------------
 
-# A flop's shift group is the N of the clock gate u_cg_<unit>_g<N> behind
-# it, and no other source of groups is used.
+# A flop's shift group is the N of the group gate u_cg_<unit>_g<N> above
+# it, and no other source of groups is used. Functional gates between a
+# flop and its group gate are held open by scan_en in shift, so the walk
+# passes through them.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -52,27 +54,43 @@ proc pad_output_net { name } {
 # Clock tracing
 # ----------------------------------------------------------------------------
 
-# Walks from a clock pin back through buffers and inverters. Returns the
-# first other driver and the number of inversions on the way.
+proc group_gate { inst } {
+  return [regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]]
+}
+
+# Walks from a clock pin back through buffers, inverters and functional
+# gates. Returns the first other driver, the number of inversions on the
+# way, the net of the gate nearest to the flop and the functional gates
+# passed.
 proc trace_clock { net } {
   set inversions 0
+  set gate_net {}
+  set functional {}
   while { $net != "NULL" } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
-      return [list NULL $inversions $net]
+      return [list NULL $inversions $net $functional]
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind] } {
+    set master [$inst getMaster]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName] -> kind] } {
       if { $kind == "inv" } {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
       continue
     }
-    return [list $inst $inversions $net]
+    if { $gate_net == {} } {
+      set gate_net $net
+    }
+    if { [$master findMTerm GCLK] != "NULL" && ![group_gate $inst] } {
+      lappend functional $inst
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    return [list $inst $inversions $gate_net $functional]
   }
-  return [list NULL $inversions NULL]
+  return [list NULL $inversions NULL $functional]
 }
 
 # Clock tree root: the clk_core pad or one of the root clock multiplexers
@@ -101,12 +119,14 @@ set flop_falling {}
 set flop_gate_net {}
 set ungrouped {}
 set gate_trees {}
+set functional_gates {}
+set gated_flops 0
 
 foreach inst [$block getInsts] {
   if { [lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0 } {
     continue
   }
-  lassign [trace_clock [[$inst findITerm CLK] getNet]] gate inversions gate_net
+  lassign [trace_clock [[$inst findITerm CLK] getNet]] gate inversions gate_net functional
   if { $gate == "NULL" || ![regexp {(^|\.)u_cg_\w+_g([0-3])\.u_cell$} [$gate getName] -> _ group] } {
     lappend ungrouped [$inst getName]
     continue
@@ -118,6 +138,12 @@ foreach inst [$block getInsts] {
   dict set flop_tree $inst [dict get $gate_trees $gate]
   dict set flop_falling $inst [expr {$inversions % 2}]
   dict set flop_gate_net $inst $gate_net
+  foreach functional_gate $functional {
+    dict set functional_gates $functional_gate 1
+  }
+  if { [llength $functional] > 0 } {
+    incr gated_flops
+  }
 }
 
 if { [llength $ungrouped] > 0 } {
@@ -131,6 +157,7 @@ set total [dict size $flop_group]
 if { $total == 0 } {
   utl::error FLW 943 "No scan flops found."
 }
+utl::info FLW 949 "$gated_flops scan flops behind [dict size $functional_gates] functional gates."
 
 # ----------------------------------------------------------------------------
 # Chain order

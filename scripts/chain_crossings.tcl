@@ -26,10 +26,6 @@ foreach lib $::env(SUMMARY_LIBS) {
   read_liberty $lib
 }
 read_db $::env(SUMMARY_DB)
-read_sdc $root/constraints/lorca_llr_common.sdc
-read_sdc $root/constraints/lorca_llr_shift.sdc
-set_propagated_clock [all_clocks]
-lorca_signoff_parasitics [file rootname $::env(SUMMARY_OUT)] [list $corner]
 
 # ----------------------------------------------------------------------------
 # Chains
@@ -55,8 +51,79 @@ if { [dict size $elements] == 0 } {
 }
 
 # ----------------------------------------------------------------------------
+# Groups in the database
+# ----------------------------------------------------------------------------
+
+# Each flop's group is read again from its clock: back through buffers,
+# inverters and functional gates to its group gate u_cg_<unit>_g<N>. A
+# chain file that gives another group was written for another netlist.
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_group { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  set gated 0
+  while { $net != "NULL" && [driver_of $net] != "NULL" } {
+    set gate [[driver_of $net] getInst]
+    set master [$gate getMaster]
+    if { [regexp {(^|\.)u_cg_\w+_g([0-3])\.u_cell$} [$gate getName] -> - group] } {
+      return [list $group $gated]
+    }
+    if { [$master findMTerm GCLK] != "NULL" } {
+      set gated 1
+      set net [[$gate findITerm CLK] getNet]
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]] } {
+      set net [[$gate findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list none $gated]
+}
+
+set block [ord::get_db_block]
+set mismatched {}
+set gated_flops 0
+dict for {chain list} $elements {
+  foreach element $list {
+    lassign $element position group kind instance
+    if { $kind != "flop" } {
+      continue
+    }
+    # The list reading of the chain file takes the escapes off the brackets
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    if { $inst == "NULL" } {
+      puts "CHAIN CROSSINGS FAIL: no instance $instance"
+      exit 1
+    }
+    lassign [clock_group $inst] found gated
+    incr gated_flops $gated
+    if { $found != $group } {
+      lappend mismatched "$instance ($group in the file, $found)"
+    }
+  }
+}
+puts "$gated_flops chain flops behind functional gates"
+if { [llength $mismatched] > 0 } {
+  puts "CHAIN CROSSINGS FAIL: [llength $mismatched] flops in another group than the chain file gives,\
+    [join [lrange $mismatched 0 2] {, }]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+
+read_sdc $root/constraints/lorca_llr_common.sdc
+read_sdc $root/constraints/lorca_llr_shift.sdc
+set_propagated_clock [all_clocks]
+lorca_signoff_parasitics [file rootname $::env(SUMMARY_OUT)] [list $corner]
 
 set out [open $::env(SUMMARY_OUT) w]
 set crossings 0

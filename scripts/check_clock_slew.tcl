@@ -113,20 +113,26 @@ verdict "Limit on every clock of $mode" [expr {[llength $unlimited] == 0}] \
 # Slew at every pin of the clock networks
 # ----------------------------------------------------------------------------
 
-# Pads, SRAMs and registers are counted apart, so that a run that reads no
-# pin of a kind shows it
+# Pads, SRAMs, clock gates and registers are counted apart, so that a run
+# that reads no pin of a kind shows it. Every clock gate, group or
+# functional, must carry a clock on its CLK and GCLK pins.
 set pins_read 0
 set over {}
 set worst_margin 1.0e30
 set worst_text ""
-set kinds {pad 0 sram 0 register 0 tree 0}
+set kinds {pad 0 sram 0 gate 0 register 0 tree 0}
 set kind_worst {}
+set gate_pins {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
+  set db_master [[ord::get_db] findMaster $master]
   if { [string match sg13g2_IOPad* $master] || [string match bondpad_* $master] } {
     set kind pad
   } elseif { [string match RM_IHPSG13_* $master] } {
     set kind sram
+  } elseif { $db_master != "NULL" && [$db_master findMTerm GCLK] != "NULL" } {
+    set kind gate
+    dict set gate_pins [get_full_name $inst] 0
   } elseif { [regexp {^sg13g2_(s?df|dl)} $master] } {
     set kind register
   } else {
@@ -154,6 +160,9 @@ foreach inst [get_cells *] {
     }
     incr pins_read
     dict incr kinds $kind
+    if { $kind == "gate" && [get_property $pin lib_pin_name] in {CLK GCLK} } {
+      dict incr gate_pins [get_full_name $inst]
+    }
     if { ![dict exists $kind_worst $kind] || [lindex [dict get $kind_worst $kind] 0] < $slew } {
       dict set kind_worst $kind [list $slew [get_full_name $pin]]
     }
@@ -176,6 +185,15 @@ dict for {kind count} $kinds {
   }
 }
 verdict "Clock pins read" [expr {$pins_read > 0 && [dict get $kinds register] > 0}] "$pins_read pins"
+set unread_gates {}
+dict for {name count} $gate_pins {
+  if { $count < 2 } {
+    lappend unread_gates $name
+  }
+}
+set read_gates [expr {[dict size $gate_pins] - [llength $unread_gates]}]
+verdict "Clock gates read" [expr {[dict size $gate_pins] > 0 && [llength $unread_gates] == 0}] \
+  [string trimright "$read_gates of [dict size $gate_pins] with a clock on CLK and GCLK [join [lrange $unread_gates 0 2] {, }]"]
 if { $pins_read > 0 } {
   verdict "Clock-path slew" [expr {[llength $over] == 0}] "worst $worst_text, [llength $over] pins over"
 }

@@ -101,6 +101,29 @@ if { $pin != "" } {
     [format "%.3f ns at %s, limit %.2f, earliest %.3f" $value [get_full_name $pin] $fe_limit $earliest]
 }
 
+# Flops behind functional gates are in the count above and are listed
+# apart, so that a run shows that the walk through the gates was timed
+set gated {}
+foreach pin $flops {
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+  while { $net != "NULL" && [set driver [$net getFirstOutput]] != "NULL" } {
+    set inst [$driver getInst]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if { [[$inst getMaster] findMTerm GCLK] != "NULL" && ![regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]] } {
+      lappend gated $pin
+    }
+    break
+  }
+}
+if { [llength $gated] > 0 } {
+  lassign [worst $gated] value pin earliest unread
+  puts [format "%-40s %-4s %d flops, %.3f ns at %s, earliest %.3f" "clk_fe insertion, behind functional gates" \
+    info [llength $gated] $value [get_full_name $pin] $earliest]
+}
+
 # ----------------------------------------------------------------------------
 # XOFF flops
 # ----------------------------------------------------------------------------

@@ -20,6 +20,9 @@ set spare_clusters     25
 set spare_cluster_size 18
 set max_spare_distance 400.0
 
+set select_copies      8
+set max_copy_distance  300.0
+
 set failures 0
 
 proc verdict { name passed figure } {
@@ -352,7 +355,12 @@ proc driver_of { net } {
   return NULL
 }
 
-# Back through buffers and inverters to the first other driver
+proc group_gate { inst } {
+  return [regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]]
+}
+
+# Back through buffers, inverters and functional gates to the first other
+# driver
 proc trace_clock { net } {
   set inversions 0
   while { $net != "NULL" } {
@@ -361,11 +369,16 @@ proc trace_clock { net } {
       return [list NULL $inversions]
     }
     set inst [$driver getInst]
-    if { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind] } {
+    set master [$inst getMaster]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName] -> kind] } {
       if { $kind == "inv" } {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if { [$master findMTerm GCLK] != "NULL" && ![group_gate $inst] } {
+      set net [[$inst findITerm CLK] getNet]
       continue
     }
     return [list $inst $inversions]
@@ -607,5 +620,104 @@ if { [llength $centres] == 0 } {
     [format "%d registers, farthest %.0f um (%s), %d beyond the limit of %.0f um" $registers [um $farthest] \
       $farthest_name $beyond $max_spare_distance]
 }
+
+# ----------------------------------------------------------------------------
+# Link select copies
+# ----------------------------------------------------------------------------
+
+# The link transmitter has a send_high and a send_valid copy for every group
+# of four link_data registers. The registers that a copy serves are those
+# it reaches through the output multiplexers, and the copy must stand
+# among them.
+proc served_registers { flop } {
+  set served {}
+  set visited {}
+  set nets [list [[$flop findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 10 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" || [dict exists $visited $net] } {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || $inst == $flop } {
+          continue
+        }
+        if { [[$inst getMaster] isSequential] } {
+          if { [regexp {^u_core\.u_link_tx\.link_(data|frame)} [$inst getName]] } {
+            dict set served $inst 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $served]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set copies {}
+set idle_copies 0
+set farthest 0.0
+set farthest_pair none
+set served_by {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_core\.u_link_tx\.send_(high|valid)_group\\\[\d+\\\]} [$inst getName] -> kind] } {
+    continue
+  }
+  lappend copies $inst
+  set registers [served_registers $inst]
+  if { [llength $registers] == 0 } {
+    incr idle_copies
+    puts "  [$inst getName] reaches no link output register"
+    continue
+  }
+  lassign [centre $inst] x y
+  set distances {}
+  foreach register $registers {
+    lassign [centre $register] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    lappend distances [um $distance]
+    if { $distance > $farthest } {
+      set farthest $distance
+      set farthest_pair "[$inst getName] to [$register getName]"
+    }
+    dict lappend served_by [$register getName] $kind
+  }
+  puts [format "  %-50s %d registers, %.0f to %.0f um" [$inst getName] [llength $registers] \
+    [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
+}
+verdict "Link select copies" [expr {[llength $copies] == $select_copies && $idle_copies == 0}] \
+  "[llength $copies] of $select_copies, $idle_copies reach no output register"
+
+# Each link_data register takes exactly one copy of each select
+set data_registers 0
+set wrong_selects {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_core\.u_link_tx\.link_data\\\[} [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  incr data_registers
+  set kinds [expr {[dict exists $served_by [$inst getName]] ? [lsort [dict get $served_by [$inst getName]]] : {}}]
+  if { $kinds != {high valid} } {
+    lappend wrong_selects "[$inst getName] ([join $kinds {, }])"
+  }
+}
+verdict "One select copy of each per register" [expr {$data_registers == 16 && [llength $wrong_selects] == 0}] \
+  [string trimright "$data_registers link_data registers, [llength $wrong_selects] otherwise [join [lrange $wrong_selects 0 1] {, }]"]
+verdict "Select copies beside their registers" [expr {[llength $copies] > 0 && [um $farthest] <= $max_copy_distance}] \
+  [format "farthest %.0f um (%s), limit %.0f um" [um $farthest] $farthest_pair $max_copy_distance]
 
 finish

@@ -45,6 +45,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 verdict "Scan flops found" [expr {[dict size $scan_flops] > 0}] [dict size $scan_flops]
 
 # ----------------------------------------------------------------------------
+# Functional clock gates
+# ----------------------------------------------------------------------------
+
+# scan_en reaches the test pin of every functional gate, which it holds open
+# in shift. In capture it must be 0 there, so that the gates' enables act.
+# Group gates (u_cg_<unit>_g<N>) have their test pin tied low.
+set functional_gates {}
+set held_open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master findMTerm GCLK] == "NULL" || [$master findMTerm SCE] == "NULL"
+       || [regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]] } {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  dict set functional_gates $name 1
+  set pin [get_pins -quiet [$inst getName]/SCE]
+  if { $pin == "" || [sta::pin_sim_logic_value $pin] != 0 } {
+    lappend held_open $name
+  }
+}
+puts "Functional gates [dict size $functional_gates]"
+verdict "Functional gate SCE at 0 in capture" [expr {[llength $held_open] == 0}] \
+  [string trimright "[expr {[dict size $functional_gates] - [llength $held_open]}] of [dict size $functional_gates] [join [lrange $held_open 0 1] {, }]"]
+
+# ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
 
@@ -182,19 +208,25 @@ if { [llength $loads] > 0 } {
 
 set kinds {}
 set timed_flops 0
+set timed_gates 0
 dict for {name row} $setup {
   set kind [lindex $row 4]
   dict incr kinds $kind
   if { [string match */SCE $kind] && [dict exists $scan_flops [file dirname $name]] } {
     incr timed_flops
   }
+  if { [string match */SCE $kind] && [dict exists $functional_gates [file dirname $name]] } {
+    incr timed_gates
+  }
 }
 set summary [join [lmap {kind count} [lsort -stride 2 $kinds] {format "%d %s" $count $kind}] {, }]
 puts "scan_en endpoints      $summary"
-verdict "scan_en pins timed" [expr {[dict size $setup] >= [dict size $scan_flops]}] \
-  "[dict size $setup], at least the [dict size $scan_flops] scan flops"
+verdict "scan_en pins timed" [expr {[dict size $setup] >= [dict size $scan_flops] + [dict size $functional_gates]}] \
+  "[dict size $setup], at least the [dict size $scan_flops] scan flops and [dict size $functional_gates] functional gates"
 verdict "Scan flops with a timed SCE" [expr {$timed_flops == [dict size $scan_flops]}] \
   "$timed_flops of [dict size $scan_flops]"
+verdict "Functional gates with a timed SCE" [expr {$timed_gates == [dict size $functional_gates]}] \
+  "$timed_gates of [dict size $functional_gates]"
 verdict "scan_en hold paths" [expr {[dict size $hold] == [dict size $setup]}] \
   "[dict size $hold] of [dict size $setup] endpoints"
 

@@ -42,32 +42,46 @@ proc driver_of { net } {
   return NULL
 }
 
-# Back from a clock pin through buffers, inverters and delay cells to the
-# first other cell, counting inversions
+proc group_gate { inst } {
+  return [regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]]
+}
+
+# Back from a clock pin through buffers, inverters, delay cells and
+# functional gates to the first other cell, counting inversions and the
+# functional gates passed
 proc trace_clock { iterm } {
   set inversions 0
+  set functional {}
   set net [$iterm getNet]
   while { $net != "NULL" } {
     set driver [driver_of $net]
     if { $driver == "NULL" } {
-      return [list NULL $inversions]
+      return [list NULL $inversions $functional]
     }
     set inst [$driver getInst]
-    if { [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] -> kind] } {
+    set master [$inst getMaster]
+    if { [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName] -> kind] } {
       if { $kind == "inv" } {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
       continue
     }
-    return [list $inst $inversions]
+    if { [$master findMTerm GCLK] != "NULL" && ![group_gate $inst] } {
+      lappend functional $inst
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    return [list $inst $inversions $functional]
   }
-  return [list NULL $inversions]
+  return [list NULL $inversions $functional]
 }
 
 set flop_group {}
 set falling {}
 set ungrouped {}
+set functional_gates {}
+set gated_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ni $scan_masters } {
     continue
@@ -78,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  lassign [trace_clock [$inst findITerm CLK]] gate inversions
+  lassign [trace_clock [$inst findITerm CLK]] gate inversions functional
   if { $gate == "NULL" || ![regexp {(^|\.)u_cg_\w+_g([0-3])\.u_cell$} [$gate getName] -> _ group] } {
     lappend ungrouped $name
     continue
@@ -87,12 +101,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { $inversions % 2 } {
     dict set falling $name $group
   }
+  foreach functional_gate $functional {
+    dict set functional_gates [$functional_gate getName] 1
+  }
+  if { [llength $functional] > 0 } {
+    incr gated_flops
+  }
 }
 
 set total [expr {[dict size $flop_group] + [llength $ungrouped]}]
 verdict "Scan flops found" [expr {$total > 0}] "$total"
 verdict "Scan flops behind a group gate" [expr {[llength $ungrouped] == 0}] \
   [string trimright "[llength $ungrouped] without [join [lrange $ungrouped 0 2] {, }]"]
+puts [format "Functional gates: %d, with %d scan flops behind them" [dict size $functional_gates] $gated_flops]
+
+# scan_en holds every functional gate open in shift, so that its flops take
+# every edge of their group clock
+set shut {}
+foreach name [dict keys $functional_gates] {
+  set pin [get_pins -quiet $name/SCE]
+  if { $pin == "" || [sta::pin_sim_logic_value $pin] != 1 } {
+    lappend shut $name
+  }
+}
+verdict "Functional gates open in shift" [expr {[llength $shut] == 0}] \
+  [string trimright "[expr {[dict size $functional_gates] - [llength $shut]}] of [dict size $functional_gates] with SCE at 1 [join [lrange $shut 0 1] {, }]"]
 if { $total == 0 } {
   finish $title
 }

@@ -538,6 +538,24 @@ if { $scan_flops == 0 } {
   set scan_hold [dict size [timed_endpoints min $scan_pins]]
 }
 
+# Each functional gate's enable ends in the clock gating checks at its GATE
+# pin, which every mode must time. A group gate's enable is a constant in
+# func and capture and is left out.
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] findMTerm GCLK] != "NULL"
+       && ![regexp {(^|\.)u_cg_\w+_g[0-3]\.u_cell$} [$inst getName]] } {
+    lappend gate_pins [get_pins [$inst getName]/GATE]
+  }
+}
+set gates [llength $gate_pins]
+set gate_setup 0
+set gate_hold 0
+if { $gates > 0 } {
+  set gate_setup [dict size [timed_endpoints max $gate_pins]]
+  set gate_hold [dict size [timed_endpoints min $gate_pins]]
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -572,6 +590,8 @@ puts [format "%-8s %-19s setup %d, hold %d, either %d (path exceptions)" $mode "
         $union_max $union_min $union_either]
 puts [format "%-8s %-19s %d scan flops, SCD checks timed: setup %d, hold %d (%d spare flops left out)" \
         $mode "Scan data" $scan_flops $scan_setup $scan_hold $spare_flops]
+puts [format "%-8s %-19s %d functional gates, enables timed: setup %d, hold %d" \
+        $mode "Gate enables" $gates $gate_setup $gate_hold]
 puts $record [join [list timed $mode [dict size $timed_max] [dict size $timed_min] [dict size $timed_either] $unchecked] "\t"]
 puts $record [join [list excepted $mode $union_max $union_min $union_either] "\t"]
 puts $record [join [list scan $mode $scan_flops $scan_setup $scan_hold $spare_flops] "\t"]
@@ -600,6 +620,10 @@ if { $mode == "shift" } {
   }
 } elseif { $scan_setup > 0 || $scan_hold > 0 } {
   lappend failures "SCD checks timed in $mode: setup $scan_setup, hold $scan_hold of $scan_flops scan flops"
+}
+
+if { $gate_setup < $gates || $gate_hold < $gates } {
+  lappend failures "functional gate enables timed in $mode: setup $gate_setup, hold $gate_hold of $gates gates"
 }
 
 # The record ends in the verdict, so that a cut-off session leaves none

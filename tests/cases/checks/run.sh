@@ -100,7 +100,8 @@ if wanted fe_insertion_no_scale; then
 fi
 
 # ----------------------------------------------------------------------------
-# Shift groups: separation limit raised to the full 20 ns
+# Shift groups: separation limit raised to the full 20 ns, and a functional
+# gate's test pin cut off scan_en, so that the gate may close in shift
 # ----------------------------------------------------------------------------
 
 if wanted group_separation_limit; then
@@ -108,8 +109,31 @@ if wanted group_separation_limit; then
     CHECK_SEPARATION_LIMIT=20.0 $openroad "$scripts/check_shift_groups.tcl"
 fi
 
+if wanted group_gate_shut; then
+  CASE_IN=$db CASE_OUT=$out/gate_test_cut.odb CASE_PIN=SCE \
+    openroad -exit -no_init -no_splash "$here/cut_gate_pin.tcl" > "$out/gate_test_cut.make.log" 2>&1 \
+    || { echo "could not make gate_test_cut.odb"; exit 1; }
+  expect_fail group_gate_shut '^Functional gates open in shift +FAIL' env CHECK_DB="$out/gate_test_cut.odb" \
+    CHECK_CORNER=typ $openroad "$scripts/check_shift_groups.tcl"
+fi
+
 # ----------------------------------------------------------------------------
-# Clock slew: an SDC that limits clock paths to 50 ps
+# Chain crossings: a chain file that puts one flop in another group
+# ----------------------------------------------------------------------------
+
+if wanted chain_group; then
+  awk '!/^#/ && $4 == "flop" && !done { $3 = ($3 + 1) % 4; done = 1 } { print }' "$chains" > "$out/chain_group.txt"
+  cmp -s "$chains" "$out/chain_group.txt" && { echo "could not change a group in the chain file"; exit 1; }
+  kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+  expect_fail chain_group 'CHAIN CROSSINGS FAIL: 1 flops in another group' env SUMMARY_DB="$db" \
+    SUMMARY_CHAINS="$out/chain_group.txt" SUMMARY_CORNER=slow SUMMARY_OUT="$out/chain_group.tsv" \
+    SUMMARY_LIBS="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+    $openroad "$scripts/chain_crossings.tcl"
+fi
+
+# ----------------------------------------------------------------------------
+# Clock slew: an SDC that limits clock paths to 50 ps, and a functional
+# gate's clock pin cut off the tree
 # ----------------------------------------------------------------------------
 
 if wanted clock_slew_limit; then
@@ -118,6 +142,14 @@ if wanted clock_slew_limit; then
   sed -i 's/-clock_path 0.6/-clock_path 0.05/' "$out/constraints_slew/lorca_llr_shift.sdc"
   expect_fail clock_slew_limit '^Clock-path slew +FAIL' env CHECK_DB="$db" CHECK_MODE=shift CHECK_CORNER=slow \
     CHECK_CONSTRAINTS="$out/constraints_slew" $openroad "$scripts/check_clock_slew.tcl"
+fi
+
+if wanted clock_slew_gate; then
+  CASE_IN=$db CASE_OUT=$out/gate_clock_cut.odb CASE_PIN=CLK \
+    openroad -exit -no_init -no_splash "$here/cut_gate_pin.tcl" > "$out/gate_clock_cut.make.log" 2>&1 \
+    || { echo "could not make gate_clock_cut.odb"; exit 1; }
+  expect_fail clock_slew_gate '^Clock gates read +FAIL' env CHECK_DB="$out/gate_clock_cut.odb" CHECK_MODE=func \
+    CHECK_CORNER=typ $openroad "$scripts/check_clock_slew.tcl"
 fi
 
 # ----------------------------------------------------------------------------
@@ -140,13 +172,22 @@ if wanted ir_no_activity; then
 fi
 
 # ----------------------------------------------------------------------------
-# scan_en: the change moved to 19.5 ns after the edge, and 100 scan flops
-# cut off the scan_en tree
+# scan_en: the change moved to 19.5 ns after the edge, a functional gate's
+# test pin and 100 scan flops cut off the scan_en tree
 # ----------------------------------------------------------------------------
 
 if wanted scan_en_window; then
   expect_fail scan_en_window '^scan_en setup, change at 19.5 ns +FAIL' env CHECK_DB="$db" CHECK_CORNER=fast \
     CHECK_OUT="$out/scan_en_window" CHECK_SCAN_EN_LATEST=19.5 $openroad "$scripts/check_scan_en.tcl"
+fi
+if wanted scan_en_gate; then
+  if [ ! -s "$out/gate_test_cut.odb" ]; then
+    CASE_IN=$db CASE_OUT=$out/gate_test_cut.odb CASE_PIN=SCE \
+      openroad -exit -no_init -no_splash "$here/cut_gate_pin.tcl" > "$out/gate_test_cut.make.log" 2>&1 \
+      || { echo "could not make gate_test_cut.odb"; exit 1; }
+  fi
+  expect_fail scan_en_gate '^Functional gates with a timed SCE +FAIL' env CHECK_DB="$out/gate_test_cut.odb" \
+    CHECK_CORNER=typ CHECK_OUT="$out/scan_en_gate" $openroad "$scripts/check_scan_en.tcl"
 fi
 if wanted scan_en_cut; then
   CASE_IN=$db CASE_OUT=$out/scan_en_cut.odb \

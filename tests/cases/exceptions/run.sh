@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 # Usage: sh tests/cases/exceptions/run.sh [final database]
+#        EXCEPTIONS_CASES_BUILD=dir puts the outputs under dir
 #
 # Each case edits one copy of the constraints. It passes when the check
 # exits non-zero and its output shows the expected miss, so that a check
@@ -13,7 +14,7 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 db=${1:-$root/build/flow/results/ihp-sg13g2/lorca_llr/eco/6_final.odb}
-out=$root/build/exceptions_dev
+out=${EXCEPTIONS_CASES_BUILD:-$root/build/exceptions_dev}
 mkdir -p "$out"
 cd "$root"
 
@@ -93,6 +94,15 @@ echo 'set_disable_timing -from CLK -to SCD [lindex [get_cells -filter "ref_name 
   >> "$dir/lorca_llr_shift.sdc"
 expect_fail scan_data_one_flop 'SCD checks timed in shift: setup [0-9]+, hold [0-9]+ of [0-9]+ scan flops' \
   table scan_data_one_flop shift EXCEPTIONS_CONSTRAINTS="$dir"
+
+# ----------------------------------------------------------------------------
+# Capture with the gating checks of the functional gates cut
+# ----------------------------------------------------------------------------
+
+dir=$(constraints gate_checks)
+echo 'set_disable_timing -from CLK -to GATE [get_lib_cells */sg13g2_slgcp_1]' >> "$dir/lorca_llr_capture.sdc"
+expect_fail gate_checks 'functional gate enables timed in capture: setup [0-9]+, hold [0-9]+ of [1-9][0-9]* gates' \
+  table gate_checks capture EXCEPTIONS_CONSTRAINTS="$dir"
 
 # ----------------------------------------------------------------------------
 # rst_n counted as unclocked with its removal checks left in

@@ -23,6 +23,18 @@ switch $::env(CASE_KIND) {
       }
     }
   }
+  copy_moved {
+    # One link select copy taken to the middle of the core
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+      if { [regexp {^u_core\.u_link_tx\.send_high_group\\\[} [$inst getName]] } {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+        puts "moved [$inst getName] to the middle of the core"
+        break
+      }
+    }
+  }
   chain_broken {
     # One scan flop taken out of its chain
     foreach inst [$block getInsts] {

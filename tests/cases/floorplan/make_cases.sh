@@ -10,11 +10,12 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 variant=${FLOW_VARIANT:-base}
-results=$root/build/flow/results/ihp-sg13g2/lorca_llr/$variant
+flow_build=${FLOW_BUILD:-$root/build/flow}
+results=$flow_build/results/ihp-sg13g2/lorca_llr/$variant
 good_db=${1:-$results/3_3_place_gp.odb}
 chains=$results/scan_chains.txt
 config=$root/flow/config.mk
-out=$root/build/flow/tests/floorplan
+out=$flow_build/tests/floorplan
 check=$root/scripts/check_floorplan.tcl
 mkdir -p "$out"
 
@@ -24,7 +25,7 @@ run_check() {
 }
 
 # Bad databases
-for kind in macro_r180 chain_broken; do
+for kind in macro_r180 chain_broken copy_moved; do
   CASE_IN=$good_db CASE_OUT=$out/$kind.odb CASE_KIND=$kind \
     openroad -exit -no_init -no_splash "$here/make_bad_database.tcl" > "$out/$kind.make.log" 2>&1 \
     || { echo "could not make $kind.odb"; exit 1; }
@@ -58,6 +59,7 @@ expect() {
 expect pass good          "$good_db"              "$config"             "$chains"
 expect fail macro_r180    "$out/macro_r180.odb"   "$config"             "$chains"
 expect fail chain_broken  "$out/chain_broken.odb" "$config"             "$chains"
+expect fail copy_moved    "$out/copy_moved.odb"   "$config"             "$chains"
 expect fail top_layer     "$good_db"              "$out/top_layer.mk"   "$chains"
 expect fail small_halo    "$good_db"              "$out/small_halo.mk"  "$chains"
 expect fail no_database   "$out/missing.odb"      "$config"             "$chains"
@@ -67,7 +69,7 @@ expect fail no_database   "$out/missing.odb"      "$config"             "$chains
 sed '$a set_false_path -to [get_pins u_core.u_no_such_unit.state_reg/D]' \
   "$root/constraints/lorca_llr_func.sdc" > "$out/unmatched.sdc"
 rtl="$(ls "$root"/rtl/*_pkg.sv) $(ls "$root"/rtl/*.sv | grep -v _pkg.sv)"
-make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$root/build/flow" \
+make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$flow_build" \
   FLOW_VARIANT="$variant" VERILOG_FILES="$rtl" SDC_FILE="$out/unmatched.sdc" \
   run RUN_SCRIPT="$root/flow/check_placed.tcl" RUN_LOG_NAME_STEM=bad_inputs_checks \
   CHECK_ODB="$out/macro_r180.odb" CHECK_STAGE=global > "$out/placed_checks.log" 2>&1
