@@ -12,7 +12,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(REPORT_ODB)
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Before routing, the estimate is made while the clocks are still ideal,
 # which leaves the clock nets without wires. The limits of the clock tree

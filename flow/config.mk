@@ -52,6 +52,10 @@ export TYP_LIB_FILES  = $(KIT_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 # ABC would otherwise use input pads as buffers (RSZ-2001 in placement)
 export DONT_USE_CELLS = sg13g2_IOPad*
 
+# Wire estimates fitted to sign-off's extraction, in place of the platform's
+# setRC.tcl (plan, section 6.3)
+export LAYER_PARASITICS_FILE = $(LORCA_FLOW)/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -101,6 +105,12 @@ export DONT_BUFFER_PORTS = 1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+
+# Every repair_design works to 80% of the slew and load limits. Long nets
+# were routed 1.21 times their placement estimate on run rel20 (400 to
+# 800 um), so a net repaired to the full limit came out over it.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Timing-driven placement, which had crashed in its rebuffering pass on
 # an earlier OpenROAD, runs with this one and takes the placed worst slack

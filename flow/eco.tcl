@@ -22,7 +22,9 @@
 #   pins over in run eco3);
 # - the SRAM pins over the SRAM views' slew and load limits (run dev22);
 # - setup by sizing alone on the routed wires;
-# - hold in every mode and corner, by the hold repair of the route stage.
+# - hold in every mode and corner, by the hold repair of the route stage,
+#   and once more after the last SRAM pin pass, which must leave every
+#   endpoint at the hold margin.
 #
 # The wires of every net whose cells changed or moved are removed and
 # routed again; all other wires stay. The result is this variant's
@@ -41,15 +43,20 @@ read_db $source/6_final.odb
 
 # The session holds the slow corner only and reads the
 # func constraints and parasitics as sign-off does, so that its setup slack
-# and electrical limits are sign-off's at that corner. With both corners in
+# is sign-off's at that corner. With both corners in
 # one session the forwarded clock's latency mixed them, and link_data read
 # -3.26 ns at the slow corner where sign-off reads +0.10 ns on the same
 # database (runs/eco.rst, timer correlation). Hold is judged one corner a
-# session by hold_eco.tcl.
-read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
-read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# session by hold_eco.tcl. The flow's constraints add the data-path slew
+# limit to those of func.
+set ::clock_tree_built 1
+read_sdc $::env(LORCA_FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+lassign [lorca_design_limits] ::flow_slew_limit ::flow_cap_limit
+if { $::flow_slew_limit == {} } {
+  utl::error FLW 912 "The flow's constraints set no design-wide slew limit."
+}
 lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_source slow
 
 set block [ord::get_db_block]
@@ -107,13 +114,19 @@ proc buffer_loads { net loads master { place {} } } {
   return $name
 }
 
+# The pads' outside pins are left out, as sign-off holds them to the pads'
+# own tables
 proc electrical_count { } {
   set count 0
   foreach kind {-max_slew -max_capacitance -max_fanout} {
     utl::teeStringBegin
     report_check_types $kind -violators
     set text [utl::teeStringEnd]
-    incr count [regexp -all {VIOLATED} $text]
+    foreach line [split $text \n] {
+      if { [regexp {^(\S+)\s.*VIOLATED} $line -> name] && ![lorca_pad_side_pin $name] } {
+        incr count
+      }
+    }
   }
   return $count
 }
@@ -282,6 +295,7 @@ proc eco_antennas { } {
     incr rounds
   }
   utl::info FLW 928 "Antenna repair at the ECO's end: $rounds rounds."
+  return $rounds
 }
 
 set before [eco_snapshot]
@@ -453,20 +467,24 @@ summary "Routed, after the second setup repair"
 
 # The repair leaves some nets (in run eco4 three nand3_1 cells on 450 um of
 # wire and a delay cell on 318 fF, where it reported makeBufferedNet
-# failed). Every signal net of a cell that is still over 80% of the slew
-# or capacitance limit, with sign-off's parasitics at the slow corner,
-# gets a 4x buffer at its driver for all its loads.
+# failed). Every signal net of a cell that is still over 80% of the
+# Liberty's slew or capacitance limit, with sign-off's parasitics at the
+# slow corner, gets a 4x buffer at its driver for all its loads.
 set_max_transition 2.0 [current_design]
 set_max_capacitance 0.24 [current_design]
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set text [utl::teeStringEnd]
-set_max_transition 100 [current_design]
-set_max_capacitance 100 [current_design]
+
+# The flow's limits again, for the repairs and passes below. A load limit
+# above every Liberty's stands for none.
+set_max_transition $::flow_slew_limit [current_design]
+set_max_capacitance [expr {$::flow_cap_limit == {} ? 100 : $::flow_cap_limit}] [current_design]
+
 set over_nets {}
 foreach line [split $text \n] {
-  if { ![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [string first / $name] < 0
-       || [string match u_pad_* $name] || [string match IO_BOND_* $name] } {
+  if { ![regexp {^(\S+)\s.*VIOLATED} $line -> name] || [lorca_pad_side_pin $name]
+       || [string match u_pad_* $name] } {
     continue
   }
   set iterm [eco_find_iterm $name]
@@ -478,10 +496,12 @@ foreach line [split $text \n] {
     continue
   }
   # An SRAM output is left as it is: the read path has the least setup room,
-  # and a buffer behind B_DOUT[6] of port 0 took it to -0.079 ns (run clean1)
+  # and a buffer behind B_DOUT[6] of port 0 took it to -0.079 ns (run clean1).
+  # The clock gates drive the tree, the group gates (lgcp) and the
+  # functional gates with a test pin (slgcp) alike.
   set driver [driver_of $net]
   if { $driver == "NULL" || [[[$driver getInst] getMaster] isBlock]
-       || [string match sg13g2_lgcp* [[[$driver getInst] getMaster] getName]]
+       || [regexp {^sg13g2_s?lgcp} [[[$driver getInst] getMaster] getName]]
        || [string match clkbuf_* [[$driver getInst] getName]] || [string match u_clk_* [[$driver getInst] getName]] } {
     continue
   }
@@ -639,12 +659,32 @@ if { [worst_slack -max] < 0.15 } {
   summary "After the second hold repair"
 }
 
-# The delay cells of the hold repair can stand in front of SRAM pins
+# The delay cells of the hold repair can stand in front of SRAM pins. The
+# buffers of this pass change the arrival at the SRAM inputs, and in run
+# dev23 replay SRAM 3's A_ADDR[7] ended at +0.078 ns of hold at the fast
+# corner behind them, so hold is repaired once more.
 if { [sram_pin_round "SRAM pins after the hold repair"] > 0 } {
   lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
   summary "After the SRAM pins"
+  source $here/hold_eco.tcl
+  lorca_signoff_parasitics_apart $::env(RESULTS_DIR)/5_4_eco_final slow
+  summary "After the last hold repair"
 }
-eco_antennas
+
+# Diodes and their routing can move hold again
+if { [eco_antennas] > 0 } {
+  set ::hold_repair_rounds 0
+  source $here/hold_eco.tcl
+  unset ::hold_repair_rounds
+}
+
+# ----------------------------------------------------------------------------
+# Hold check
+# ----------------------------------------------------------------------------
+
+# The last hold timing, on the final wires, must find no endpoint under the
+# margin
+lorca_hold_check "Hold check after the last SRAM pin pass" $::hold_misses
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 filler_placement $::env(FILL_CELLS)

@@ -28,6 +28,35 @@ proc ::eco_find_iterm { name } {
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
+# The output pads' outside pins, the bond pads and the ports, which carry
+# the board's 10 pF. Sign-off holds them to the pads' own tables, and no
+# repair of the flow touches their nets.
+proc ::lorca_pad_side_pin { name } {
+  return [expr {[string first / $name] < 0 || [string match IO_BOND_* $name]
+                || [regexp {^u_pad_[^/]*/pad$} $name]}]
+}
+
+# The design-wide slew and load limits of the constraints read so far, as
+# {slew cap}; an empty value where none is set
+proc ::lorca_design_limits { } {
+  set stream [file tempfile written .sdc]
+  close $stream
+  write_sdc -no_timestamp $written
+  set stream [open $written]
+  set text [read $stream]
+  close $stream
+  file delete $written
+  set limits {}
+  foreach command {set_max_transition set_max_capacitance} {
+    if { [regexp -line "^$command\\s+(\\S+)\\s+\\\[current_design\\\]\\s*\$" $text -> value] } {
+      lappend limits $value
+    } else {
+      lappend limits {}
+    }
+  }
+  return $limits
+}
+
 # Every instance's place and master, to find later what changed
 proc ::eco_snapshot { } {
   set before {}
@@ -93,6 +122,24 @@ proc ::eco_route_and_repair_antennas { } {
     detailed_route {*}$::all_args
     incr rounds
   }
+}
+
+# Stops the session when the hold timing of hold_eco.tcl (its endpoints
+# under the margin, each with {corner slack} entries) found any endpoint
+proc ::lorca_hold_check { label misses } {
+  set margin $::env(LORCA_HOLD_MARGIN)
+  if { [dict size $misses] == 0 } {
+    utl::info FLW 914 "$label: every endpoint holds the margin of $margin ns."
+    return
+  }
+  # Each endpoint with its least slack over the modes and corners
+  set listed {}
+  dict for {endpoint entries} $misses {
+    lassign [lindex [lsort -real -index 1 $entries] 0] corner slack
+    lappend listed [format "%s %.4f ns at the %s corner" $endpoint $slack $corner]
+  }
+  utl::error FLW 913 "$label: [dict size $misses] endpoints under the margin of $margin ns:\
+    [join $listed {, }]."
 }
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ read_db $::env(SIZE_ODB)
 set mode $::env(SIZE_MODE)
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
 read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # In capture, scan_en is held at 0 by the constraints, while the tester
 # changes it 11.0 to 12.0 ns after the test clock edge (integration notes,

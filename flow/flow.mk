@@ -26,7 +26,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(strip $(FLOW_RTL))" SDC_FILE=$(FLOW_SDC)
 
 FLOW_HOOKS = $(addprefix $(FLOW_DIR)/,pad_ring.tcl make_tracks.tcl fastroute.tcl \
-  macro_place.tcl tapcell.tcl pdn.tcl pad_feeds.tcl scan_swap.tcl)
+  macro_place.tcl tapcell.tcl pdn.tcl pad_feeds.tcl scan_swap.tcl layer_rc.tcl)
 
 # ----------------------------------------------------------------------------
 # Content stamps

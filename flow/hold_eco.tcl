@@ -20,8 +20,12 @@ set ::hold_paths_script [file join [file dirname [file normalize [info script]]]
 set ::delay_master sg13g2_dlygate4sd3_1
 
 # Each round routes its cells again (6 to 12 minutes), so two rounds of
-# repair are allowed and a third timing shows what is left
+# repair are allowed and a third timing shows what is left. A caller that
+# sets ::hold_repair_rounds to 0 gets the timing alone.
 set repair_rounds 2
+if { [info exists ::hold_repair_rounds] } {
+  set repair_rounds $::hold_repair_rounds
+}
 
 proc corner_session { corner mode task output pins } {
   set ::env(SESSION_ODB) $::env(RESULTS_DIR)/5_2_route_hold.odb
@@ -243,3 +247,7 @@ while { 1 } {
 if { [dict size $misses] > 0 } {
   utl::warn FLW 999 "[dict size $misses] endpoints still miss hold by the margin of $margin ns."
 }
+
+# Each endpoint under the margin on the last wires, with its corners and
+# slacks
+set ::hold_misses $misses

@@ -37,7 +37,7 @@ if { $::env(SESSION_MODE) == "func" && [info exists ::env(LORCA_FLOW_SDC)] && $t
   read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_common.sdc
   read_sdc $::env(LORCA_CONSTRAINTS)/lorca_llr_$::env(SESSION_MODE).sdc
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Propagated before the estimate, which leaves ideal clock nets without
 # wires

@@ -180,3 +180,13 @@ foreach flop [$block getInsts] {
   incr copies
 }
 utl::info FLW 959 "$copies link select copies held beside their output registers."
+
+# ----------------------------------------------------------------------------
+# Slew limit during global placement
+# ----------------------------------------------------------------------------
+
+# The placer's timing-driven rebuffering stopped on an assertion
+# (RequiredCmp::requiredsSave) with the flow's 1.0 ns data-path limit, so the
+# limit is relaxed for global placement alone. The resize step after it reads
+# the constraints again.
+set_max_transition 100 [current_design]
