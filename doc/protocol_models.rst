@@ -544,6 +544,44 @@ reset of publish_pointer after power-up only delays the first fragments
 inside the quiet time. It is found by the hand-over check after the domain
 resets instead.
 
+6.5 Release 2.1 draw
+--------------------
+
+The functional clock gates of release 2.1 changed the text of many
+expressions, so the mutants check drew anew. On commit 706f681 it drew
+52 mutants, proved two equivalent and caught 27 of 30 over all modules
+and 18 of 20 in control logic, against bars of 26 and 14. The five that
+passed every run are given below.
+
+====  ============================================  ==========================================================
+No.   Mutant                                        Outcome
+====  ============================================  ==========================================================
+6     Test pin of a functional gate (port 0's       Not caught by the testbench, which never shifts. In shift
+      u_cg_ahead) stuck at 0                        the gate would close whenever its enable is low and the
+                                                    bank would drop out of its chain. The shift group check
+                                                    fails on a database with one gate's test pin cut
+                                                    (bad-input case group_gate_shut), and the scan shift
+                                                    simulation runs every chain on the netlist
+12    First stage of the bridge core reset          Equivalent (6.3), as in release 2.0
+      synchronizer not reset
+16    snapshot_toggle_seen of the front-end         Equivalent (6.3), as in release 2.0
+      settings copy not reset
+91    '!fragment_done' stuck at 1 in the word       Argued equivalent below, not proved
+      gate's enable of port 2
+109   core_freeze stuck at 0 in '!core_freeze' of   The same change as No. 107 of release 2.0, now also
+      the block choice, which start_resend and the  reaching the resent-block total's gate, which counts only
+      resent total's gate read                      after the freeze ends. Equivalent by the argument of 6.3
+====  ============================================  ==========================================================
+
+**No. 91.** The mutant also opens the word gate in the cycle in which a
+fragment ends, so the word register takes the fragment's CRC word. That
+word is not written to the buffer, because a word is marked valid only in
+FRAME_ACTIVE on a cycle in which the fragment is not done, and the CRC
+register is loaded only on header and payload words. The next fragment
+loads the word register again on its first full word before any of them
+reads it, so no pin sees the extra load. The proof of the sign-off did not
+decide it within its time.
+
 7. Running the models
 =====================
 
