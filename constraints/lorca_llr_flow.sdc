@@ -12,7 +12,7 @@ source $::env(LORCA_CONSTRAINTS)/lorca_llr_func.sdc
 # ============================================================================
 
 # 1.0 ns on every pin, so that the flow's repairs buffer or size a long net
-# well before the Liberty's 2.5 ns (plan, section 6.2). It is set on the
+# well before the Liberty's 2.5 ns (plan, section 6.3). It is set on the
 # design, because repair_design does not read a clock's -data_path limit.
 # It stays out of the mode files, since sign-off would then hold the output
 # pads' outside pins to it, and they reach 3.75 ns into the board's 10 pF.

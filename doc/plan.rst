@@ -545,6 +545,257 @@ a core reset ends, has its gates held open while the unit's reset is
 asserted, and the settings copies are opened by their start-up load.
 
 
+6.3 Data-path slew
+------------------
+
+Every data pin is held to 1.0 ns of slew at every corner in the flow. The
+limit is set on the design in the flow's constraints
+(``set_max_transition 1.0 [current_design]``), because repair_design
+reads the design's limit and passes over a clock's ``-data_path`` limit
+(111 against 29 slew violations found on the same routed database). The
+mode files that sign-off reads hold no data-path limit, since sign-off
+would then hold the 25 output pads' outside pins to it. Into the board's
+10 pF they reach 3.75 ns at the slow corner (2.81 ns at the ports), and
+sign-off holds them to the pads' own tables instead.
+
+The value follows from the kit's slow-corner Liberty (1.08 V, 125 C, slew
+measured from 20 to 80%). Its delay tables are indexed at 0.0186, 0.0966,
+0.174, 0.3294, 0.6408, 1.263 and 2.5074 ns, and every input pin's
+max_transition is the last point, 2.5074 ns. The flop constraint tables
+have only 0.0186, 0.516, 1.263 and 2.507 ns. The cost of one slow stage is
+given below at the slew of its net, for a 1x NAND2 driving the net (input
+slew 0.33 ns) and a 1x NAND2 receiving it into 23.4 fF, against a stage at
+0.33 ns.
+
+==========  ===========  ============  ==============  ==============  ==========
+Slew (ns)   Driver load  Driver delay  Receiver delay  sdfrbpq_1 D     Extra per
+            (pF)         (ns)          (ns)            setup (ns)      stage (ns)
+==========  ===========  ============  ==============  ==============  ==========
+0.33        0.030        0.405         0.355           0.370           0
+0.64        0.068        0.669         0.466           0.455           0.38
+1.0         0.109        0.949         0.560           0.513           0.75
+1.263       0.138        1.148         0.628           0.556           1.02
+1.5         0.165        1.328         0.670           0.581           1.24
+2.5         0.277        2.090         0.847           0.685           2.18
+==========  ===========  ============  ==============  ==============  ==========
+
+The driver's delay grows by about 0.8 ns and the receiver's by about
+0.3 ns for each nanosecond of slew, so a stage costs about 1.1 ns for each
+nanosecond over 0.33 ns. At 1.0 ns that is 0.75 ns, or 10% of the
+7.142 ns clk_core period, and at the Liberty's 2.5 ns it is 2.2 ns, or 30%
+of the period. A 1x buffer reaches 1.0 ns at 0.158 pF. The worst path of run dev21 had two 1x buffers on
+0.21 to 0.23 pF of routed wire at 1.34 and 1.42 ns, which took 1.2 and
+1.1 ns. The clock paths keep their own 0.6 ns (section 6), which also
+bounds the skew. Data paths need no skew bound, and a limit between the
+table points 0.64 and 1.263 ns keeps every repaired net inside the
+well-sampled part of the tables.
+
+The limit was also tried on run rel20's routed database before the ECO
+(base variant, func, slow corner, sign-off's parasitics): repair_design
+with 20% margins ran in one session per limit, and its new nets were
+timed by the fitted placement estimate, not routed. The results are
+given below.
+
+==============  ==========  =======  =======  =================  =================  =================
+Limit (ns)      Slew pins   Buffers  Resized  link_data[7] (ns)  link_data[6] (ns)  link_data[1] (ns)
+==============  ==========  =======  =======  =================  =================  =================
+none (2.5074)   55          42       2        -0.884             -0.530             -0.438
+2.0             63          49       7        +0.182             +0.191             +0.308
+1.5             91          69       22       +0.639             +0.648             +0.765
+1.2             145         105      56       +0.732             +0.741             +0.766
+1.0             212         170      105      +1.331             +0.963             +1.084
+0.8             359         312      213      +1.423             +1.404             +1.471
+==============  ==========  =======  =======  =================  =================  =================
+
+Before the repair these endpoints read -1.033, -0.679 and -0.587 ns. With
+any limit of 2.0 ns or less the worst slack after the repair is
++0.028 ns, on the retransmission controller's counters, which the limit
+does not move. A limit of 1.0 ns takes the
+link_data paths past +0.9 ns for 170 buffers, and 0.8 ns gains 0.1 to
+0.4 ns more for 312.
+
+Every repair_design of the flow works to 80% of the limits (SLEW_MARGIN
+and CAP_MARGIN of 20, as the ECO's second repair), since nets are
+repaired on an estimate and the router makes them longer. On run rel20's
+routed database the routed length of the signal nets against their
+placement estimate is given below.
+
+==================  ======  ===============
+Estimate (um)       Nets    Routed/estimate
+==================  ======  ===============
+0 to 50             19,005  1.02
+50 to 100           5,239   1.03
+100 to 200          1,896   1.02
+200 to 400          790     1.07
+400 to 800          325     1.21
+800 and more        85      1.07
+==================  ======  ===============
+
+The pads' nets take no cell from the repairs. Pads and ports are not
+buffered, and on the routed database and on the placed database of the
+resize step no repair put a cell on a net between a pad and its bond pad.
+The ECO stage counts electrical violations without the pads' outside
+pins, the bond pads and the ports.
+
+During timing-driven global placement the limit is relaxed to 100 ns.
+With it, the placer's rebuffering in OpenROAD 26Q2 stopped on an
+assertion (``RequiredCmp::requiredsSave``) in its second timing-driven
+pass, with the kit's and with the fitted wire values, at 2 and at 4
+threads. Relaxed, the placement reached the same worst slack as without
+the limit (-1.074 ns in the placer's own timing), and the resize step that
+follows reads the limit again (209 slew violations repaired with 255
+buffers, against 4 and 72 on run rel20).
+
+6.4 Wire estimates
+------------------
+
+The flow estimates its wires with the values given below in place of the
+platform's, from placement until the routed database is extracted. The
+values are held at nominal capacitance, and each corner's capacitance is
+scaled by its factor in sign-off's extraction (slow 1.12, typical 1,
+fast 0.88), while resistance is the same at every corner. The global-route
+estimate reads the per-layer values, and the placement estimate reads one
+value for signal and one for clock nets, per um of Steiner length.
+
+=========  =================  =================  =================  =================
+Wire       R, fitted          C, fitted at       R, platform        C, platform
+           (ohm/um)           nominal (fF/um)    (ohm/um)           (fF/um)
+=========  =================  =================  =================  =================
+Metal1     0.688              0.1296             8.546              0.0000
+Metal2     0.472              0.1296             2.535              0.1691
+Metal3     0.450              0.1337             1.543              0.1828
+Metal4     0.449              0.1314             0.631              0.1665
+Metal5     0.488              0.1246             0.684              0.0857
+Via1-4     15.8 ohm per cut                      2.0 ohm per cut
+Signal     1.730              0.1536             2.073              0.1731
+Clock      1.670              0.1429             2.486              0.1448
+=========  =================  =================  =================  =================
+
+The values were fitted to sign-off's extraction of run rel20's routed
+database (base variant, slow corner, the OpenRCX rules with 20 ohm per
+via cut and capacitance times 1.12) by ``flow/layer_rc_fit.py``, from the
+estimated lengths that ``flow/layer_rc_fit.tcl`` writes. The fit takes
+the signal nets of 100 um and more, whose delay the wire sets.
+
+* On the router's own wires, least squares give 0.433 to 0.442 ohm/um on
+  Metal2 to Metal5 and 20.1 ohm per cut, the extraction rules' 0.44 ohm/um
+  and the kit's 20 ohm, and 0.141 to 0.157 fF/um at the slow corner. The
+  kit's sheet resistance (0.103 ohm per square, 0.515 ohm/um on a 0.2 um
+  wire) is not what sign-off extracts.
+* The global-route estimate counts 1.59 times the routed Metal2, being pin
+  access that the router does not lay, and 1.34 times the via cuts, while
+  Metal3 to Metal5 agree within 3%. The per-layer values are therefore
+  fitted against the global route's own lengths on each layer, with the
+  cuts as one more term. Metal1 carries no signal wire and takes the
+  rules' resistance and Metal2's capacitance.
+* The placement estimate takes the ratio of the extracted totals to the
+  Steiner lengths, for signal and for clock nets apart.
+
+The estimates against the extraction, net by net over the same nets, are
+given below (estimate divided by extraction).
+
+===============================  ========================  ========================
+Estimate                         Platform values           Fitted values
+                                 (sum, median, 10 to 90%)  (sum, median, 10 to 90%)
+===============================  ========================  ========================
+Global route, C, 4,256 nets      1.136, 1.174, 0.92-1.52   0.997, 1.015, 0.82-1.31
+Global route, R                  1.018, 0.825, 0.60-1.77   1.003, 1.021, 0.89-1.14
+Placement, signal C, 3,096 nets  1.006, 1.021, 0.82-1.39   1.000, 1.015, 0.81-1.38
+Placement, signal R              1.198, 1.036, 0.53-2.17   1.000, 0.865, 0.44-1.81
+Placement, clock C, 423 nets     0.905, 0.924, 0.73-1.25   1.000, 1.021, 0.81-1.38
+Placement, clock R               1.489, 1.302, 0.72-2.93   1.000, 0.874, 0.49-1.97
+===============================  ========================  ========================
+
+At the slow corner the platform's signal capacitance already matches the
+extraction in total. The platform uses it at the fast corner too, where
+sign-off's extraction has 21% less, and the fitted values follow
+sign-off there. The global-route estimate loses its 14% of excess
+capacitance, and its resistance comes to between 0.89 and 1.14 times the
+extraction for four nets in five.
+
+The setup slack of the 20 worst endpoints of run rel20's routed database
+is given below at each stage's estimate, with the platform's values
+(stock) and the fitted ones, against the routed wires at sign-off's
+parasitics (func, slow corner, one corner in the session). The placed
+database has no clock tree, so its clocks are ideal. The table was made
+by ``flow/timer_table.py`` with ``flow/timer_correlation.tcl``.
+
+=================================================  ======  ==============  ===============  ==============  ===============
+Endpoint                                           Routed  3_place, stock  3_place, fitted  5_1_grt, stock  5_1_grt, fitted
+=================================================  ======  ==============  ===============  ==============  ===============
+u_core.u_link_tx.link_data[7]$_DFF_PN0_/D          -1.033  +1.413          +1.441           +0.043          +0.989
+u_core.u_link_tx.link_data[6]$_DFF_PN0_/D          -0.679  +1.514          +1.541           -0.434          +0.484
+u_core.u_link_tx.link_data[1]$_DFF_PN0_/D          -0.587  +1.145          +1.185           -0.172          +0.801
+u_core.u_link_tx.link_data[2]$_DFF_PN0_/D          -0.360  +1.254          +1.292           +0.459          +0.984
+u_core.u_link_tx.link_data[4]$_DFF_PN0_/D          -0.281  +1.330          +1.359           +0.598          +0.979
+u_core.u_link_tx.link_data[5]$_DFF_PN0_/D          -0.059  +1.695          +1.724           +0.540          +1.322
+u_core.u_link_tx.link_data[11]$_DFF_PN0_/D         -0.056  +1.075          +1.100           +1.107          +1.258
+u_core.u_link_tx.link_data[8]$_DFF_PN0_/D          -0.029  +1.467          +1.486           +0.746          +1.376
+u_core.u_link_tx.link_data[0]$_DFF_PN0_/D          +0.013  +1.214          +1.256           +0.473          +1.030
+u_core.u_retx.blocks_resent_total[14]$_DFF_PN0_/D  +0.028  -0.083          -0.069           -0.538          -0.070
+u_core.u_link_tx.link_data[3]$_DFF_PN0_/D          +0.047  +1.413          +1.447           +0.294          +1.111
+u_core.u_retx.blocks_resent_total[15]$_DFF_PN0_/D  +0.065  -0.058          -0.044           -0.484          -0.030
+u_core.u_retx.base_seq[11]$_DFFE_PN0P_/D           +0.083  -0.150          -0.141           -0.497          -0.151
+u_core.u_link_tx.link_data[13]$_DFF_PN0_/D         +0.091  +1.381          +1.408           +1.497          +1.917
+u_core.u_retx.base_seq[8]$_DFFE_PN0P_/D            +0.116  -0.121          -0.112           -0.434          -0.101
+u_core.u_retx.blocks_resent_total[13]$_DFF_PN0_/D  +0.118  -0.011          +0.004           -0.421          +0.031
+u_core.u_retx.base_seq[10]$_DFFE_PN0P_/D           +0.126  -0.145          -0.136           -0.455          -0.115
+u_core.u_retx.base_seq[7]$_DFFE_PN0P_/D            +0.131  -0.104          -0.095           -0.447          -0.110
+u_core.u_retx.base_seq[9]$_DFFE_PN0P_/D            +0.136  -0.124          -0.115           -0.428          -0.093
+u_core.u_retx.base_seq[6]$_DFFE_PN0P_/D            +0.145  -0.101          -0.092           -0.458          -0.118
+-------------------------------------------------  ------  --------------  ---------------  --------------  ---------------
+Mean error                                                 +0.799          +0.821           +0.149          +0.674
+Largest error                                              +2.446          +2.474           +1.406          +2.022
+=================================================  ======  ==============  ===============  ==============  ===============
+
+The same endpoints on the routed database itself, with its placement and
+global route estimated in place of the extraction, are given below. Here
+the netlist is the routed one, so the differences are the estimates'
+alone.
+
+=================================================  ======  ================  =================  ===================  ====================
+Endpoint                                           Routed  placement, stock  placement, fitted  global route, stock  global route, fitted
+=================================================  ======  ================  =================  ===================  ====================
+u_core.u_link_tx.link_data[7]$_DFF_PN0_/D          -1.033  +2.909            +2.943             +0.463               +0.962
+u_core.u_link_tx.link_data[6]$_DFF_PN0_/D          -0.679  +2.476            +2.508             +0.050               +0.503
+u_core.u_link_tx.link_data[1]$_DFF_PN0_/D          -0.587  +2.722            +2.735             +0.019               +0.719
+u_core.u_link_tx.link_data[2]$_DFF_PN0_/D          -0.360  +2.720            +2.733             +0.135               +0.780
+u_core.u_link_tx.link_data[4]$_DFF_PN0_/D          -0.281  +2.379            +2.385             +0.620               +0.963
+u_core.u_link_tx.link_data[5]$_DFF_PN0_/D          -0.059  +2.620            +2.612             +0.720               +1.272
+u_core.u_link_tx.link_data[11]$_DFF_PN0_/D         -0.056  +2.187            +2.189             +0.659               +0.980
+u_core.u_link_tx.link_data[8]$_DFF_PN0_/D          -0.029  +2.659            +2.650             +0.764               +1.350
+u_core.u_link_tx.link_data[0]$_DFF_PN0_/D          +0.013  +2.902            +2.916             +0.165               +0.916
+u_core.u_retx.blocks_resent_total[14]$_DFF_PN0_/D  +0.028  +0.198            +0.212             -0.538               -0.070
+u_core.u_link_tx.link_data[3]$_DFF_PN0_/D          +0.047  +2.527            +2.537             +0.685               +1.043
+u_core.u_retx.blocks_resent_total[15]$_DFF_PN0_/D  +0.065  +0.231            +0.245             -0.484               -0.030
+u_core.u_retx.base_seq[11]$_DFFE_PN0P_/D           +0.083  +0.169            +0.176             -0.497               -0.151
+u_core.u_link_tx.link_data[13]$_DFF_PN0_/D         +0.091  +2.181            +2.183             +0.549               +1.124
+u_core.u_retx.base_seq[8]$_DFFE_PN0P_/D            +0.116  +0.194            +0.201             -0.434               -0.101
+u_core.u_retx.blocks_resent_total[13]$_DFF_PN0_/D  +0.118  +0.277            +0.291             -0.421               +0.031
+u_core.u_retx.base_seq[10]$_DFFE_PN0P_/D           +0.126  +0.203            +0.210             -0.455               -0.115
+u_core.u_retx.base_seq[7]$_DFFE_PN0P_/D            +0.131  +0.205            +0.213             -0.447               -0.110
+u_core.u_retx.base_seq[9]$_DFFE_PN0P_/D            +0.136  +0.211            +0.217             -0.428               -0.093
+u_core.u_retx.base_seq[6]$_DFFE_PN0P_/D            +0.145  +0.215            +0.221             -0.458               -0.118
+-------------------------------------------------  ------  ----------------  -----------------  -------------------  --------------------
+Mean error                                                 +1.608            +1.618             +0.133               +0.592
+Largest error                                              +3.942            +3.976             +1.496               +1.995
+=================================================  ======  ================  =================  ===================  ====================
+
+The fitted values bring the retransmission controller's nine endpoints
+at global route from 0.57 ns pessimistic to 0.19 ns on average, and leave
+the placement estimate within 0.04 ns of the platform's. The eleven
+link_data endpoints read 0.7 to 2.8 ns optimistic on average, depending on
+the estimate, with either set of values, because their
+nets are routed about twice their estimated length through crowded
+wiring, which no per-layer value describes. The net of fanout11126, for
+example, is estimated at 606 um and 0.105 pF of wire from placement and
+routed over 1,236 um with 0.280 pF at the slow corner (0.23 fF/um against
+0.16 on average). The platform's high resistance on long global routes
+had hidden part of that error (+0.71 ns against +1.23 ns fitted on the
+routed database). These paths are closed by the data-path slew limit
+(section 6.3), which makes the repairs on the routed wires size or buffer
+such nets, and not by the estimate.
+
 7. Port budgets
 ===============
 

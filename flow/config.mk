@@ -53,7 +53,7 @@ export TYP_LIB_FILES  = $(KIT_STDCELL_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Wire estimates fitted to sign-off's extraction, in place of the platform's
-# setRC.tcl (plan, section 6.3)
+# setRC.tcl (plan, section 6.4)
 export LAYER_PARASITICS_FILE = $(LORCA_FLOW)/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
