@@ -16,15 +16,17 @@ eight chains with four-phase staggered shift.
 ## Releases
 
 The releases are given in the table below. Each is built and signed off
-by one `make` target from a clean clone of its own commit. Main builds
-release 2.0 with `make signoff`; the commits after 79cd94b change only
-records, documents and the results generator.
+by one `make` target from a clean clone of its own commit. Release 2.0
+is the current hand-off and is built by `make signoff` in a clone of
+79cd94b. Main now holds release 2.1, which is in development and not yet
+released (see Status).
 
 | Release | Commit | Target | Run | Verdict | Change |
 |---|---|---|---|---|---|
 | 1.0 | 33f6024 | `make signoff` | rel1 | SIGNOFF OPEN, routing 'tool:' row only | First release |
 | 1.1 | d75ba9d | `make signoff-rel11` | rel11 | SIGNOFF OPEN, routing 'tool:' row only | Receivers that leave reset in mid-traffic (design review F1, F2), as a late change on release 1.0's layout; rst_n timed in capture |
 | 2.0 | 79cd94b | `make signoff` | rel20 | SIGNOFF OPEN, routing 'tool:' row only | Full rebuild with the hand-off review's corrections (design review, section 3) |
+| 2.1 | main, not released | `make signoff` | not run | none yet | Functional clock gating and a flow that closes at routing (design review, sections 5 and 6) |
 
 Release 2.0 rebuilds the chip from one set of sources on the same die,
 pad ring and pinout. Release 1.1's patch is folded into rtl/, tb/, model/
@@ -59,6 +61,81 @@ main. The changes, each at its cause, are:
   bench check, a bench fault fixed (B1) and `make bench-seeds`.
 
 ## Status
+
+### Release 2.1 (main, in development)
+
+Release 2.1 recovers power on release 2.0's die, pad ring, pinout and
+macro placement, with the function at every port unchanged. Its sources
+are on main, and its release run has not been made, so main is **not
+signed off** and its figures below are development figures. The changes,
+each at its cause (design review, section 5), are:
+
+- 164 functional clock gates (sg13g2_slgcp_1 behind `lorca_clock_gate`)
+  on the register banks that are written in few cycles at full load,
+  2,769 of the 3,926 registers, with scan_en on every gate's test pin so
+  that shift, the chains and the shift groups are unchanged (plan,
+  section 6.2; G1). The gating plan was reviewed against the
+  requirements and the plan alone (design review, section 6, V1 to V7).
+- A copy of the link select flops for each group of four output
+  registers, kept through synthesis and placed beside its group (G2).
+- A 1.0 ns data-path slew limit in the flow's constraints only, and wire
+  estimates fitted to sign-off's extraction (plan, sections 6.3 and 6.4;
+  G2).
+- The ECO stage restores the slew limit after its screening and checks
+  hold with its margin after its last SRAM pin pass (G3).
+- The stricter antenna deck's gate was traced to B_CLK of port 2's SRAM
+  (G4), and section 11 of the plan now starts from rel20's measured
+  full-load window (G5).
+- A core power goal of 31.9 mW (power less the pads' share) in the
+  sign-off configuration.
+
+What has run on main (commit a37e734 and later):
+
+- Lint, the unit testbenches with their gate checks (each seen to fail
+  with one enable cut) and the locked testbench, 12 of 12 runs at 64.00
+  core cycles per block; the bench again with random start values in all
+  twelve runs, two seeds.
+- Sign-off's function checks on the sources (`--only
+  lock,design,bench,coverage,mutants`, commit 706f681): bench 17 of 17,
+  coverage passes, mutants 27 of 30 and 18 of 20 in control (protocol
+  models document, section 6.5).
+- CI (`.ci/run`) on a clean clone of e0a1cb3: 4 passed, 0 failed.
+- Development run dev24 (`runs/dev24.rst`): the base flow to its final
+  stage on the release 2.1 sources, in 2 h 00 min at 8 threads. Sign-off's
+  power and slack checks on its base routed database, before the ECO
+  stage and without fill: core power 18.13 mW over the full-load window
+  (rel20 39.94 mW; clock network 9.91 against 22.04 mW), setup +0.122 ns
+  and hold +0.113 ns in the worst mode and corner. Release 2.0's base
+  routed database read -1.033 ns at sign-off's parasitics, so the base
+  flow now ends within the ECO stage's 0.1 ns. Detailed routing with its
+  hold repair took 1 h 40 min. The final stage's clock report gave clk_fe
+  insertion 3.220 ns (limit 3.5), XOFF 2.193 ns (limit 2.4) and the gated
+  registers within 0.14 ns of their group gates' own.
+
+Open for release 2.1 (rows in `signoff/pending`):
+
+- The ECO stage, the GDS and the whole sign-off have not run on release
+  2.1, so the core power goal, IR, decap, current density, fill timing
+  and the droop of the new load are not measured, and `runs/signoff.csv`
+  still holds release 2.0's figures. The release run is one `make
+  signoff` from a clean clone.
+- `make check-scan-en` failed on hold at the forwarded clock flop's SCE
+  pin (-0.600 ns slow) on a trial database of the same sources: the
+  scan_en tree, repaired to the new slew limit, arrives about 2.9 ns
+  earlier there than in rel20, and the flow does not repair the path.
+- clk_fe insertion has less margin: 3.230 ns at global routing on that
+  trial database against 3.5 ns (rel20 2.848 ns at the same stage).
+- The run-time SRAM LEFs that make the flow's antenna repair see port 2's
+  B_CLK (`flow/sram_antenna_lef.py`) are written but not yet read by the
+  flow.
+- Three mutants of release 2.1's draw pass every run and are argued
+  equivalent or covered by another check (protocol models document,
+  section 6.5); No. 91 is argued, not proved.
+- `duplicates` lists the functional gate instances of each unit, which
+  repeat one shape, and the unit benches' gate checkers, which rebuild
+  parts of the RTL's next-state logic.
+
+### Release 2.0 (commit 79cd94b, the current hand-off)
 
 Release 2.0 is built and checked by its release run, rel20: `make
 signoff` in a clean clone of commit 79cd94b into an empty build folder,
@@ -219,7 +296,9 @@ This runs `signoff run --only lock,design,bench,coverage,mutants`, the
 flow through global placement with its checks, the floorplan, scan and
 spare check, and `signoff run --early` on the placed database. `make
 bench`, `make unit-tests`, `make lint`, `make bench-seeds` and `make
-model` run the other tests of the sources.
+model` run the other tests of the sources. `make power-breakdown` splits
+a sign-off run's power by unit, kind and register bank (plan, sections
+11.7 and 11.8).
 
 `make signoff` builds the chip to GDS (through its ECO stage), writes the
 tool and kit versions, and runs the project's own checks (`make checks`)
