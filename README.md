@@ -94,7 +94,8 @@ What has run on main (commit a37e734 and later):
 - Lint, the unit testbenches with their gate checks (each seen to fail
   with one enable cut) and the locked testbench, 12 of 12 runs at 64.00
   core cycles per block; the bench again with random start values in all
-  twelve runs, two seeds.
+  twelve runs, two seeds, and `make bench-seeds` on f78530a, 240 of 240
+  runs.
 - Sign-off's function checks on the sources (`--only
   lock,design,bench,coverage,mutants`, commit 706f681): bench 17 of 17,
   coverage passes, mutants 27 of 30 and 18 of 20 in control (protocol
