@@ -218,3 +218,14 @@ routed (the flow's extraction and library) and above zero at sign-off.
   3.230 ns at global routing with the fitted wire values against the
   3.5 ns limit (rel20 2.848 ns at the same stage), so the gating takes
   about 0.4 ns of the insertion margin.
+* The ECO stage of commit e0a1cb3 was tried alone on run rel20's base
+  routed database (release 2.0's netlist) in a scratch build folder. It
+  took 4 h 26 min at 4 threads, against 2 h 09 min in rel20, and ended
+  with every hold endpoint at the margin (fast +0.105 ns) and setup at
+  +0.121 ns on base_seq[11] (rel20 +0.168 ns), under the 0.15 ns that
+  the fill timing bound asks (plan, section 14.5). The link_data
+  endpoints left the 20 worst (link_data[7] +1.457 ns against +0.682 ns).
+  The loss on base_seq[11] was not traced, and whether repair_timing
+  keeps the 1.0 ns limit was not checked.
+* The same trial's hold check after the last SRAM pin pass was seen to
+  fail on rel20's ECO database (FLW-0913, A_ADDR[7] at +0.0914 ns).

@@ -124,6 +124,10 @@ Open for release 2.1 (rows in `signoff/pending`):
   pin (-0.600 ns slow) on a trial database of the same sources: the
   scan_en tree, repaired to the new slew limit, arrives about 2.9 ns
   earlier there than in rel20, and the flow does not repair the path.
+- The ECO stage of main, tried alone on rel20's base routed database,
+  took 4 h 26 min at 4 threads (rel20 2 h 09 min at 8) and ended at
+  +0.121 ns of setup, under the 0.15 ns that the fill timing bound asks;
+  the cause was not traced (`runs/dev24.rst`, section 5).
 - clk_fe insertion has less margin: 3.230 ns at global routing on that
   trial database against 3.5 ns (rel20 2.848 ns at the same stage).
 - The run-time SRAM LEFs that make the flow's antenna repair see port 2's
