@@ -219,6 +219,83 @@ module lorca_spi_regs_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Settings copy gate checks
+  // ---------------------------------------------------------------------------
+
+  // A copy may hold except in its first cycle after rst_n and in the cycle
+  // after config_toggle, delayed by the two synchronizer flops, has changed.
+  // The delay is rebuilt here from config_toggle instead of reading
+  // config_enable, so that a wrong enable in the copy is caught.
+  localparam int SYNC_STAGES = 2;
+
+  logic [SYNC_STAGES:0] fe_toggle_delay;
+  logic                 fe_startup;
+  logic                 fe_may_hold;
+  logic [SYNC_STAGES:0] core_toggle_delay;
+  logic                 core_startup;
+  logic                 core_may_hold;
+
+  always_ff @(posedge clk_fe or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_toggle_delay <= '0;
+      fe_startup <= 1'b1;
+    end else begin
+      fe_toggle_delay <= {fe_toggle_delay[SYNC_STAGES-1:0], config_toggle};
+      fe_startup <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      core_toggle_delay <= '0;
+      core_startup <= 1'b1;
+    end else begin
+      core_toggle_delay <= {core_toggle_delay[SYNC_STAGES-1:0], config_toggle};
+      core_startup <= 1'b0;
+    end
+  end
+
+  assign fe_may_hold = !fe_startup && (fe_toggle_delay[SYNC_STAGES] == fe_toggle_delay[SYNC_STAGES-1]);
+  assign core_may_hold = !core_startup && (core_toggle_delay[SYNC_STAGES] == core_toggle_delay[SYNC_STAGES-1]);
+
+  gate_write_check #(
+    .NAME  ("u_config_fe.u_cg_config"),
+    .WIDTH (22)
+  ) u_check_config_fe (
+    .clk       (clk_fe),
+    .gated_clk (u_config_fe.u_cg_config.clk_out),
+    .active    (rst_n),
+    .may_hold  (fe_may_hold),
+    .d         ({port_enable, xoff_on, xoff_off}),
+    .q         (config_fe)
+  );
+
+  gate_write_check #(
+    .NAME  ("u_config_core.u_cg_config"),
+    .WIDTH (32)
+  ) u_check_config_core (
+    .clk       (clk_core),
+    .gated_clk (u_config_core.u_cg_config.clk_out),
+    .active    (rst_n),
+    .may_hold  (core_may_hold),
+    .d         ({close_idle, timeout_tick}),
+    .q         (config_core)
+  );
+
+  // Bad input, one gate enable held low
+  initial begin
+    string gate;
+    if ($value$plusargs("cut_gate=%s", gate)) begin
+      $display("INFO enable of %s forced low", gate);
+      case (gate)
+        "u_config_fe": force u_config_fe.u_cg_config.enable = 1'b0;
+        "u_config_core": force u_config_core.u_cg_config.enable = 1'b0;
+        default: $fatal(1, "FAIL unknown gate %s", gate);
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // SPI master
   // ---------------------------------------------------------------------------
 
@@ -499,6 +576,7 @@ module lorca_spi_regs_tb;
     check_test_mode_reset();
 
     expect_equal(32'(fe_copies > 0 && core_copies > 0), 32'h1, "copies seen");
+    errors += gate_write_check_pkg::summary();
     if (errors == 0) begin
       $display("INFO %0d checks, %0d front-end and %0d core copies timed", checks, fe_copies, core_copies);
       $display("TEST PASS");
