@@ -552,9 +552,12 @@ findings below are taken at their cause in release 2.1.
      - Traced to B_CLK of port 2's SRAM, on a clock net without a diode
        whose driver joins only through Metal4. OpenROAD's check leaves
        out the macro's own metal behind the pin (21.4 of the ratio), which
-       the kit's LEF gives as ANTENNAMAXAREACAR. The flow reads a run-time
-       copy of each SRAM LEF whose gate areas count that metal.
-     - Stricter deck on the release GDS
+       the kit's LEF gives as ANTENNAMAXAREACAR. Not fixed in release
+       2.1: a run-time copy of each SRAM LEF whose gate areas count that
+       metal would let the flow's repair place a diode, but it changes
+       every stage from the floorplan on. The row stays open with the pin
+       named.
+     - Stricter deck on the release GDS; signoff/pending
    * - G5
      - Plan section 11 sized decap and droop from release 1.1's
        whole-run load (36.1 mW, full load estimated at 45.1 mW) although

@@ -130,9 +130,10 @@ Open for release 2.1 (rows in `signoff/pending`):
   the cause was not traced (`runs/dev24.rst`, section 5).
 - clk_fe insertion has less margin: 3.230 ns at global routing on that
   trial database against 3.5 ns (rel20 2.848 ns at the same stage).
-- The run-time SRAM LEFs that make the flow's antenna repair see port 2's
-  B_CLK (`flow/sram_antenna_lef.py`) are written but not yet read by the
-  flow.
+- Port 2's B_CLK stays open under the stricter antenna deck (G4). A
+  run-time copy of the SRAM LEFs whose gate areas count the macro's own
+  metal would let the flow's repair place a diode, but it changes every
+  stage from the floorplan on and is not in release 2.1.
 - Three mutants of release 2.1's draw pass every run and are argued
   equivalent or covered by another check (protocol models document,
   section 6.5); No. 91 is argued, not proved.
