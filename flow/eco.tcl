@@ -17,6 +17,10 @@
 # - the forwarded clock's flop, whose 1x output drove its pad and a scan
 #   input 900 um away (159 fF) and missed the tester strobe by 0.13 ns in
 #   shift and capture (run eco3);
+# - the SPI and XOFF registers, which arrived up to 0.9 ns before the mean
+#   of the port registers once the gated registers took it later, the
+#   MISO flop's scan_en hold, and leaf buffers far from their registers
+#   (run dev25, eco_clock.tcl);
 # - slew, capacitance and setup once more on the new wires, which the
 #   first repair could only estimate, and on nets that the repair leaves (7
 #   pins over in run eco3);
@@ -408,6 +412,10 @@ foreach iterm [$link_net getITerms] {
   }
 }
 utl::info FLW 979 "Forwarded clock flop: [llength $scan_loads] scan loads behind [buffer_loads $link_net $scan_loads sg13g2_buf_4]."
+
+# Port skew of the SPI and XOFF registers, scan_en hold at the MISO flop
+# and slow leaf nets of the tree
+source $here/eco_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Electrical and setup repair

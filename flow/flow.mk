@@ -247,7 +247,7 @@ FLOW_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 $(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_TOOLS) $(FLOW_STAMPS)/final.checked flow-force
 	$(call flow_digest,eco,$(FLOW_TOOLS) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef \
 	  $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG) $(FLOW_DIR)/eco.tcl $(FLOW_ROUTE_HOOKS) $(FLOW_DIR)/fastroute.tcl \
-	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract_apart.tcl $(FLOW_DIR)/eco_size.tcl \
+	  $(FLOW_DIR)/eco_extract.tcl $(FLOW_DIR)/extract_apart.tcl $(FLOW_DIR)/eco_size.tcl $(FLOW_DIR)/eco_clock.tcl \
 	  $(FLOW_SDC_PARTS))
 
 $(FLOW_ECO_STAMPS)/eco_gds.sha: $(FLOW_TOOLS) $(FLOW_ECO_STAMPS)/eco_final.done flow-force

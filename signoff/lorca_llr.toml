@@ -74,6 +74,12 @@ reason = "shift phase counter on the test clock root ahead of the group clock ga
 name   = ["u_core.u_clock_reset.u_reset_sync_link.*"]
 reason = "link domain reset synchronizer on the divided link clock tree, about 0.7 ns after the mean in capture; a port register in capture only through rst_n at its reset pin"
 
+[[timing.offset]]
+name   = ["u_core.u_clock_reset.u_reset_sync_fe.*", "u_core.u_clock_reset.u_reset_sync_bridge_fe.*",
+          "u_core.u_clock_reset.u_reset_sync_chip_fe.*", "u_core.u_clock_reset.u_sync_fe_request.*",
+          "u_core.u_clock_reset.u_sync_core_release_fe.*"]
+reason = "front-end reset and handshake synchronizers on their own gated clk_fe branch, about 0.65 ns before the mean in capture since the gated core registers moved it (run dev25); port registers in capture only through rst_n at their reset pins"
+
 # ------------------------------------------------------------------
 # Core power
 # ------------------------------------------------------------------
