@@ -566,6 +566,30 @@ findings below are taken at their cause in release 2.1.
      - Section 11.1 from rel20's window (39.94 mW), and again from
        release 2.1's.
      - Plan against the release run
+   * - G6
+     - Run dev25: the gated registers take the mean arrival of the port
+       registers 0.2 to 0.3 ns later, so five XOFF flops read 0.914 ns of
+       clk_fe port skew in func (limit 0.75) and the SPI registers 0.818
+       ns in capture (limit 0.6); one leaf buffer 700 um from its
+       registers gives 167.87 ps of clock slew at the typical corner
+       (limit 150).
+     - high
+     - ECO edits (``flow/eco_clock.tcl``): a delay cell at the SPI tree's
+       root, the XOFF flops' other loads behind a buffer and delay cells
+       in front of the early XOFF gates within the 2.4 ns allocation, and
+       slow leaf buffers moved to their loads; the front-end
+       synchronizers, reached in capture only by rst_n, listed under
+       timing offsets. Tried on dev25's ECO database (clocks 30 of 30),
+       not yet run through a whole ECO stage.
+     - Sign-off clocks
+   * - G7
+     - Run dev25: the MISO flop's clock delay cell and the faster scan_en
+       tree leave its SCE pin at -0.258 ns of scan_en hold (slow).
+     - medium
+     - A delay cell at that pin (``flow/eco_clock.tcl``). Tried on
+       dev25's ECO database (+0.249 ns), not yet run through a whole ECO
+       stage.
+     - ``make check-scan-en``
 
 6. Review of the functional clock gating plan
 =============================================

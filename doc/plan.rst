@@ -917,30 +917,44 @@ grid is fed from the core supply pads only.
 11.1 Load
 ---------
 
-The load is sign-off's power of release run rel20 (commit 79cd94b) at the
-typical corner, averaged over the full-load window of the workload run,
-66.7 to 86.7 us (section 11.4). The chip draws 83.28 mW in that window.
-The pad cells take 43.35 mW of it, 34.34 mW in the 16 link_data drivers
-alone, and the core draws 39.94 mW. The window holds 44 blocks on the
-link, which is the link's full rate of one block in 64 core cycles, so
-the core's figure is the full load and is used without a factor. The
-factor of 1.25 belongs to the static IR limit alone.
+The load is sign-off's power of development run dev25 (release 2.1's
+sources as of commit af1cdce) at the typical corner, averaged
+over the full-load window of the workload run, 66.7 to 86.7 us (section
+11.4). The core draws 18.12 mW in that window, against 39.94 mW in
+release 2.0's run rel20, and the pad cells take 43.35 mW as before. The
+window holds the link's full rate of one block in 64 core cycles, so the
+core's figure is the full load and is used without a factor. The factor
+of 1.25 belongs to the static IR limit alone.
 
-One core cycle at full load draws Q = 39.94 mW x 7.142 ns / 1.2 V =
-238 pC from VDD.
+One core cycle at full load draws Q = 18.12 mW x 7.142 ns / 1.2 V =
+108 pC from VDD (release 2.0: 238 pC).
 
-Release 1.1's sign-off had no window. Its 36.1 mW was the average over
-the whole workload run, quiet time included, and the full load was
-estimated from it as 45.1 mW (268 pC a cycle).
+In shift every functional gate is held open and the group gates take
+turns, so random-data shift now draws more than half of the full load.
+The project's shift IR check reads 10.13 mW in the core at the typical
+corner over its window (section 11.4), on the same database. One shift
+cycle of 80 ns draws 10.13 mW x 80 ns / 1.2 V = 675 pC, spread over the
+four group edges. The heaviest group holds 29.6% of the scan flops, so its
+edge draws about 0.296 x 675 pC = 200 pC, if the charge follows the flops.
+Full load is the heavier of the two for static IR (18.12 against
+10.13 mW), and one shift edge is the heavier event for the decap.
+
+======================================  ==========  ==========
+Load                                    Function    Shift
+======================================  ==========  ==========
+Core power, typical corner              18.12 mW    10.13 mW
+Charge per event                        108 pC      200 pC
+Event                                   core cycle  group edge
+======================================  ==========  ==========
 
 11.2 Decoupling
 ---------------
 
 Decap is placed before detailed routing, so that the router sees its
 Metal1 shapes, and is never added after routing. It is sized for the
-charge of one full-load cycle with no help from the pads or the grid
-within that cycle. The intrinsic capacitance of the idle logic, the
-memories and the wells is left out.
+charge of the heavier event of section 11.1 with no help from the pads or
+the grid within that event. The intrinsic capacitance of the idle logic,
+the memories and the wells is left out.
 
 The two decap cells of the kit have the capacitances below, from an AC
 simulation of the kit's SPICE netlists with its typical MOS models at
@@ -953,9 +967,10 @@ sg13g2_decap_8  3.36 x 3.78  35.5 fF      2.79 fF/um2
 sg13g2_decap_4  1.92 x 3.78  17.9 fF      2.47 fF/um2
 ==============  ===========  ===========  ===========
 
-The capacitance needed for a given droop is C = Q / dV. A droop of 5%
-(60 mV) needs 4.47 nF. The free sites of the placed core hold less, as the
-following table shows for the base run's global-routed database.
+The capacitance needed for a given droop is C = Q / dV. The free sites of
+the placed core hold less than the 3.33 nF that a droop of 5% (60 mV)
+would need for a shift edge, as the following table shows for the base
+run's global-routed database.
 
 ==========================================  ========  =========  ========
 Case                                        Cells     Area mm2   Decap nF
@@ -969,29 +984,32 @@ Nothing within 10 um of a register          65,472    0.827      2.31
 
 A 5 um margin around every register is kept as plain filler for hold and
 ECO cells, so 0.325 mm2 (27%) of the free sites stay filler, 0.213 mm2 of
-them beside the registers. The flow asks insert_decap for the 4.47 nF of
-the 5% target (PRE_DETAIL_ROUTE_TCL = decap.tcl, LORCA_DECAP_TARGET_PF =
-4470, LORCA_DECAP_KEEPOUT = 5.0) and then takes out the decap near
-registers, which leaves 2.46 nF.
+them beside the registers. The flow asks insert_decap for 4.47 nF
+(PRE_DETAIL_ROUTE_TCL = decap.tcl, LORCA_DECAP_TARGET_PF = 4470,
+LORCA_DECAP_KEEPOUT = 5.0), more than the sites hold, and then takes out
+the decap near registers. Run dev25's final database holds 2.433 nF
+(67,866 decap_8 and 1,331 decap_4 cells).
 
-The final database must hold at least 2.24 nF of decap, the capacitance
-that keeps the droop of one full-load cycle within 10% (120 mV), the
-margin between the nominal 1.2 V and the slow corner's 1.08 V. The decap
-check (check-decap) counts the decap cells by type with the figures above.
-Decap cells are LOCKED, so remove_fillers and every later legalization
-leave them in place. Later steps remove filler by name (FILLER_*) and keep
-decap (DECAP_*).
+The final database must hold at least 1.67 nF of decap, the capacitance
+that keeps the droop of one shift edge (200 pC) within 10% (120 mV), the
+margin between the nominal 1.2 V and the slow corner's 1.08 V. Release
+2.0's floor was 2.24 nF, from release 1.1's estimated full load of 268 pC
+a cycle. The decap check (check-decap) counts the decap cells by type
+with the figures above. Decap cells are LOCKED, so remove_fillers and
+every later legalization leave them in place. Later steps remove filler
+by name (FILLER_*) and keep decap (DECAP_*).
 
 11.3 Dynamic droop (estimate)
 -----------------------------
 
-This is a first-order estimate, not an analysis. With 2.46 nF of decap
-and 268 pC drawn in one full-load cycle, the droop is 268 pC / 2.46 nF =
-109 mV (9.1%) if the whole charge of the cycle comes from the decap. The
-clock network draws 60% of the core power (21.5 of 36.1 mW), nearly all of
-it within the first nanosecond after the edge, and that share alone gives
-65 mV (5.4%). The static drop of 3.4 mV comes on top. The intrinsic
-capacitance that was left out makes both figures pessimistic.
+This is a first-order estimate, not an analysis. With 2.433 nF of decap,
+one full-load core cycle (108 pC) drawn from the decap alone gives
+108 pC / 2.433 nF = 44 mV (3.7%), and one shift edge (200 pC) gives
+82 mV (6.8%). The clock network draws 54.6% of the core power at full
+load (9.89 of 18.12 mW, section 11.7), nearly all of it within the first
+nanosecond after the edge, and that share alone gives 24 mV (2.0%). The
+static drop of section 11.6 comes on top. The intrinsic capacitance that
+was left out makes every figure pessimistic.
 
 11.4 Power window
 -----------------
@@ -1032,7 +1050,8 @@ TopVia2             10 mA per cut
 
 Release 1.1's currents, averaged over its whole workload run, reach 0.24
 of the section's limit, or 0.48 of the halved one, on a Metal1 rail
-(0.106 mA on 0.44 um). The check (check-current-density) reads sign-off's
+(0.106 mA on 0.44 um). Run dev25's full-load currents reach 0.629 of
+the halved limit, on a Metal1 rail of 0.26 um (0.113 mA). The check (check-current-density) reads sign-off's
 ir folder, at the full-load window, after each sign-off run.
 
 11.6 Flow and sign-off IR
@@ -1074,6 +1093,10 @@ Three things make the flow's figure differ:
 
 Sign-off's figure is the one that the limit applies to. The flow's figure
 is kept only as a trend between runs.
+
+On run dev25 sign-off's static drop at the full load is 2.03 mV on VDD and
+2.10 mV on VSS, 2.6 mV at 1.25 times against 24 mV. The project's shift
+check gives 1.08 mV on VDD and 0.92 mV on VSS at 1.25 times its 10.13 mW.
 
 11.7 Core power by unit and kind
 --------------------------------

@@ -2,13 +2,13 @@
 # check_decap.tcl    Decap capacitance of the final database
 # ----------------------------------------------------------------------------
 
-# Usage: CHECK_DB=db.odb [CHECK_DECAP_MIN_PF=2240] openroad -exit check_decap.tcl
+# Usage: CHECK_DB=db.odb [CHECK_DECAP_MIN_PF=1670] openroad -exit check_decap.tcl
 
 source [file join [file dirname [info script]] check_common.tcl]
 
 set title "DECAP"
 require_env $title {CHECK_DB}
-set min_pf [setting CHECK_DECAP_MIN_PF 2240]
+set min_pf [setting CHECK_DECAP_MIN_PF 1670]
 load_database $title $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -92,44 +92,52 @@ each at its cause (design review, section 5), are:
 What has run on main (commit a37e734 and later):
 
 - Lint, the unit testbenches with their gate checks (each seen to fail
-  with one enable cut) and the locked testbench, 12 of 12 runs at 64.00
+  with one enable cut, the spi_regs bench's settings copies among them
+  since commit 913765c) and the locked testbench, 12 of 12 runs at 64.00
   core cycles per block; the bench again with random start values in all
   twelve runs, two seeds, and `make bench-seeds` on f78530a, 240 of 240
   runs.
-- Sign-off's function checks on the sources (`--only
-  lock,design,bench,coverage,mutants`, commit 706f681): bench 17 of 17,
-  coverage passes, mutants 27 of 30 and 18 of 20 in control (protocol
-  models document, section 6.5).
-- CI (`.ci/run`) on a clean clone of e0a1cb3: 4 passed, 0 failed.
-- Development run dev24 (`runs/dev24.rst`): the base flow to its final
-  stage on the release 2.1 sources, in 2 h 00 min at 8 threads. Sign-off's
-  power and slack checks on its base routed database, before the ECO
-  stage and without fill: core power 18.13 mW over the full-load window
-  (rel20 39.94 mW; clock network 9.91 against 22.04 mW), setup +0.122 ns
-  and hold +0.113 ns in the worst mode and corner. Release 2.0's base
-  routed database read -1.033 ns at sign-off's parasitics, so the base
-  flow now ends within the ECO stage's 0.1 ns. Detailed routing with its
-  hold repair took 1 h 40 min. The final stage's clock report gave clk_fe
-  insertion 3.220 ns (limit 3.5), XOFF 2.193 ns (limit 2.4) and the gated
-  registers within 0.14 ns of their group gates' own.
+- CI (`.ci/run`) on clean clones of e0a1cb3 and f78530a: 4 passed, 0
+  failed.
+- Development run dev24 (`runs/dev24.rst`): the base flow in 2 h 00 min
+  at 8 threads. The base routed database reads +0.122 ns of setup at
+  sign-off's parasitics (release 2.0: -1.033 ns).
+- Development run dev25 (`runs/dev25.rst`, sources of commit af1cdce on
+  dev24's base stages): the ECO stage (9 detailed routings, 2 h 20 min),
+  the GDS, the project's checks and the whole sign-off with `--record`.
+  Sign-off ends `SIGNOFF FAIL lorca_llr (not signed off): 27 passed;
+  failed: clocks; open: routing`.
+
+Figures of run dev25 against release 2.0's run rel20:
+
+| Figure | dev25 | rel20 |
+|---|---|---|
+| Core power, full-load window (goal at most 31.9 mW) | 18.12 mW | 39.94 mW |
+| Clock network | 9.89 mW | 22.05 mW |
+| Setup, worst mode and corner | +0.397 ns (p1_xoff) | +0.369 ns |
+| Hold, worst mode and corner | +0.109 ns | +0.112 ns |
+| Static IR, func (VDD, VSS) | 2.03, 2.10 mV | 5.67, 2.90 mV |
+| Decap | 2.433 nF (floor 1.67 nF) | 2.299 nF (floor 2.24 nF) |
+| Current density, worst | 0.629 of the limit | 0.599 of the limit |
+| Fill timing, func slow setup | +0.371 ns | +0.264 ns |
 
 Open for release 2.1 (rows in `signoff/pending`):
 
-- The ECO stage, the GDS and the whole sign-off have not run on release
-  2.1, so the core power goal, IR, decap, current density, fill timing
-  and the droop of the new load are not measured, and `runs/signoff.csv`
-  still holds release 2.0's figures. The release run is one `make
-  signoff` from a clean clone.
-- `make check-scan-en` failed on hold at the forwarded clock flop's SCE
-  pin (-0.600 ns slow) on a trial database of the same sources: the
-  scan_en tree, repaired to the new slew limit, arrives about 2.9 ns
-  earlier there than in rel20, and the flow does not repair the path.
-- The ECO stage of main, tried alone on rel20's base routed database,
-  took 4 h 26 min at 4 threads (rel20 2 h 09 min at 8) and ended at
-  +0.121 ns of setup, under the 0.15 ns that the fill timing bound asks;
-  the cause was not traced (`runs/dev24.rst`, section 5).
-- clk_fe insertion has less margin: 3.230 ns at global routing on that
-  trial database against 3.5 ns (rel20 2.848 ns at the same stage).
+- Sign-off's clocks check fails on dev25: clk_fe port skew 0.914 ns in
+  func (limit 0.75), capture port skew 0.818 ns (limit 0.6) and one leaf
+  net at 167.87 ps of clock slew at the typical corner (limit 150). The
+  gated registers took the mean arrival of the port registers 0.2 to 0.3
+  ns later, and the XOFF flops and SPI registers on their early taps
+  stayed. `make check-scan-en` fails at the MISO flop's SCE pin
+  (-0.258 ns, slow). The ECO edits of `flow/eco_clock.tcl` address both,
+  with the front-end synchronizers, reached in capture only by rst_n,
+  listed under `[[timing.offset]]`. Tried on dev25's ECO database without
+  a hold repair, they pass the clocks check (30 of 30) and check-scan-en
+  (+0.249 ns), and leave the SPI inputs 0.38 ns short of hold, which the
+  ECO's hold repair is to take. They have not yet run through a whole
+  ECO stage and sign-off (`runs/dev25.rst`, section 5).
+- The release run of `make signoff` has not been made. `runs/signoff.csv`
+  holds run dev25's figures, against which it will be compared.
 - Port 2's B_CLK stays open under the stricter antenna deck (G4). A
   run-time copy of the SRAM LEFs whose gate areas count the macro's own
   metal would let the flow's repair place a diode, but it changes every
