@@ -1350,6 +1350,56 @@ A bank's power follows its flop count and clock, not its write share. The
 staging array is written in 38% of the cycles and the retransmission
 controller's age array in 0.1%, at 4.7 and 5.9 uW a flop.
 
+11.9 Core power of release 2.1
+------------------------------
+
+The same split of sign-off's power per instance of run dev25 (release
+2.1's sources with the functional gates, full-load window) is given
+below, written by ``make power-breakdown`` with the rules of section 11.7.
+The core draws 18.12 mW against rel20's 39.94 mW. The clock network falls
+from 22.05 to 9.89 mW and the registers from 15.97 to 6.30 mW, while the
+repair buffers and delay cells rise from 0.66 to 0.74 mW. The power by
+kind is given in the following table.
+
+==============================  =======  ===========  ============  ==========  ========  =======
+Kind                            Cells    Internal mW  Switching mW  Leakage mW  Total mW  Share %
+==============================  =======  ===========  ============  ==========  ========  =======
+Clock network                   1,715    6.341        3.551         0.002       9.894     54.6
+Registers, internal             3,932    6.103        0.000         0.003       6.106     33.7
+Registers, output nets          3,932    0.000        0.192         0.000       0.192     1.1
+Register data and enable logic  2,051    0.033        0.047         0.000       0.080     0.4
+Other logic                     11,426   0.129        0.257         0.001       0.387     2.1
+Repair buffers and delay cells  4,026    0.257        0.485         0.001       0.743     4.1
+SRAM write ports                10       0.514        0.000         0.000       0.514     2.8
+SRAM read ports                 10       0.138        0.000         0.000       0.138     0.8
+SRAM output nets and leakage    10       0.000        0.014         0.001       0.015     0.1
+Physical cells                  108,998  0.000        0.000         0.054       0.054     0.3
+Core                            132,158  13.515       4.546         0.063       18.123    100.0
+==============================  =======  ===========  ============  ==========  ========  =======
+
+The power by unit is given in the following table.
+
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+Unit                       Flops  Clock network mW  Registers mW  Data and enable mW  Other logic mW  Repair buffers mW  SRAMs mW  Total mW  Share %
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+Port receiver 0            357    0.657             0.496         0.006               0.020           0.024              0.049     1.251     6.9
+Port receiver 1            357    0.589             0.499         0.006               0.021           0.014              0.050     1.180     6.5
+Port receiver 2            357    0.602             0.516         0.008               0.022           0.014              0.066     1.227     6.8
+Port receiver 3            357    0.611             0.514         0.007               0.024           0.016              0.065     1.237     6.8
+Port receiver 4            357    0.623             0.516         0.008               0.024           0.020              0.064     1.255     6.9
+Port receiver 5            357    0.674             0.503         0.006               0.020           0.023              0.055     1.282     7.1
+Block framer               630    1.178             1.322         0.015               0.141           0.101              0.000     2.757     15.2
+Replay buffer              132    1.704             0.668         0.000               0.002           0.185              0.316     2.876     15.9
+Retransmission controller  582    1.013             0.561         0.002               0.015           0.010              0.000     1.602     8.8
+Ack receiver               204    0.270             0.135         0.000               0.003           0.006              0.000     0.415     2.3
+Link transmitter           45     0.541             0.309         0.011               0.090           0.290              0.000     1.242     6.9
+Configuration and copies   164    0.003             0.077         0.000               0.000           0.001              0.000     0.080     0.4
+Clock, reset and test      33     1.429             0.180         0.010               0.000           0.018              0.000     1.637     9.0
+Shared by several units           0.000             0.000         0.000               0.006           0.022              0.000     0.028     0.2
+Physical cells                    0.000             0.000         0.000               0.000           0.000              0.000     0.054     0.3
+Core                       3,932  9.894             6.298         0.080               0.387           0.743              0.667     18.123    100.0
+=========================  =====  ================  ============  ==================  ==============  =================  ========  ========  =======
+
 12. Size
 ========
 
