@@ -97,8 +97,8 @@ What has run on main (commit a37e734 and later):
   core cycles per block; the bench again with random start values in all
   twelve runs, two seeds, and `make bench-seeds` on f78530a, 240 of 240
   runs.
-- CI (`.ci/run`) on clean clones of e0a1cb3 and f78530a: 4 passed, 0
-  failed.
+- CI (`.ci/run`) on clean clones of e0a1cb3, f78530a and b5fcb03: 4
+  passed, 0 failed.
 - Development run dev24 (`runs/dev24.rst`): the base flow in 2 h 00 min
   at 8 threads. The base routed database reads +0.122 ns of setup at
   sign-off's parasitics (release 2.0: -1.033 ns).
