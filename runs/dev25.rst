@@ -224,3 +224,11 @@ The ECO stage with the edits, as far as it ran::
   [INFO FLW-0936] clkbuf_2_2__f_u_core.clk_link_core moved 702 um to the middle of its 7 loads.
   [INFO FLW-0971] Routed, before the second repair: setup -0.038 ns, hold -0.434 ns, 171 electrical violations
   [INFO FLW-0971] Routed, after the second setup repair: setup 0.207 ns, hold -0.434 ns, 55 electrical violations
+  [INFO FLW-0952] Sizing session, slow corner, func, after: setup 0.356 ns (tns 0.000), 2 cells changed
+  [INFO FLW-0986] slow corner, capture: setup 0.734 ns (tns 0.000), hold 0.014 ns
+  [INFO FLW-0990] Round 1: 75 endpoints miss hold by the margin of 0.1 ns.
+  [INFO FLW-0992] Round 1: 95 delay cells inserted at 75 pins.
+
+At 02:50 it was routing the first hold round's 575 nets. The func hold of
+-0.434 ns at the slow corner is the SPI inputs' of the trial above, and
+whether the hold repair closes it was not seen.
