@@ -44,6 +44,7 @@ lint:
 
 unit-tests: test-clock-reset
 	sh tests/cases/port_rx/run.sh
+	sh tests/cases/port_rx_word_gate/run.sh
 	sh tests/cases/framer/run.sh
 	sh tests/cases/framer_ports/run.sh
 	sh tests/cases/link_tx/run.sh

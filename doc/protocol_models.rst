@@ -566,21 +566,40 @@ No.   Mutant                                        Outcome
       synchronizer not reset
 16    snapshot_toggle_seen of the front-end         Equivalent (6.3), as in release 2.0
       settings copy not reset
-91    '!fragment_done' stuck at 1 in the word       Argued equivalent below, not proved
+91    '!fragment_done' stuck at 1 in the word       Proved equivalent at unit level, below
       gate's enable of port 2
 109   core_freeze stuck at 0 in '!core_freeze' of   The same change as No. 107 of release 2.0, now also
       the block choice, which start_resend and the  reaching the resent-block total's gate, which counts only
       resent total's gate read                      after the freeze ends. Equivalent by the argument of 6.3
 ====  ============================================  ==========================================================
 
-**No. 91.** The mutant also opens the word gate in the cycle in which a
-fragment ends, so the word register takes the fragment's CRC word. That
-word is not written to the buffer, because a word is marked valid only in
-FRAME_ACTIVE on a cycle in which the fragment is not done, and the CRC
-register is loaded only on header and payload words. The next fragment
-loads the word register again on its first full word before any of them
-reads it, so no pin sees the extra load. The proof of the sign-off did not
-decide it within its time.
+**No. 91.** The mutant also opens the word gate when a fragment ends
+three nibbles into a word, so the word register takes ``{assembly,
+data_capture}`` in that cycle. In the cycle of a CRC word the nibble
+count is 0, so both enables are low there. Every reader of ``word``
+(the fragment check, the CRC update, the payload count and the buffer's
+write data) is qualified by ``word_valid``, which is set only in the
+cycle after a load that the original enable makes too, so no output sees
+the extra load. The proof of the sign-off did not decide it within its
+time.
+
+The mutant was then proved equivalent at unit level by ``sh
+tests/cases/port_rx_word_gate/run.sh`` (also part of ``make
+unit-tests``). A miter of the port receiver (PORT_INDEX 2) against a
+copy with the mutation, made from the RTL by a text edit at run time,
+compares every output and the buffer's inputs in every step, with the
+write data compared only while the write enable is asserted. The three
+clocks are free and independent, the functional gates are modelled as
+the kit cell's latch and AND gate, scan_en is held low, and every reset
+is asserted in the first step and free after it. SymbiYosys proves the
+miter by k-induction (smtbmc with yices, depth 16, 35 s), strengthened
+by assertions that every other register is equal and that the word
+register is equal while ``word_valid`` is set. A cover task shows the
+two word registers differing at step 12. The same proof fails from reset
+on two copies that are not equivalent (the word register loaded one
+nibble early, and the buffer written in a fragment's last cycle). Shift,
+the buffer macro itself (both receivers read one free value in its
+place) and the receiver's own assertions are not part of the proof.
 
 7. Running the models
 =====================

@@ -144,10 +144,13 @@ Open for release 2.1 (rows in `signoff/pending`):
   stage from the floorplan on and is not in release 2.1.
 - Three mutants of release 2.1's draw pass every run and are argued
   equivalent or covered by another check (protocol models document,
-  section 6.5); No. 91 is argued, not proved.
+  section 6.5). No. 91 is proved equivalent at unit level by
+  `tests/cases/port_rx_word_gate/run.sh` (part of `make unit-tests`),
+  with scan_en held low and the port buffer stood in by a free value.
 - `duplicates` lists the functional gate instances of each unit, which
-  repeat one shape, and the unit benches' gate checkers, which rebuild
-  parts of the RTL's next-state logic.
+  repeat one shape, the unit benches' gate checkers, which rebuild
+  parts of the RTL's next-state logic, and the word gate miter's two
+  receiver instances, whose port lists are the receiver's.
 
 ### Release 2.0 (commit 79cd94b, the current hand-off)
 
