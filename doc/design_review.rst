@@ -579,17 +579,19 @@ findings below are taken at their cause in release 2.1.
        in front of the early XOFF gates within the 2.4 ns allocation, and
        slow leaf buffers moved to their loads; the front-end
        synchronizers, reached in capture only by rst_n, listed under
-       timing offsets. Tried on dev25's ECO database (clocks 30 of 30),
-       not yet run through a whole ECO stage.
+       timing offsets. Run dev26's ECO stage with the edits passed
+       sign-off's clocks check, 30 of 30 (clk_fe port skew 0.676 ns,
+       capture 0.512 ns, typical clock slew 126.44 ps).
      - Sign-off clocks
    * - G7
      - Run dev25: the MISO flop's clock delay cell and the faster scan_en
        tree leave its SCE pin at -0.258 ns of scan_en hold (slow).
      - medium
-     - A delay cell at that pin (``flow/eco_clock.tcl``). Tried on
-       dev25's ECO database (+0.249 ns), not yet run through a whole ECO
-       stage.
-     - ``make check-scan-en``
+     - A delay cell at that pin (``flow/eco_clock.tcl``), +0.200 ns in
+       run dev26. The cell's dont_touch kept global_connect off its
+       supply pins there, so sign-off's grid check failed; the pins are
+       now tied when the cell is made.
+     - ``make check-scan-en``; sign-off grid and IR
 
 6. Review of the functional clock gating plan
 =============================================

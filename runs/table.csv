@@ -42,3 +42,4 @@ rel20,make signoff from a clean clone of 79cd94b into an empty build folder (rel
 dev24,make final on the working tree of e0a1cb3 from a copy of rel20 (release 2.1 development),6_final (base); sign-off power and slack only,+0.122 at sign-off (flow: -0.053 after hold repair; +0.207 before),0,+0.113 (sign-off; flow +0.091 fast with 6 endpoints under the 0.1 ns margin),0,not run,,42
 dev25,make gds and make signoff-record on af1cdce reusing dev24 base stages (release 2.1 development),6_final (eco) and sign-off,+0.356 at the ECO's end (+0.397 at sign-off; -0.053 before the ECO),0,+0.109 (sign-off),0,sign-off drc: 0; SIGNOFF FAIL (clocks) with routing tool: row open,2919587,42.8
 trial25,scratch: flow/eco_clock.tcl edits and one incremental routing on dev25's ECO database (no hold repair),5_route (eco_trial); sign-off clocks and slack only,+0.556 (sign-off; p5_xoff),,-0.381 (func slow; SPI inputs; no hold repair),0,not run; sign-off clocks 30 of 30 with the front-end synchronizer offset (29 of 30 without),2919587,
+dev26,make gds and make signoff-record on fd55dee reusing dev24 base stages (release 2.1 development; ECO clock edits),6_final (eco) and sign-off,+0.346 at the ECO's end (+0.559 at sign-off; -0.053 before the ECO),0,+0.110 (sign-off),0,sign-off drc: 0; SIGNOFF FAIL (grid and ir: MISO delay cell supply pins on no net) with routing tool: row open,2919587,42.9

@@ -107,41 +107,56 @@ What has run on main (commit a37e734 and later):
   the GDS, the project's checks and the whole sign-off with `--record`.
   Sign-off ends `SIGNOFF FAIL lorca_llr (not signed off): 27 passed;
   failed: clocks; open: routing`.
+- Development run dev26 (`runs/dev26.rst`, sources of commit fd55dee on
+  dev24's base stages, with the ECO clock edits of `flow/eco_clock.tcl`):
+  the ECO stage (11 detailed routings, 3 h 16 min), the GDS, the
+  project's checks, the whole sign-off with `--record`, current density
+  and the views. Sign-off ends `SIGNOFF FAIL lorca_llr (not signed off):
+  26 passed; failed: grid, ir; open: routing`. The clocks check passes
+  30 of 30 and every project check passes.
+- The stricter antenna deck on run dev26's GDS marks no gate.
 
-Figures of run dev25 against release 2.0's run rel20:
+Figures of run dev26 against release 2.0's run rel20:
 
-| Figure | dev25 | rel20 |
+| Figure | dev26 | rel20 |
 |---|---|---|
-| Core power, full-load window (goal at most 31.9 mW) | 18.12 mW | 39.94 mW |
-| Clock network | 9.89 mW | 22.05 mW |
-| Setup, worst mode and corner | +0.397 ns (p1_xoff) | +0.369 ns |
-| Hold, worst mode and corner | +0.109 ns | +0.112 ns |
-| Static IR, func (VDD, VSS) | 2.03, 2.10 mV | 5.67, 2.90 mV |
+| Core power, full-load window (goal at most 31.9 mW) | 18.14 mW | 39.94 mW |
+| Clock network | 9.90 mW | 22.05 mW |
+| Setup, worst mode and corner | +0.559 ns (p5_xoff; core +0.564 ns) | +0.369 ns |
+| Hold, worst mode and corner | +0.110 ns | +0.112 ns |
+| clk_fe port skew, func, slow (limit 0.75 ns) | 0.676 ns | not judged |
+| Capture port skew, slow (limit 0.6 ns) | 0.512 ns | 0.488 ns |
+| Static IR (VDD, VSS), database with the supply fix | 2.03, 2.33 mV | 5.67, 2.90 mV |
 | Decap | 2.433 nF (floor 1.67 nF) | 2.299 nF (floor 2.24 nF) |
-| Current density, worst | 0.629 of the limit | 0.599 of the limit |
-| Fill timing, func slow setup | +0.371 ns | +0.264 ns |
+| Current density, worst, database with the supply fix | 0.802 of the limit | 0.599 of the limit |
+| Fill timing, func slow setup | +0.461 ns | +0.264 ns |
+| XOFF tap insertion, slow (limit 2.4 ns) | 2.382 ns | 2.195 ns |
 
-Open for release 2.1 (rows in `signoff/pending`):
+Open for release 2.1 (the routing 'tool:' row and G4 have rows in
+`signoff/pending`):
 
-- Sign-off's clocks check fails on dev25: clk_fe port skew 0.914 ns in
-  func (limit 0.75), capture port skew 0.818 ns (limit 0.6) and one leaf
-  net at 167.87 ps of clock slew at the typical corner (limit 150). The
-  gated registers took the mean arrival of the port registers 0.2 to 0.3
-  ns later, and the XOFF flops and SPI registers on their early taps
-  stayed. `make check-scan-en` fails at the MISO flop's SCE pin
-  (-0.258 ns, slow). The ECO edits of `flow/eco_clock.tcl` address both,
-  with the front-end synchronizers, reached in capture only by rst_n,
-  listed under `[[timing.offset]]`. Tried on dev25's ECO database without
-  a hold repair, they pass the clocks check (30 of 30) and check-scan-en
-  (+0.249 ns), and leave the SPI inputs 0.38 ns short of hold, which the
-  ECO's hold repair is to take. They have not yet run through a whole
-  ECO stage and sign-off (`runs/dev25.rst`, section 5).
+- Sign-off's grid check fails on run dev26, and its IR check cannot run,
+  because the delay cell at the MISO flop's scan enable pin has its
+  supply pins on no net. Its dont_touch keeps global_connect off it
+  (ODB-0369). The GDS is whole, since the cell abuts the rails, and LVS
+  passes. The views' power netlist read-back fails on the same pins. The
+  project's shift IR check counts only cells on a supply net and did not
+  see it. `flow/eco_clock.tcl` now ties the pins when it makes the cell.
+  On a copy of dev26's final database with the two pins tied, sign-off's
+  grid and IR checks, current density and the views pass; the fix has not
+  yet run through an ECO stage.
 - The release run of `make signoff` has not been made. `runs/signoff.csv`
-  holds run dev25's figures, against which it will be compared.
-- Port 2's B_CLK stays open under the stricter antenna deck (G4). A
-  run-time copy of the SRAM LEFs whose gate areas count the macro's own
-  metal would let the flow's repair place a diode, but it changes every
-  stage from the floorplan on and is not in release 2.1.
+  holds run dev26's figures, against which it will be compared. The
+  supply fix changes no placement or wire.
+- Port 1's XOFF tap is 0.018 ns under its 2.4 ns allocation (project
+  check, slow corner).
+- G4 stays open. The stricter antenna deck marked port 2's B_CLK on
+  release 2.0's GDS and marks no gate on run dev26's, whose clock nets
+  were built again, but its cause (OpenROAD's check leaves out the
+  SRAM's own metal behind the pin) is not removed. A run-time copy of the
+  SRAM LEFs whose gate areas count that metal would let the flow's repair
+  place a diode, but it changes every stage from the floorplan on and is
+  not in release 2.1. The deck runs again on the release run's GDS.
 - Three mutants of release 2.1's draw pass every run and are argued
   equivalent or covered by another check (protocol models document,
   section 6.5). No. 91 is proved equivalent at unit level by
