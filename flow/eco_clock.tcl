@@ -22,6 +22,12 @@ proc eco_delay_cell { name master iterms type } {
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $in
   [$cell findITerm X] connect $out
+
+  # global_connect skips a dont_touch cell, so its supply pins are tied here
+  foreach supply {VDD VSS} {
+    [$cell findITerm $supply] connect [$block findNet $supply]
+  }
+
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $out
