@@ -166,8 +166,11 @@ refuses every new connection to the cell (ODB-0369), global_connect's
 among them. The other delay cells have no dont_touch and were tied by
 the ECO's global_connect. The cell sits in a row and abuts the rails, so
 the GDS is whole and LVS passed. The project's shift IR check also
-passed, because it counts only cells on a supply net, and it gave no
-warning.
+passed, because a cell with its supply pins on no net draws no current
+in its solve. It now has an item ``Supply pins on a net``, which fails
+on this run's final database (2 pins) and on a copy with one gate's VDD
+pin taken off its net (bad-input case ir_supply_pin of the checks'
+cases), and passes on the database with the supply fix.
 
 The fix ties the supply pins in the helper that makes the delay cells,
 before the dont_touch is set. It was tried on a copy of the run's final

@@ -68,6 +68,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A cell whose supply pin is on no net draws no current in the solve, so
+# its load would drop out of the figure unseen
+set supply_pins 0
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    incr supply_pins
+    if { [$iterm getNet] == "NULL" } {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict "Supply pins on a net" [expr {[llength $open_pins] == 0}] \
+  "[llength $open_pins] of $supply_pins on no net [lrange $open_pins 0 3]"
+
 utl::redirectStringBegin
 report_power
 set power_report [utl::redirectStringEnd]

@@ -153,22 +153,39 @@ if wanted clock_slew_gate; then
 fi
 
 # ----------------------------------------------------------------------------
-# Shift IR: limit lowered to 1 mV, and a missing activity file
+# Shift IR: limit lowered to 1 mV, a missing activity file and one cell's
+# VDD pin off its net
 # ----------------------------------------------------------------------------
 
-if wanted ir_limit; then
+# The shift activity of the good database, from the checks' own run if there
+# is one
+shift_activity() {
   activity=$build/scan_shift/$(basename "$db" .odb)/shift.vcd
   if [ ! -s "$activity" ]; then
-    CHECK_DB=$db CHECK_CHAINS=$chains CHECK_OUT=$out/scan_good CHECK_VCD=$out/scan_good/shift.vcd \
-      sh "$scripts/check_scan_shift.sh" > "$out/scan_good.log" 2>&1
     activity=$out/scan_good/shift.vcd
+    if [ ! -s "$activity" ]; then
+      CHECK_DB=$db CHECK_CHAINS=$chains CHECK_OUT=$out/scan_good CHECK_VCD=$activity \
+        sh "$scripts/check_scan_shift.sh" > "$out/scan_good.log" 2>&1
+    fi
   fi
+}
+
+if wanted ir_limit; then
+  shift_activity
   expect_fail ir_limit 'drop at 1.25 x load +FAIL' env CHECK_DB="$db" CHECK_CORNER=fast CHECK_ACTIVITY="$activity" \
     CHECK_OUT="$out/ir_limit" CHECK_IR_LIMIT_MV=1.0 $openroad "$scripts/check_shift_ir.tcl"
 fi
 if wanted ir_no_activity; then
   expect_fail ir_no_activity 'SHIFT IR FAIL: cannot read' env CHECK_DB="$db" CHECK_ACTIVITY="$out/missing.vcd" \
     CHECK_OUT="$out/ir_no_activity" $openroad "$scripts/check_shift_ir.tcl"
+fi
+if wanted ir_supply_pin; then
+  shift_activity
+  CASE_IN=$db CASE_OUT=$out/supply_cut.odb \
+    openroad -exit -no_init -no_splash "$here/cut_supply_pin.tcl" > "$out/supply_cut.make.log" 2>&1 \
+    || { echo "could not make supply_cut.odb"; exit 1; }
+  expect_fail ir_supply_pin '^Supply pins on a net +FAIL +1 of' env CHECK_DB="$out/supply_cut.odb" CHECK_CORNER=fast \
+    CHECK_ACTIVITY="$activity" CHECK_OUT="$out/ir_supply_pin" $openroad "$scripts/check_shift_ir.tcl"
 fi
 
 # ----------------------------------------------------------------------------

@@ -140,8 +140,9 @@ Open for release 2.1 (the routing 'tool:' row and G4 have rows in
   supply pins on no net. Its dont_touch keeps global_connect off it
   (ODB-0369). The GDS is whole, since the cell abuts the rails, and LVS
   passes. The views' power netlist read-back fails on the same pins. The
-  project's shift IR check counts only cells on a supply net and did not
-  see it. `flow/eco_clock.tcl` now ties the pins when it makes the cell.
+  project's shift IR check did not see it, since such a cell draws no
+  current in its solve; it now fails when a supply pin is on no net.
+  `flow/eco_clock.tcl` now ties the pins when it makes the cell.
   On a copy of dev26's final database with the two pins tied, sign-off's
   grid and IR checks, current density and the views pass; the fix has not
   yet run through an ECO stage.
