@@ -132,7 +132,7 @@ Figures of run dev26 against release 2.0's run rel20:
 | Fill timing, func slow setup | +0.461 ns | +0.264 ns |
 | XOFF tap insertion, slow (limit 2.4 ns) | 2.382 ns | 2.195 ns |
 
-Open for release 2.1 (the routing 'tool:' row and G4 have rows in
+Open for release 2.1 (the routing 'tool:' row, the supply pins and G4 have rows in
 `signoff/pending`):
 
 - Sign-off's grid check fails on run dev26, and its IR check cannot run,
