@@ -97,7 +97,7 @@ What has run on main (commit a37e734 and later):
   core cycles per block; the bench again with random start values in all
   twelve runs, two seeds, and `make bench-seeds` on f78530a, 240 of 240
   runs.
-- CI (`.ci/run`) on clean clones of e0a1cb3, f78530a, b5fcb03 and b7e39db: 4
+- CI (`.ci/run`) on clean clones of e0a1cb3, f78530a, b5fcb03, b7e39db and 031e030: 4
   passed, 0 failed.
 - Development run dev24 (`runs/dev24.rst`): the base flow in 2 h 00 min
   at 8 threads. The base routed database reads +0.122 ns of setup at
