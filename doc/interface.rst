@@ -83,7 +83,9 @@ not 0, the CRC matches and the port buffer had room for every word. It is
 discarded otherwise. A discarded fragment leaves no trace in the port
 buffer and counts in PORT_DISCARDED. A frame that runs past 4 (L + 2)
 cycles discards the fragment, and the port ignores the nibbles until the
-frame falls. A frame that falls early discards it.
+frame falls. A frame that falls early discards it. A discarded fragment
+counts from the cycle in which it is judged, which can be before its frame
+falls.
 
 An accepted fragment is stored as its header word with bits 15:13 replaced
 by the port number, followed by its L payload words. The CRC word is not
@@ -91,7 +93,10 @@ stored. A stored fragment therefore holds L + 1 words, at most 64.
 
 A port that is disabled (PORT_ENABLE bit clear) ignores every frame that
 starts while it is disabled and holds pN_xoff high. A fragment already in
-progress when the bit is cleared is finished and judged as usual.
+progress when the bit is cleared is finished and judged as usual. The bit
+acts from the port's copy of the write (section 5). A frame that starts
+before that copy is taken or ignored, and a fragment started after a
+sample of pN_xoff low is taken only while the port stays enabled.
 
 A port that leaves reset reads pN_frame as high until it has sampled it
 low in one clk_fe cycle. A frame that is in progress when the port leaves
@@ -105,7 +110,9 @@ sender starts after a sample that showed pN_xoff low is taken (2.3).
 
 pN_xoff acts only between fragments. The sender samples pN_xoff on each
 rising clk_fe edge and may start a fragment in the cycle after a sample
-that showed pN_xoff low. A fragment in progress is always sent whole.
+that showed pN_xoff low. The first nibble may be driven just after the
+edge at which the sender sampled pN_xoff low, and the chip samples it at
+the next edge. A fragment in progress is always sent whole.
 
 The fill level of a port is the number of words written into its buffer,
 including the fragment in progress, that the core has not yet read.
@@ -114,7 +121,7 @@ below XOFF_OFF. It is high in the clk_fe cycle after one in which the
 fill level is at least XOFF_ON, or at least XOFF_OFF while pN_xoff is
 high. XOFF_ON therefore wins when XOFF_OFF is set above it, and pN_xoff
 then has no hysteresis and falls as soon as the fill level drops below
-XOFF_ON. A write to XOFF_ON above 192 stores 192.
+XOFF_ON. A write to XOFF_ON whose 16-bit value is above 192 stores 192.
 
 XOFF_ON is limited to 192 because a sender that saw pN_xoff low at fill
 level XOFF_ON - 1 can still deliver one whole fragment of 64 stored words,
@@ -226,6 +233,9 @@ through CORE_RESET, so the restart idle returns after a CORE_RESET that
 ends inside the quiet time. The first block after the quiet time carries
 the restart bit either way.
 
+link_clk is low while rst_n is low and runs again within 100 ns of the
+release. It runs on through CORE_RESET.
+
 link_data and link_frame change 0.0 to 6.4 ns after a rising clk_link edge
 inside the chip. link_clk rises 10.71 ns after that edge, so the receiver
 samples on the rising edge of link_clk with 6.4 ns of setup and 1 ns of
@@ -320,7 +330,8 @@ Every core cycle                            base moves past every consecutive ac
 Comparisons of sequence numbers are modulo 4096, relative to base. A
 timeout tick comes every TIMEOUT_TICK core cycles, so an unanswered block
 is resent 3 to 4 ticks after it was sent. TIMEOUT_TICK = 0 turns timeouts
-off.
+off. After a write, the next tick comes at most the new TIMEOUT_TICK core
+cycles after the copy.
 
 When the link needs its next block, it takes the oldest block in state
 resend, counted from base, and otherwise the next new block if one is
@@ -334,9 +345,12 @@ pins, a nack whose last nibble is sampled 15 core cycles (107 ns) or more
 before the rising link_clk edge that samples link_frame for the next
 block, 64 core cycles after that of the current one, is resent in that
 slot. A nack sampled less than 13 core cycles (93 ns) before that edge is
-resent after the block already chosen, and in between either can happen. The choice is checked again when the block starts, and
-a choice whose block has meanwhile been acked is dropped and the link
-chooses again.
+resent after the block already chosen, and in between either can happen.
+A word for a block whose last nibble is sampled after the link_clk edge
+that samples that block's link_frame finds the block in the window. An
+earlier word is either ignored or taken. The choice is checked again when
+the block starts, and a choice whose block has meanwhile been acked is
+dropped and the link chooses again.
 
 The outcome where two events meet on one block is given below.
 
@@ -347,7 +361,8 @@ Ack and nack for one block, ack first                      Acked, and the nack i
 Nack then ack, before the resend starts                    Acked, and the block is not resent
 Ack while the block is being resent                        Acked, and the resend runs to its end
 Ack in the same core cycle as the block's resend start     Acked, and the resend runs to its end
-Nack in the same core cycle as the block's resend start    Sent, because that resend answers the nack
+Nack in the same core cycle as the block's resend start    Sent, because that resend answers the nack,
+                                                           and the nack counts in ACKS_IGNORED
 Nack for base while the window is full                     Base is resent first, new blocks wait for room
 Several ack words in a row                                 Handled one per core cycle, in arrival order
 =========================================================  ===============================================
@@ -356,8 +371,12 @@ A nack that reaches the core domain puts the first halfword of the resent
 block on the link output register within 9 core cycles when the link is
 idle. Two events can take the link first and are not counted against the
 bound: a new block chosen in the nack's own cycle, and an older block that
-timed out in that cycle. Ack words reach the core at least 13 core cycles
-apart, because a word takes 100 ns on the pins.
+timed out in that cycle. At the pins, link_clk then samples the resent
+block's link_frame at most 123 ns, about 17 core cycles, after the clk_fe
+edge that samples the nack's last nibble: one clk_fe cycle and up to three
+core cycles to the core domain, the 9 cycles, and 10.71 ns to link_clk
+(3.3). Ack words reach the core at least 13 core cycles apart, because a
+word takes 100 ns on the pins.
 
 4.3 Receiver rules
 ------------------
@@ -398,14 +417,15 @@ low for at least 100 ns. spi_sck must be low and spi_cs_n high from 100 ns
 before its release until 100 ns after. Each domain leaves reset through a
 synchronizer on its own clock, the link and core domains within 100 ns of
 the release and the front-end sides of the port buffers and the ack buffer
-within 250 ns. pN_xoff stays high until its port can take a fragment. The
+within 250 ns, and within 250 ns of the write that clears CORE_RESET or
+FE_RESET. pN_xoff stays high until its port can take a fragment. The
 ack receiver waits for ack_frame to fall (4.1), and the words before that
 are dropped and not counted.
 
 Two register bits, CORE_RESET and FE_RESET in CONTROL, reset one domain
 while the rest of the chip runs. Each bit holds its domain in reset until
 it is written back to 0, and must stay set for at least 1 us. Two SPI
-writes are 4.8 us apart at the highest SPI rate, so any software sequence
+writes are 2.4 us apart at the highest SPI rate, so any software sequence
 meets this. CORE_RESET first freezes the core domain for four core cycles
 and then resets it. The effects are given in the table below.
 
@@ -440,9 +460,10 @@ time, and CORE_RESET neither starts nor ends it, because a core reset that
 ended it would let a stale ack release a new block.
 
 After CORE_RESET, numbering resumes at the old next plus W, with base equal
-to next. Acks still in flight then fall outside the window. Numbers wrap at
+to next. Old next counts a block that the reset cut before its first
+halfword. Acks still in flight then fall outside the window. Numbers wrap at
 4096, so a stale ack could alias into the window only after 32 core resets
-within one ack round trip. SPI allows at most four in 29.3 us. The first
+within one ack round trip. SPI allows at most seven in 29.3 us. The first
 block after the reset carries the restart bit. The sequence counter sees
 no change of its inputs at the reset edge, because the freeze holds it for
 four cycles before the reset is asserted.
@@ -499,9 +520,11 @@ the read registers at 0x10 to 0x28, in each domain at once. SNAPSHOT reads
 copy, which takes at most 4 clk_fe cycles, and SPI reads of the counters
 are valid once it is 1. The counters wrap at 65536 and are cleared by the
 resets in section 5. The read registers keep the last copy until the next
-snapshot or a reset of their domain. A write of CONTROL while
-SNAPSHOT_DONE is 0 may start a second copy at once; the read registers then
-hold one of the two copies, whole.
+snapshot or a reset of their domain. A snapshot taken while a domain is in
+reset completes, and that domain's read registers read 0 until the next
+snapshot after its reset. A write of CONTROL while SNAPSHOT_DONE is 0 may
+start a second copy at once; the read registers then hold one of the two
+copies, whole.
 
 8. Throughput
 =============
@@ -516,7 +539,7 @@ every 64 core cycles on average.
 The ack round trip is measured at the pins, from the rising link_clk edge
 that samples link_frame high for a block to the rising clk_fe edge that
 samples the last nibble of the ack word for that block. The link keeps
-full rate when every round trip is at most 29.1 us. That is one window,
+full rate when every round trip is at most 29.1 us (14.5 us where W = 32). That is one window,
 64 x 457 ns = 29.3 us, less about 15 core cycles that an ack takes from
 ack_data to the choice of the block after the window.
 

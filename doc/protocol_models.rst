@@ -285,8 +285,8 @@ ack for block 0 held back instead, the same two resets let it mark the new
 block 0 acked. A core reset moves numbering on by at most 2W while an ack
 is held or while the receiver misses every block, so either failure needs
 more than (4096 - W) / 2W core resets, which is 32 or more at W = 64 and
-64 or more at W = 32. Two SPI writes are at least 4.8 us apart, so at most
-four core resets fit into the 29.3 us round trip and held acks are safe.
+64 or more at W = 32. Two SPI writes are at least 2.4 us apart, so at most
+seven core resets fit into the 29.3 us round trip and held acks are safe.
 A receiver that has missed the restart blocks of 32 core resets in a row
 can still take the next one for a copy. The specification states this
 limit, so software must not keep repeating CORE_RESET while the link is

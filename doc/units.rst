@@ -72,6 +72,10 @@ loaded on ``snapshot_load``. The snapshot registers are read by
 3. Port receiver to framer
 ==========================
 
+``lorca_core`` takes the six ports on port_data[23:0], port_frame[5:0] and
+port_xoff[5:0]. Port N is on port_data[4N+3:4N], port_frame[N] and
+port_xoff[N].
+
 Each ``lorca_port_rx`` has the read interface given in the table below, on
 clk_core. Its outputs change only after a clock edge, and none of them
 depends on rd_en in the same cycle.
