@@ -46,3 +46,4 @@ dev26,make gds and make signoff-record on fd55dee reusing dev24 base stages (rel
 supply26,scratch: the MISO delay cell's two supply pins tied on a copy of dev26's final database (variant eco_supply26),6_final (eco_supply26); sign-off grid and ir only,,,,0,not run; sign-off grid 11 of 11 and ir 2 of 2 (2.03 and 2.33 mV); current density 0.802 of the limit; views pass,2919587,
 dev27,make gds and make signoff-record on 43bec88 reusing dev24 base stages (release 2.1 development; supply fix and SPI input delay chains),6_final (eco) and sign-off,+0.356 at the ECO's end (+0.553 at sign-off; -0.053 before the ECO),0,+0.109 (sign-off),0,sign-off drc: 0; SIGNOFF OPEN with the routing tool: row only,2919587,42.9
 dev28,trial: make eco on b748fc8's ECO script (two routings fewer) on a copy of dev24's base stages,5_route (eco); no GDS or sign-off,+0.357 at the ECO's end (-0.053 before the ECO),0,+0.189 (ECO's end; hold check clean),0,not run; 7 detailed routings in 2 h 12 min,2919587,
+dev29,make gds and make signoff-record with the checks and views in a clean clone of e9b0735 into an empty build folder (release 2.1 development; the flow of a release run),6_final (eco) and sign-off,+0.357 at the ECO's end (+0.557 at sign-off; -0.053 before the ECO),0,+0.109 (sign-off),0,sign-off drc: 0; SIGNOFF OPEN with the routing tool: row only; whole run 3 h 10 min,2919587,42.8
