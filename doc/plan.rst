@@ -118,7 +118,8 @@ which gives 2408 um, and the die is set at 2410 um square (5.81 mm2,
 5,808,100 um2). The 2 um left on each side are spread between the pads.
 The pad ring is 180 um deep, so its inner edge lies 320 um from the die
 edge. The core box is 1708.8 x 1708.6 um, 30 um inside the pads, which
-leaves room for the 26 um core ring.
+leaves room for the core ring, 27 um from the core edge to its outer
+edge.
 
 5. Floorplan
 ============
@@ -154,6 +155,10 @@ about 40%, below the limit of 52%.
 
 Signals route on Metal1 to Metal5. The power grid uses TopMetal1 and
 TopMetal2 with a core ring fed from the five VDD and five VSS pads only.
+The ring is two 10 um lines, VSS inside and VDD outside, 2 um from the
+core edge and 5 um apart. The north and south segments are on TopMetal2,
+where the kit's rule TM2.bR asks 5.0 um beside a line wider than 5 um
+over a parallel run of more than 50 um.
 The SRAMs' Metal4 supply pins are joined to the grid by Metal5 straps.
 
 6. Clocks and modes

@@ -27,8 +27,15 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 
 # pdngen would join the ring to every pad on the supply bus, so the ring is
 # fed by pad_feeds.tcl from the supply pads alone. VDD must be the outer ring.
+# The north and south segments are TopMetal2 lines 10 um wide that run
+# side by side along the whole core edge, so they stand 5 um apart: the
+# kit's TopMetal2 rule TM2.bR asks 5.0 um beside a line wider than 5 um
+# over a parallel run of more than 50 um. TopMetal1 has no such rule, and
+# its segments keep the same spacing so that the ring stays square. The
+# ring then spans 27 um from the core edge, and its outer edge lies 3.4 um
+# (west and east) and 4.5 um (north and south) inside the pads.
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths {10.0 10.0} -spacings {2.0 2.0} -core_offsets {2.0 2.0} \
+  -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {2.0 2.0} \
   -starts_with GROUND
 
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

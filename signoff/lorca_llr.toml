@@ -20,6 +20,16 @@ odb   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/$stage.odb"
 gds   = "$flow/results/ihp-sg13g2/lorca_llr/$variant/6_final.gds"
 
 # ------------------------------------------------------------------
+# DRC decks
+# ------------------------------------------------------------------
+
+# Over 10,000 cells the kit's extra rules are left out unless asked for.
+# They hold the TopMetal2 wide-line spacing (TM2.bR) that the core ring's
+# segments must meet, so every run takes them.
+[decks]
+extra_rules = true
+
+# ------------------------------------------------------------------
 # Power at full load
 # ------------------------------------------------------------------
 
