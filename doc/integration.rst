@@ -120,6 +120,14 @@ eight. A corrupted ack that passes can release a block that the receiver
 never got. The format is that of the interface specification, so the ack
 path must keep its bit error rate low.
 
+Release 2.0 breaks the kit's TopMetal2 rule TM2.bR at two places, known
+issue ``lorca_llr:drc:rule/TM2.bR``. The core ring's north and south
+segments are TopMetal2 lines 10 um wide that run 2 um apart along the
+core edge, where the rule asks 5.0 um beside a line wider than 5 um over
+a parallel run of more than 50 um. The rule is one of the kit's extra
+rules, which release 2.0's sign-off run left out. Release 2.1 draws the
+segments 5 um apart and runs the extra rules.
+
 The sign-off routing check counts the 68 signal ports, whose pins are
 their bond pads on TopMetal2, as routing above Metal5, so the chip is not
 signed off while that item stays open. No signal wire is above Metal5, as
@@ -130,9 +138,10 @@ signed off while that item stays open. No signal wire is above Metal5, as
 
 The results name the run that made each figure. ``make signoff`` runs
 timing in func, shift and capture at the slow, typical and fast corners,
-electrical limits, clocks, DRC with the density rules, LVS, antennas,
-static IR in func, power in func, equivalence, gate-level simulation,
-coverage and mutants through the sign-off command, and the project's own
+electrical limits, clocks, DRC with the density rules (on main, and the
+kit's extra rules), LVS, antennas, static IR in func, power in func,
+equivalence, gate-level simulation, coverage and mutants through the
+sign-off command, and the project's own
 checks (scan shift, four-state reset, clk_fe insertion, shift groups,
 clock slew against the 0.6 ns clock-path limit, static IR in shift,
 scan_en timing, signal layers, pinout, timing exceptions, decap, timing

@@ -215,7 +215,20 @@ a clock slew of at most 0.531 ns against 0.6 ns, XOFF insertion of
 most 0.599 of the limit.
 
 Open and known (each open miss has a row with its figure in
-`signoff/pending`):
+`signoff/pending`, except the known issue `lorca_llr:drc:rule/TM2.bR`):
+
+- Known issue `lorca_llr:drc:rule/TM2.bR`, 2 markers. The core ring's
+  north and south segments are TopMetal2 lines 10 um wide that run 2 um
+  apart along the whole core edge (1732.8 um), against the 5.0 um that
+  the kit's rule asks beside a line wider than 5 um over a parallel run
+  of more than 50 um. The two markers, one for each side, were reported
+  at (1204.80, 338.54) and (1204.80, 2073.10) on a clean build of main's
+  commit fa6f4bb, whose ring is drawn as release 2.0's (same
+  `flow/pdn.tcl` ring and core box); the rule was not run on rel20's own
+  GDS. The rule is one of the kit's extra rules, which sign-off leaves
+  out over 10,000 cells unless `[decks] extra_rules` is set, and run rel20
+  did not set it, so its DRC item passed. Release 2.0 keeps the miss;
+  release 2.1 draws the segments 5 um apart.
 
 - The stricter antenna deck marks one SRAM input gate on the GDS of
   run rel20, ratio 210.4 against 200 at port 2's SRAM, as in run dev23;
@@ -276,7 +289,7 @@ where the source names another run.
 | Clocks, slew and port skew | port registers near the mean | pass, 30 of 30 items; capture port skew 0.488 ns (limit 0.6) | sign-off clocks |
 | Clock slew, every pin of every tree | <= 0.6 ns | 0.531 ns worst, 0 pins over | `make check-clock-slew` |
 | Electrical | Liberty's slew, capacitance, fanout 8 | pass, 28 of 28 items | sign-off electrical |
-| DRC, density rules on | clean | pass, 3 of 3 items | sign-off drc |
+| DRC, density rules on | clean | pass, 3 of 3 items, the kit's extra rules left out; known issue `lorca_llr:drc:rule/TM2.bR` (2 markers) under them | sign-off drc; Status, release 2.0 |
 | LVS | clean | pass, 23 of 23 items | sign-off lvs |
 | Antennas | the kit's deck | pass, 1 of 1 item; stricter deck: one SRAM gate at 210.4 against 200, open | sign-off antenna; stricter deck |
 | Static IR, func | 19.2 mV at the load (24 mV at 1.25 x) | VDD 5.67 mV, VSS 2.90 mV (typical) | sign-off ir |
