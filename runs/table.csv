@@ -47,3 +47,4 @@ supply26,scratch: the MISO delay cell's two supply pins tied on a copy of dev26'
 dev27,make gds and make signoff-record on 43bec88 reusing dev24 base stages (release 2.1 development; supply fix and SPI input delay chains),6_final (eco) and sign-off,+0.356 at the ECO's end (+0.553 at sign-off; -0.053 before the ECO),0,+0.109 (sign-off),0,sign-off drc: 0; SIGNOFF OPEN with the routing tool: row only,2919587,42.9
 dev28,trial: make eco on b748fc8's ECO script (two routings fewer) on a copy of dev24's base stages,5_route (eco); no GDS or sign-off,+0.357 at the ECO's end (-0.053 before the ECO),0,+0.189 (ECO's end; hold check clean),0,not run; 7 detailed routings in 2 h 12 min,2919587,
 dev29,make gds and make signoff-record with the checks and views in a clean clone of e9b0735 into an empty build folder (release 2.1 development; the flow of a release run),6_final (eco) and sign-off,+0.357 at the ECO's end (+0.557 at sign-off; -0.053 before the ECO),0,+0.109 (sign-off),0,sign-off drc: 0; SIGNOFF OPEN with the routing tool: row only; whole run 3 h 10 min,2919587,42.8
+dev30,make gds and make signoff-record with the checks and views in a clean clone of 707ea4b beside the project into an empty build folder (release 2.1 development; core ring 5 um apart; the kit's extra DRC rules on),6_final (eco) and sign-off,+0.364 at the ECO's end (+0.562 at sign-off; +0.067 before the ECO),0,+0.109 (sign-off),0,sign-off drc with the extra rules: 0 (TM2.bR run); SIGNOFF OPEN with the routing tool: row only; whole run 4 h 17 min,2919587,42.8

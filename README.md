@@ -92,6 +92,10 @@ each at its cause (design review, section 5), are:
   full-load window (G5).
 - A core power goal of 31.9 mW (power less the pads' share) in the
   sign-off configuration.
+- The core ring's two rings 5 um apart, for the kit's TopMetal2 rule
+  TM2.bR, and sign-off's DRC with the kit's extra rules (`[decks]
+  extra_rules`), among which TM2.bR is; release 2.0 keeps the miss as a
+  known issue (see release 2.0 below).
 
 What has run on main (commit a37e734 and later):
 
@@ -136,47 +140,55 @@ What has run on main (commit a37e734 and later):
   lorca_llr (not signed off): 27 passed; open: routing` (lock N/A, since
   the clone lay outside the project's folder), and every project check,
   current density, the views, the pinout check and the floorplan check
-  pass. `runs/signoff.csv` holds its figures.
+  pass.
+- Development run dev30 (`runs/dev30.rst`): the same flow from a clean
+  clone of 707ea4b (core ring 5 um apart, the kit's extra DRC rules on)
+  beside the project, every stage afresh, in 4 h 17 min at 8 threads.
+  Sign-off ends `SIGNOFF OPEN lorca_llr (not signed off): 28 passed;
+  open: routing`, the lock check passing. Its DRC ran TM2.bR with the
+  other recommended and extra rules and found no marker but the kit's
+  noted Pad.fR ones. Every project check, current density, the views,
+  the pinout check and the floorplan check pass. `runs/signoff.csv`
+  holds its figures.
 
-Figures of run dev29 (commit e9b0735) against release 2.0's run rel20:
+Figures of run dev30 (commit 707ea4b) against run dev29 (commit
+e9b0735) and release 2.0's run rel20:
 
-| Figure | dev29 | rel20 |
-|---|---|---|
-| Core power, full-load window (goal at most 31.9 mW) | 18.13 mW | 39.94 mW |
-| Clock network | 9.89 mW | 22.05 mW |
-| Setup, worst mode and corner | +0.557 ns (p5_xoff; core +0.574 ns) | +0.369 ns |
-| Hold, worst mode and corner | +0.109 ns | +0.112 ns |
-| clk_fe port skew, func, slow (limit 0.75 ns) | 0.675 ns | not judged |
-| Capture port skew, slow (limit 0.6 ns) | 0.514 ns | 0.488 ns |
-| Static IR (VDD, VSS) | 2.01, 2.26 mV | 5.67, 2.90 mV |
-| Decap | 2.433 nF (floor 1.67 nF) | 2.299 nF (floor 2.24 nF) |
-| Current density, worst | 0.739 of the limit | 0.599 of the limit |
-| Fill timing, func slow setup | +0.473 ns | +0.264 ns |
-| XOFF tap insertion, slow (limit 2.4 ns) | 2.386 ns | 2.195 ns |
-| ECO stage | 7 routings, 1 h 06 min | 9 routings, 2 h 09 min |
+| Figure | dev30 | dev29 | rel20 |
+|---|---|---|---|
+| Core power, full-load window (goal at most 31.9 mW) | 18.11 mW | 18.13 mW | 39.94 mW |
+| Clock network | 9.88 mW | 9.89 mW | 22.05 mW |
+| Setup, worst mode and corner | +0.562 ns | +0.557 ns | +0.369 ns |
+| Hold, worst mode and corner | +0.109 ns | +0.109 ns | +0.112 ns |
+| Port skew, worst (clk_fe, limit 0.75 ns) | 0.673 ns | 0.675 ns | not judged |
+| Static IR, worst | 2.23 mV | 2.26 mV | 5.67 mV |
+| Decap | 2.433 nF (floor 1.67 nF) | 2.433 nF | 2.299 nF (floor 2.24 nF) |
+| Current density, worst | 0.725 of the limit | 0.739 of the limit | 0.599 of the limit |
+| XOFF tap insertion, slow (limit 2.4 ns) | 2.384 ns | 2.386 ns | 2.195 ns |
+| Base routed setup, before the ECO | +0.067 ns | -0.053 ns | not recorded here |
+| DRC with the kit's extra rules | run, no marker counted | not run | not run |
 
 Open for release 2.1 (the routing 'tool:' row and G4 have rows in
 `signoff/pending`):
 
-- The release run of `make signoff` has not been made. Run dev29 went
-  through its whole flow in 3 h 12 min, after which a release run no
-  longer fitted into the six hours in which a session must land. Main's
-  ECO stage after b748fc8 now has a sign-off of its own (dev29), and a
-  release run takes about 3 h 15 min.
-- Port 1's XOFF tap is 0.014 ns under its 2.4 ns allocation (project
-  check, slow corner).
-- Current density is 0.739 of the limit in run dev29 (0.798 in dev27),
-  on a Metal1 VSS rail over two abutting 16x clock buffers of the replay
-  SRAMs' tree, one of them the leaf buffer that the ECO's clock edits
-  moved to its loads (`runs/dev27.rst`, section 3). It passes; no change
-  was made.
+- The release run of `make signoff` has not been made. Run dev30, the
+  same flow on main's sources with the extra DRC rules, took 4 h 17 min
+  (dev29: 3 h 12 min); its two detailed routing stages were 36 and 33
+  minutes slower than dev29's, for a cause not looked into.
+- Port 1's XOFF tap is 0.016 ns under its 2.4 ns allocation (project
+  check, slow corner, run dev30).
+- Current density is 0.725 of the limit in run dev30, on a Metal1 VSS
+  rail at (1723.72, 1425.06) um (dev29: 0.739; in dev27 the worst rail
+  lay over two abutting 16x clock buffers of the replay SRAMs' tree,
+  `runs/dev27.rst`, section 3). It passes; no change was made.
 - G4 stays open. The stricter antenna deck marked port 2's B_CLK on
   release 2.0's GDS and marks no gate on runs dev26's, dev27's and
   dev29's, whose clock nets were built again, but its cause (OpenROAD's check leaves out the
   SRAM's own metal behind the pin) is not removed. A run-time copy of the
   SRAM LEFs whose gate areas count that metal would let the flow's repair
   place a diode, but it changes every stage from the floorplan on and is
-  not in release 2.1. The deck runs again on the release run's GDS.
+  not in release 2.1. The deck runs again on the release run's GDS; it
+  was not run on dev30's.
 - Three mutants of release 2.1's draw pass every run and are argued
   equivalent or covered by another check (protocol models document,
   section 6.5). No. 91 is proved equivalent at unit level by
