@@ -106,8 +106,8 @@ What has run on main (commit a37e734 and later):
   twelve runs, two seeds, and `make bench-seeds` on f78530a, 240 of 240
   runs.
 - CI (`.ci/run`) on clean clones of e0a1cb3, f78530a, b5fcb03, b7e39db,
-  031e030, 43bec88, 1dfbe31, 9da50bb, e9b0735, 0edc230 and 963d391: 4
-  passed, 0 failed.
+  031e030, 43bec88, 1dfbe31, 9da50bb, e9b0735, 0edc230, 963d391 and
+  321ec50: 4 passed, 0 failed.
 - Development run dev24 (`runs/dev24.rst`): the base flow in 2 h 00 min
   at 8 threads. The base routed database reads +0.122 ns of setup at
   sign-off's parasitics (release 2.0: -1.033 ns).
